@@ -1,0 +1,220 @@
+=============================
+Aberaeron-EVP Event Processor
+=============================
+
+-------------
+Design Review
+-------------
+
+1 Findings on the specification
+===============================
+
+Before design work started, the specification was checked by working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+hazards of the design itself. Each finding below has a failing case, and the
+specification now carries its fix. The last column names the testbench run
+(+test=...) or the flow run that covers the finding, and says "missing" where
+that test is not written yet.
+
+The findings are listed below, the most serious first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - ro_ready falls for two cycles during readout at full rate. An output
+       register and a two-entry skid buffer hold two words while two or
+       three more bank reads are in flight, and their data is lost. Later
+       words shift and ro_last can be lost.
+     - high
+     - An output FIFO of at least six words, the round trip from a bank read
+       to the registered ro_ready. A bank read is issued only against a free
+       entry, counting the reads in flight.
+     - +test=stall, unit test evp_readout_tb
+   * - DR-2
+     - pix_valid falls at group 120 of a frame. The events of rows 0 to
+       about 22 are already in the banks and cannot be taken back.
+     - high
+     - Groups from the error to the next pix_sof are marked bad, and events
+       need good rows. Events already counted stay, FORMAT_ERROR is set and
+       PARTIAL_COUNT counts the frame. Each pix_sof starts a frame at row 0
+       group 0.
+     - +test=format, with the assertion in evp_bank
+   * - DR-3
+     - With FRAMES = 1, row 31 of the frame before the acquisition is
+       evaluated while the first tagged row 0 enters. Its events reach the
+       banks, and row 31 gets one frame too many.
+     - high
+     - Each group carries a frame tag from the input stage. An event counts
+       only when the tag of its row is set.
+     - +test=row31
+   * - DR-4
+     - ro_ready holds readout at bank 2 word 100 and software writes START.
+       The clear overwrites banks that are still being read, and the DONE
+       of the two acquisitions mix. A MODE write during an acquisition
+       changes one frame halfway.
+     - high
+     - Commands and writes of tables, thresholds and modes are refused with
+       pslverr unless the controller is idle, decided on core_clk when the
+       access is performed. ABORT is taken in any state.
+     - +test=busy
+   * - DR-5
+     - After an acquisition, core_rst_n alone clears a done toggle in the
+       core, and the edge detector on pclk raises DONE and irq although
+       nothing finished. presetn alone gives the same false edge at its
+       release.
+     - high
+     - DONE is a level that the core holds until software clears it. irq is
+       its synchronized value AND IRQ_ENABLE, so a reset of one domain can
+       only lower it.
+     - +test=done_reset
+   * - DR-6
+     - presetn is asserted 5 ns after a write raises req, when the first
+       synchronizer flop of the core already holds 1. The core performs the
+       write two edges later with address and data that presetn has just
+       cleared.
+     - high
+     - The holding registers of the request have no reset. A request that
+       the core has seen completes as issued, and one that it has not seen
+       is not performed.
+     - +test=apb_reset
+   * - DR-7
+     - A 3,700 x 1,850 um die with 10 um margins gives 58.5% utilization
+       without tap cells and up to 60.3% with them. The bands add up to
+       1,830.58 um in a 1,830 um core, before halos.
+     - high
+     - The outline follows from (2H - 20)(H - 20) = area / 0.58, first a
+       3,760 x 1,880 um die, with the channels taken from the 629 um left.
+       It is fixed at RTL freeze from the placed figures.
+     - floorplan check, make check-floorplan (missing), die area goal at
+       freeze (missing)
+   * - DR-8
+     - A stage between scan flops leaves about 7.9 ns of logic at the slow
+       corner. The planned second window stage held a four-level carry-save
+       tree (4.8 ns), a 20-bit adder (2.5 ns), saturation (0.6 ns) and the
+       mode select (0.8 ns), about 9.0 ns.
+     - high
+     - Each stage is planned for 7.5 ns of logic. The comparisons, flags and
+       sum of the window take four stages, with the carry-save tree split
+       over two.
+     - placed timing at ss_100C_1v60 in the flow run make place, sign-off
+       timing
+   * - DR-9
+     - At R0 port 0 uses the bottom and left edges and port 1 the top and
+       right edges, with addr1[8:7] of a bank on the bottom edge. Port 0 of
+       row A lands in the bottom channel, the read data of row B in the
+       logic band, and each write must go round its macro (about 960 um).
+     - medium
+     - Each macro gets a channel on each side. The update logic sits in the
+       gap beside the port 0 edge of its bank, alternate columns are
+       mirrored, and the bottom channel is sized for port 0 of row A. Soft
+       blockages stay out of the places of the update logic.
+     - congestion and overflow in the flow run make groute, router DRC at
+       the first full route (missing)
+   * - DR-10
+     - dout0 and dout1 allow 27.56 fF. A 150 um met3 route at maximum RC is
+       about 36 fF with the flop input, and 150 um of met4 exceeds the limit
+       after the 6% rise of the kit update.
+     - medium
+     - Each capture register stands within 100 um of route of its pin, or
+       the pin gets a buffer that the read budget counts.
+     - electrical check of sign-off on the frozen and ECO databases
+   * - DR-11
+     - SHARE_THRESHOLD = -32,768 with padded neighbours at -32,768. All
+       border peaks are shared, so rejecting mode drops them all, and summing
+       mode gives 1,995 + 5 x (-32,768), which wraps to 34,763 in 16 bits.
+     - medium
+     - Each neighbour carries an in-frame flag, and a neighbour out of frame
+       takes part in no comparison, sharing test or sum. The energy is
+       clamped to 0 to 65,535.
+     - +test=window, tests/test_model.py
+   * - DR-12
+     - Peaks at (10, 5) = 3,000 and (10, 7) = 2,800 share (10, 6) = 600
+       above a SHARE_THRESHOLD of 300. Summing mode counts 3,600 and 3,400,
+       7,000 for 6,400 deposited.
+     - medium
+     - A neighbour that also touches an earlier peak in row order gives its
+       charge only to that peak, using the peak flags of two rows.
+     - +test=window, tests/test_model.py, unit test
+       evp_window_tb
+   * - DR-13
+     - At LANES = 4 a row is eight groups and each lane owns 256 pixels, so
+       a bank needs 1,024 words and the address has no room for group[2].
+       Tables 2 and 3 would sit idle.
+     - medium
+     - The address maps are derived from LANES, with one table per lane and
+       two banks per lane (chosen by group[2]) at 4 lanes, on the same 12
+       macros. Only 8 lanes are built.
+     - tests/lint.sh, lint and elaboration at LANES = 4 in CI
+   * - Not taken
+     - Hold a whole frame of events (128 groups x 8 lanes x 4 bits, about
+       4,100 scan flops or 0.11 mm2) so that a frame with a format error
+       can be dropped whole.
+     -
+     - Not taken. It adds about 12% to the cell area for a fault of the
+       front end, and the good-flag rule of DR-2 gives an exact, testable
+       outcome instead.
+     - none needed
+
+2 Second reading
+================
+
+A second reading of the specification against the register map and the
+stream rules found five more cases. Their disposition is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R-1
+     - ABORT is taken while a tagged group waits in the window stage for
+       its next row. The group is evaluated when the first frame of the
+       next acquisition arrives and is counted there.
+     - high
+     - The datapath is free running, so no tagged group waits. flush clears
+       all tags on START and ABORT, and the metadata flops are not clock
+       gated.
+     - +test=abort
+   * - R-2
+     - After a format error, an event is counted with wrong or missing
+       neighbours from a row that was cut off.
+     - high
+     - good is a row flag. A row r < 31 counts only when row r + 1 of the
+       same frame is good. A group with an early pix_sof is good data of
+       its new frame.
+     - +test=format, tests/test_model.py
+   * - R-3
+     - ABORT during a stalled readout drops or changes the word on offer
+       and leaves the packet without ro_last, which breaks the valid/ready
+       stream.
+     - high
+     - The word on offer is held until accepted, the queue is discarded,
+       and a closing word with ro_last follows.
+     - +test=busy, unit test evp_readout_tb
+   * - R-4
+     - The last tagged frame has an error and no pix_sof follows. The frame
+       does not complete, and the acquisition waits forever.
+     - high
+     - Each started frame, partial ones included, uses up the frame count,
+       and a partial frame ends at its first error.
+     - +test=format
+   * - R-5
+     - A core reset during a table write leaves a corrupted word in the
+       macro, with no sign of it.
+     - medium
+     - A core reset makes all table words unknown, and software reloads
+       them. The rule is stated in the interface description.
+     - none, because the macro model cannot show a write cut by a reset in
+       RTL simulation

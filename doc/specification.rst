@@ -1,0 +1,908 @@
+=============================
+Aberaeron-EVP Event Processor
+=============================
+
+-------------
+Specification
+-------------
+
+1 Design
+========
+
+Aberaeron-EVP is the spectroscopic event processor of a CdTe X-ray imaging
+readout chip. It takes the digitized samples of a 32 x 32 pixel sensor,
+removes their offset, gain and common-mode errors, finds X-ray events in
+3 x 3 windows and adds each event to an eight-bin energy histogram of its
+pixel. The block is built on the sky130 PDK with the sky130_fd_sc_hd cells
+and 12 SRAM macros. It holds about 85,000 standard cells and is signed off
+as one level, ``evp``.
+
+The analog front end delivers eight 14-bit samples in each core_clk cycle in
+row order and cannot be stalled. A core_clk of 102.4 MHz (9.765625 ns)
+carries 819.2 Mpixel/s, which is 800 kframes/s. Software configures the
+block over APB3 on pclk, a 25 MHz clock that is asynchronous to core_clk.
+The histograms leave between acquisitions on a 32-bit valid/ready stream to
+the readout serializer of the chip. Ports, registers and protocols are
+specified in the interface description (doc/interface.rst).
+
+The datapath has five stages:
+
+* Correction subtracts a 16-bit offset and applies a 16-bit gain for each
+  pixel, both held in four 256 x 32 table SRAMs that are read on both ports.
+* Common-mode removal subtracts the mean of each row, taken over the pixels
+  below a programmable threshold.
+* The window stage keeps the local maxima of 3 x 3 windows built from two
+  flop line buffers. It classifies each peak as isolated or shared and, by
+  mode, either adds the charge of its neighbours to the peak or rejects it.
+* Binning maps the energy of each event into one of eight programmable bins.
+* Histogramming increments 16-bit saturating counts in eight 512 x 32 bank
+  SRAMs, one per column modulo 8, each holding 128 pixels by 8 bins.
+
+2 Sizing
+========
+
+2.1 Lanes and geometry
+----------------------
+
+The parameter LANES sets the number of pixels in a group. It is 8 in this
+design, and only 8 is built and signed off. The RTL also elaborates at
+LANES = 4, the only other value in the range 4 to 8 that divides a 32-pixel
+row. Each lane adds 100 kframes/s. The geometry that follows from LANES is
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - LANES = 8
+     - LANES = 4
+   * - GROUPS = 32 / LANES
+     - 4
+     - 8
+   * - GROUP_BITS = log2(GROUPS)
+     - 2
+     - 3
+   * - Cycles per row, per frame
+     - 4, 128
+     - 8, 256
+   * - Frame rate at 102.4 MHz
+     - 800 kframes/s
+     - 400 kframes/s
+   * - Column of pixel i in group g
+     - 8g + i
+     - 4g + i
+   * - Table of lane i
+     - i / 2, port i mod 2
+     - i, port 0
+   * - Bank of lane i
+     - i
+     - 2i + group[2]
+
+2.2 Macros
+----------
+
+The macros are listed below with their sizes from the LEF views of the PDK.
+Both values of LANES use the same 12 macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 40 20 11 11
+
+   * - Role
+     - Count
+     - Macro
+     - Size (um)
+     - Each (mm2)
+     - Total (mm2)
+   * - Table
+     - 4
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 479.78 x 397.50
+     - 0.191
+     - 0.763
+   * - Bank
+     - 8
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 683.10 x 416.54
+     - 0.285
+     - 2.276
+   * - All
+     - 12
+     -
+     -
+     -
+     - 3.039
+
+The macros are used only through the wrappers evp_sram_256x32 and
+evp_sram_512x32. Port 0 reads and writes, port 1 only reads. A macro samples
+its inputs at the rising edge of its clock and gives read data after the
+falling edge, and the read data is captured at the next rising edge. The
+macros have a typical Liberty view only, and all macro figures in this
+specification are therefore estimates.
+
+2.3 Cell estimate
+-----------------
+
+The cell estimate per unit is listed below. It is a first estimate, and the
+first synthesis of the full design replaces it. The last column is reserved
+for the synthesized counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 20 30
+
+   * - Unit
+     - Module
+     - Estimate
+     - First synthesis
+   * - Pixel input
+     - evp_pixel_in
+     - 1,500
+     - not yet measured
+   * - Tables
+     - evp_tables
+     - 1,500
+     - not yet measured
+   * - Correction
+     - evp_correct (8)
+     - 18,000
+     - not yet measured
+   * - Common mode
+     - evp_common_mode
+     - 7,000
+     - not yet measured
+   * - Window
+     - evp_window
+     - 23,000
+     - not yet measured
+   * - Binning
+     - evp_bin (8)
+     - 4,000
+     - not yet measured
+   * - Update
+     - evp_bank (8)
+     - 5,000
+     - not yet measured
+   * - Readout
+     - evp_readout
+     - 2,000
+     - not yet measured
+   * - Control
+     - evp_control
+     - 1,000
+     - not yet measured
+   * - Registers
+     - evp_apb, evp_regs
+     - 3,000
+     - not yet measured
+   * - Wire stages
+     - in the units above
+     - 2,500
+     - not yet measured
+   * - Sum
+     -
+     - 68,500
+     - not yet measured
+
+Scan flops, clock gates, the clock tree and repair add about 15% to the sum.
+With some margin this gives the planned 85,000 cells.
+
+3 Arithmetic
+============
+
+All arithmetic is bit exact, and the reference model follows it. The table
+word and its address map are given in the interface description, section 6.
+
+3.1 Correction
+--------------
+
+Each lane corrects its 14-bit unsigned sample with the offset and gain of
+its pixel, both 16-bit unsigned, in these steps:
+
+#. ``d = sample - offset`` as a 17-bit signed value.
+#. ``p = d * gain`` as a 33-bit signed product.
+#. ``c = (p + 8192) >>> 14`` with an arithmetic shift, which rounds half up.
+#. c is clamped to the range -32,768 to 32,767.
+
+A gain of 0x4000 is unity. For example, a sample of 2,100 with an offset of
+2,000 and a gain of 0x4000 gives c = 100.
+
+3.2 Common mode
+---------------
+
+Over the 32 pixels of a row, S is the sum of c over the pixels with
+c < CM_THRESHOLD (signed compare) and N is their number (0 to 32). The mean
+is 0 when N = 0 and ``floor((2S + N) / (2N))`` otherwise, which rounds half
+up with the division taken toward minus infinity. Each pixel of the row then
+gives ``m = clamp16(c - mean)``. S needs 21 bits and the mean fits in 16 bits
+signed. For example, S = -5 and N = 2 give a mean of -2.
+
+3.3 Window
+----------
+
+The window works on m (16 bits signed) with these rules for a pixel p at
+row r, column c with value v:
+
+* Its neighbours are the 8 pixels around it. A neighbour is in frame when
+  its row and column both lie in 0 to 31. Neighbours out of frame take part
+  in no comparison, no sharing test and no sum.
+* Pixel (r1, c1) is earlier than (r2, c2) in row order when r1 < r2, or when
+  r1 = r2 and c1 < c2.
+* p is a peak when v >= HIT_THRESHOLD, v is greater than each earlier
+  neighbour in frame, and v is at least each later neighbour in frame. Two
+  peaks therefore cannot be adjacent.
+* A neighbour n of a peak qualifies when it is in frame and
+  m(n) >= SHARE_THRESHOLD. A peak with at least one qualifying neighbour is
+  shared, and otherwise isolated.
+* In rejecting mode (MODE.SUM = 0) a shared peak is dropped, and an isolated
+  peak has the energy E = clamp(v, 0, 65535).
+* In summing mode (MODE.SUM = 1) the energy is v plus m(n) of each
+  qualifying neighbour n that touches no other peak earlier than p in row
+  order, clamped to 0 to 65,535. A neighbour touches a peak when the peak is
+  one of its 8 neighbours, and all peaks count here, whether they are counted
+  as an event or not. The sum is formed in at least 20 bits signed.
+
+For example, peaks at (10, 5) = 3,000 and (10, 7) = 2,800 with (10, 6) = 600
+and SHARE_THRESHOLD = 300 give 3,600 and 2,800 in summing mode, because the
+charge of (10, 6) goes only to the earlier peak.
+
+3.4 Binning
+-----------
+
+The nine edges e0 to e8 are 16-bit unsigned. An event goes to the lowest bin
+k in 0 to 7 for which ``e[k] <= E < e[k+1]``. When no such k exists, the
+event is out of range. It then adds one to RANGE_COUNT and is not written.
+
+3.5 Histogram update
+--------------------
+
+Lane i writes bank i (at LANES = 4, bank 2i + group[2]). The word address is
+``{row[4:0], group[1:0], bin[2:1]}`` and bin[0] selects the half, bits 15:0
+for 0 and bits 31:16 for 1. The selected count is incremented and saturates
+at 65,535. Readout sends the words unchanged, as described in the interface
+description, section 4.
+
+4 Pipeline
+==========
+
+4.1 Free-running slots
+----------------------
+
+The datapath is free running. Each stage takes a group slot in each cycle
+and passes it on in the next, and a valid bit marks the slots that carry a
+group. No stage stalls, waits or freezes. Each unit has a fixed latency,
+given by a localparam, and registers its outputs. Between units a slot
+travels on a bus of registered signals with the prefix of its stage:
+
+* X_valid, X_tag and X_good, the metadata flags of the slot,
+* X_row[4:0] and X_group[GROUP_BITS-1:0], its position,
+* X_data[W*LANES-1:0], with lane i in bits W*i+W-1 to W*i.
+
+Data flops are clock gated through evp_clock_gate with the enable ``run``,
+which is high while the controller is not idle. Metadata flops (valid, tag,
+good, row, group) are not gated. ``flush`` is a one-cycle pulse from
+evp_control on START and ABORT that clears the tags of all slots in the
+datapath.
+
+Because no stage waits for later input, a tagged group leaves the datapath a
+fixed number of cycles after it entered. The window stage evaluates slot
+(r, g) GROUPS + 1 cycles after it arrives, whatever has arrived by then, and
+does not wait for a next valid row. A group of an aborted
+acquisition therefore cannot stay inside a stage and be counted in the next
+acquisition (R-1). The metadata flops must stay ungated for the same reason.
+If they were gated by run, an ABORT would stop a tagged slot in place, and
+the next START would release it into the new acquisition.
+
+4.2 Units and latencies
+-----------------------
+
+The units are listed below in data-flow order with their latencies. The
+localparam in each unit is the authority.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 40 20
+
+   * - Unit
+     - Module
+     - Latency (core_clk cycles)
+     - Localparam
+   * - Pixel input
+     - evp_pixel_in
+     - 2 (pin registers, then position and format check)
+     -
+   * - Tables
+     - evp_tables
+     - 3 (wire stage, macro, capture)
+     - TABLE_LATENCY
+   * - Correction
+     - evp_correct (8)
+     - 4
+     - CORRECT_LATENCY
+   * - Common mode
+     - evp_common_mode
+     - GROUPS + 5 = 9
+     - CM_LATENCY
+   * - Window
+     - evp_window
+     - GROUPS + 5 = 9
+     - WINDOW_LATENCY
+   * - Binning
+     - evp_bin (8)
+     - 2
+     - BIN_LATENCY
+   * - Update to write
+     - evp_bank (8)
+     - 4 (wire stage, read, capture, write)
+     - BANK_UPDATE_LATENCY
+   * - Readout read
+     - evp_bank (8)
+     - 3
+     - BANK_READ_LATENCY
+
+From the pixel pins to the bank write the latencies add up to 33 cycles,
+which include the wait of the common-mode stage for the end of the row and
+the wait of the window stage for the row below. The drain of evp_control
+(DRAIN_CYCLES) is 96 cycles, nearly three times that.
+
+4.3 Units
+---------
+
+evp_pixel_in registers the pixel pins (stage 1). Stage 2 tracks the frame
+position, applies the format rules of the interface description
+(section 3), sets the good flag and the frame tag, counts the tagged frames
+and issues the table read request aligned with the slot.
+
+evp_tables reads one table word per lane in each cycle. Table t serves lane
+2t on port 0 and lane 2t + 1 on port 1 at the word ``{lane[0], row[4:0],
+group[1:0]}``. A registered copy of the read address next to each macro
+forms a wire stage, and the read data is captured at the rising edge after
+the read. Configuration accesses from evp_regs use port 0 and take priority
+over the read of the datapath.
+
+evp_correct is instantiated once per lane and carries no metadata. Its
+multiplier takes two pipeline stages.
+
+evp_common_mode receives the slot metadata four cycles ahead of the
+corrected data (INPUT_LEAD = 4) and realigns it. It sums and counts each row,
+performs one division every four cycles, and holds each pixel until the mean
+of its row is ready. It adds the row flag cm_row_good, described in
+section 5.2.
+
+evp_window holds rows r - 1 and r in two flop line buffers of 32 x 16 bits
+and evaluates row r while row r + 1 enters. The slot that arrives one row
+after slot (r, g) counts as its row below only when it is valid, belongs to
+row r + 1 and group g, and its row is good. Lane 0 needs lane 7 of the
+previous group and lane 7 needs lane 0 of the next group, which adds one
+cycle to the wait. The peak flags of two rows (64 bits) serve the
+earlier-peak rule of section 3.3. The comparisons, the flag logic and the
+sum take four stages, and the carry-save tree of the nine-operand sum is
+split over two of them. ev_valid already contains the tag, row and mode
+rules.
+
+evp_bin compares the energy with the nine edges in two stages.
+
+evp_bank registers its inputs next to the macro, since the bank sits about
+1 mm from the window stage. An update reads port 1, captures the read data
+at the next rising edge, and writes the incremented half through port 0 with
+a two-byte mask at the edge after that. A pixel gives at most one event per
+frame, and a new frame needs its rows 0 and 1 before its first event can
+count. Two updates of one word are therefore at least eight cycles apart,
+even on a malformed stream, which is more than the four cycles of an update,
+and no forwarding path is built. An assertion in
+evp_bank checks that no two updates of one word are in flight, and that
+update, clear and readout do not overlap.
+
+evp_readout reads the banks in readout order and drives the readout stream
+from an output FIFO. A bank read is issued only against a free FIFO entry,
+counting the reads in flight. With this credit count ro_ready may fall in
+any cycle and no word is lost (DR-1). ro_ready is registered at the pin, and
+the FIFO holds at least six words, the round trip from a bank read to the
+registered ro_ready.
+
+5 Control
+=========
+
+5.1 Acquisition
+---------------
+
+evp_control runs each acquisition through the states listed below. The code
+is the value of STATUS.STATE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 50 30
+
+   * - State
+     - Code
+     - Action
+     - Next state
+   * - Idle
+     - 0
+     - Waits for START.
+     - Clear, when START is accepted
+   * - Clear
+     - 1
+     - Writes 0 to all 512 words of the eight banks through port 0, one
+       word of each bank per cycle.
+     - Acquire, after 512 cycles
+   * - Acquire
+     - 2
+     - Tags the next FRAMES frames that start.
+     - Drain, when the last tagged frame ends
+   * - Drain
+     - 3
+     - Waits DRAIN_CYCLES for the datapath to empty.
+     - Readout, after DRAIN_CYCLES
+   * - Readout
+     - 4
+     - Sends the 4,096 bank words.
+     - Idle with DONE set, when the last word is accepted
+
+START is accepted only in idle with FRAMES not 0. It clears DONE,
+FORMAT_ERROR and the four counters, and pulses flush. ABORT is taken in any
+state. It returns the controller to idle at once, without DONE, and pulses
+flush. During readout ABORT also ends the stream in the way described in the
+interface description, section 4.3 (R-3). Configuration writes and commands
+other than ABORT are refused unless the controller is idle. A setting
+therefore cannot change in the middle of an acquisition (DR-4).
+
+5.2 Frame tags and good flags
+-----------------------------
+
+Each group carries a frame tag from the input stage. While acquire is high
+and fewer than FRAMES tagged frames have started, a pix_sof starts a tagged
+frame. Each started frame uses up one, partial frames included, and a
+partial frame ends at its first error. An error in the last tagged frame
+therefore still ends the acquisition (R-4). Frames that start before the
+clear has ended, or after the last tagged frame, are untagged. An event
+counts only when the tag of its row is set. Row 31 of the frame before the
+acquisition, which is evaluated while the first tagged row 0 enters, is
+therefore not counted (DR-3).
+
+evp_pixel_in decides a good flag for each group from the format rules of the
+interface description, section 3. The flag is carried as a row flag (R-2).
+Row r of a frame is good when its last group (r, 3) is good, which implies
+that the whole row and all rows above it arrived back to back without error.
+A peak at row r < 31 counts only when row r + 1 of the same frame is good
+as well (interface description, section 3.3). The three rows of a counted
+window then come from good rows of one frame. A group that starts a
+frame early (pix_sof inside an open frame) is good data of its new frame.
+
+Events reach the banks 33 cycles after their pixels, long before a later
+error can be seen. Because they cannot be taken back, the events of a
+frame that were counted before its first error stay counted (DR-2). A tagged
+frame with an error sets STATUS.FORMAT_ERROR and adds one to PARTIAL_COUNT.
+
+6 Clocks and resets
+===================
+
+6.1 Clocks
+----------
+
+The clocks are listed below with their periods in each mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 54
+
+   * - Clock
+     - func (ns)
+     - shift (ns)
+     - Sinks
+   * - core_clk
+     - 9.765625
+     - 40
+     - All logic except the APB side, and the 24 macro clock pins
+   * - pclk
+     - 40
+     - 40
+     - evp_apb, the pclk side of the handshake, irq
+
+All clocks are used on their rising edge. There are no clock groups.
+
+6.2 Crossings
+-------------
+
+The signals that cross between the domains are listed below with their
+schemes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - req
+     - pclk
+     - core_clk
+     - evp_sync in evp_regs
+   * - req_addr, req_write, req_wdata
+     - pclk
+     - core_clk
+     - held while req is high
+   * - ack
+     - core_clk
+     - pclk
+     - evp_sync in evp_apb
+   * - ack_rdata, ack_err
+     - core_clk
+     - pclk
+     - held while ack is high
+   * - done
+     - core_clk
+     - pclk
+     - evp_sync in evp_apb
+   * - core reset
+     - core_rst_n
+     - pclk
+     - evp_reset_sync on pclk, then evp_sync
+   * - core_rst_n, presetn
+     - pin
+     - its domain
+     - evp_reset_sync
+
+Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one
+core_clk period (9.766 ns) with ``set_false_path -hold``. There is no
+blanket false path.
+
+6.3 Access handshake
+--------------------
+
+An APB access reaches the core through a four-phase handshake. In the setup
+phase evp_apb captures paddr, pwrite and pwdata in holding registers and
+raises req. evp_regs sees req through a two-flop synchronizer, performs the
+access once, decides whether to refuse it, and raises ack with the read data
+and error held in registers. evp_apb sees ack through a two-flop
+synchronizer, completes the APB access and lowers req. evp_regs lowers ack
+when it sees req low, and evp_apb raises the next req only once it sees ack
+low.
+
+The holding registers on both sides have no reset. A request that the core
+has already seen when presetn is asserted is then performed with the address
+and data it was issued with, and a request that the core has not seen is not
+performed at all (DR-6). DONE is a level held in evp_regs and reaches pclk
+through a synchronizer, so a reset of one domain alone can only lower irq
+(DR-5).
+
+6.4 Resets
+----------
+
+Each domain has an evp_reset_sync with two flops, asynchronous assertion and
+synchronous release. A third one on pclk brings the core reset to the APB
+side, where a further evp_sync retimes it before it steers the transfer
+logic. In test_mode the reset synchronizers pass the pin through, which gives
+the tester control of the reset of the scan flops.
+
+A core reset returns the controller, the registers, the counters and the
+datapath metadata to their reset values. The macros have no reset. An
+interrupted table write can leave a wrong word, and all table words
+therefore count as unknown after a core reset. Software reloads them (R-5).
+presetn resets evp_apb and its synchronizers. The outcomes seen at the ports
+are listed in the interface description, section 10.
+
+6.5 Minimum reset length
+------------------------
+
+A reset must last until the logic that it does not reset has seen it and
+settled. The needs of each reset are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Reset
+     - What must settle before the release
+     - Time
+   * - core_rst_n
+     - The pclk side sees the core reset through its reset synchronizer and
+       the following two-flop synchronizer, up to three pclk edges, and
+       lowers req at the next edge. A shorter reset would let the core leave
+       reset, see the old request and perform an access that the pclk side
+       has already refused.
+     - 4 pclk cycles, 160 ns
+   * - presetn
+     - The core sees req fall through two flops, finishes an access in
+       progress (a table access is the longest) and lowers ack, before the
+       pclk side leaves reset and samples ack again.
+     - about 10 core_clk cycles, 100 ns
+   * - either
+     - The datapath metadata, the controller and the readout reset
+       asynchronously and need no clock edge. Data flops have no reset and
+       are qualified by the valid bits.
+     - 0
+   * - both
+     - The longer of the two.
+     - 160 ns
+
+The specification sets the minimum length of each reset, alone or together
+with the other, to 8 pclk cycles (320 ns), twice the longest need.
+
+7 Power
+=======
+
+The power estimate at the typical corner is listed below. The macro figures
+are those that the static IR-drop analysis adds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - Consumer
+     - Count
+     - Each (mW)
+     - Total (mW)
+   * - Bank macros
+     - 8
+     - 3
+     - 24
+   * - Table macros
+     - 4
+     - 2
+     - 8
+   * - Logic (estimate)
+     - standard cells
+     -
+     - about 100
+   * - Block
+     -
+     -
+     - about 132
+
+At 1.80 V the block draws about 73 mA, taken as 75 mA in each rail (vccd1 and
+vssd1). The static drop must stay below 2% of the supply, 36 mV, on each
+rail. Because evp is a single level, it takes the whole of this budget. The
+logic figure is replaced by the result of the workload run of the testbench.
+
+The grid has met1 rails in the standard-cell rows, met4 straps over the
+standard-cell areas and met5 straps over the whole core, joined to the met4
+rings of the macros. The block supply pins are its met5 straps. Signals are
+routed on met1 to met4 only.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+Utilization counts cells, tap cells and macros over the core area. The
+macros take 3.039 mm2, the cells about 0.9 mm2 and the tap cells about
+0.1 mm2, 4.04 mm2 in all. At the specified starting utilization of 58% the
+core needs 6.97 mm2. A 2:1 die of height H with a 10 um core margin meets
+
+   (2H - 20)(H - 20) = area / 0.58
+
+which gives H = 1,881 um. The first outline is therefore a 3,760 x 1,880 um
+die with a 3,740 x 1,860 um core (6.956 mm2, 58.1% utilization). At RTL
+freeze the same formula is applied to the placed cell and tap area, and the
+outline is then fixed (DR-7).
+
+8.2 Bands
+---------
+
+The data flow runs from the pixel pins on the top edge to the readout and
+APB pins on the bottom edge. The core is stacked in the bands listed below,
+from the bottom. The macro rows take 1,230.58 um of the core height, and the
+629 um that remain form the channels, with the halos inside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Band
+     - Height (um)
+     - Contents
+   * - Bottom channel
+     - 90
+     - Port 0 of row A, readout, APB, scan and reset pins and their logic
+   * - Bank row A
+     - 416.54
+     - Banks 1, 3, 5, 7, port 0 facing down
+   * - Channel C1
+     - 100
+     - Port 1 of row A, port 0 of row B, update logic
+   * - Bank row B
+     - 416.54
+     - Banks 0, 2, 4, 6, port 0 facing down
+   * - Logic band
+     - 350
+     - Correction, common mode, window, binning
+   * - Table row
+     - 397.50
+     - Tables 0 to 3, port 0 facing down
+   * - Top channel
+     - 89
+     - Pixel pins, input registers, port 1 of the tables
+
+The bands add up to 1,859.58 um.
+
+8.3 Columns
+-----------
+
+Because the macros have pins on all four edges, each macro needs an open
+channel on each side (DR-9). The pin edges are listed below for a macro in R0
+orientation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Edge
+     - Port
+     - Pins
+   * - Bottom
+     - 0
+     - din0, wmask0, dout0, two address bits, and addr1[8:7] of a bank
+   * - Left
+     - 0
+     - clk0, csb0, web0, the other address bits
+   * - Top
+     - 1
+     - dout1, clk1, the low address bits
+   * - Right
+     - 1
+     - csb1, the other address bits
+
+The banks stand in four columns at a pitch of about 950 um, which leaves
+gaps of about 270 um between them and about 100 um at the sides. Column j
+holds banks 2j and 2j + 1 under table j, so each lane pair runs straight down
+from its table to its banks. Alternate columns are mirrored about the
+vertical axis, so that the port 0 edges of two columns face one gap and their
+port 1 edges another.
+
+Correction sits under its table. Common mode and window sit together at the
+centre of the logic band, because each lane needs its neighbours and lane 7
+borders lane 0 of the next group. Binning and the update logic of each bank
+sit in the gap beside its port 0 edge. The write follows its read by one
+cycle and must reach the opposite corner of the macro, about 960 um of
+route. The buses between these places carry registered lane words, with one
+wire stage each way. The macros are placed by a script that finds them by
+query, with halos. Soft placement blockages cover only the mouths of narrow
+channels, not the places given to the update logic and the capture
+registers.
+
+8.4 SRAM read pins
+------------------
+
+The read data pins dout0 and dout1 allow at most 27.56 fF. This is about
+100 um of met3 at the maximum RC of the slow corner, together with the input
+of the capture flop. Each capture register therefore stands within 100 um of
+route of its pin, with no logic in between, or the pin gets a buffer that the
+read budget counts (DR-10).
+
+9 Timing budget
+===============
+
+9.1 Corners
+-----------
+
+Setup is timed at ss_100C_1v60 with maximum RC and hold at ff_n40C_1v95 with
+minimum RC. tt_025C_1v80 is the typical corner. The derate is 5% early and
+late on cells and nets, and the uncertainty is 0.3 ns for setup and 0.05 ns
+for hold. The macros are derated by 10% because their Liberty is typical
+only. Hold buffers must stay below 2% of the cell area.
+
+9.2 Stage budget
+----------------
+
+The logic allowed between two scan flops at the slow corner is derived
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - core_clk period
+     - 9.766
+   * - Setup uncertainty
+     - -0.30
+   * - Setup of a scan flop
+     - -0.38
+   * - Clock to output
+     - -0.83
+   * - Remaining
+     - 8.26
+   * - After the 5% derate (8.26 / 1.05)
+     - 7.86
+   * - Planned logic per stage
+     - 7.5
+
+The 0.36 ns kept back covers clock skew and wire that the logic estimate
+leaves out. A full adder or a mux4 costs about 1.2 ns at the slow corner, so
+a stage holds about six such levels. The window sum does not fit one stage
+(DR-8), and the comparisons, flags and sum of the window take four stages,
+with the carry-save tree split over two. The multiplier of the correction
+takes two stages.
+
+9.3 Port and macro budgets
+--------------------------
+
+The budgets at the ports and macros are listed below. Each port is driven by
+a sky130_fd_sc_hd__buf_2 and loaded with 15 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 28 26
+
+   * - Path
+     - External delay
+     - Budget
+     - Means
+   * - pix_* to input registers
+     - 3.9 ns
+     - 9.77 - 3.9 - 0.3 = 5.57 ns
+     - registers at the pins
+   * - ro_ready to its register, registers to ro_valid, ro_last, ro_data
+     - 4.9 ns
+     - 9.77 - 4.9 - 0.3 = 4.57 ns
+     - registered at the pins, FIFO with credit count
+   * - APB inputs and outputs, irq
+     - 20 ns
+     - 40 - 20 - 0.3 = 19.7 ns
+     - registered at the pins
+   * - scan_in, scan_out
+     - 25% of the period
+     - 75% of the period, less uncertainty
+     - first and last flops of the chains
+   * - SRAM read data to capture registers
+     -
+     - (4.88 - 0.38 - 0.3) / 1.05 = about 4.0 ns from the falling edge
+     - capture registers within 100 um of route
+   * - Bank capture register to port 0 of the same bank
+     -
+     - 9.77 - 0.3 - 0.1 macro setup = about 9.3 ns
+     - update logic beside its macro
+
+The pixel delay is short because the front end abuts the block, and the
+readout delay is long because the serializer lies across the die.
+
+10 Test
+=======
+
+The block has full scan. After the floorplan each flop is swapped for its
+scan equivalent, and after a first global placement the flops are stitched
+by location into 16 chains (scan_in[15:0] to scan_out[15:0]) of about 1,100
+flops each. No chain mixes core_clk and pclk flops, and the pclk flops form a
+separate chain. No chain ends on the first flop of a synchronizer.
+scan_en gets a buffer tree. The chains are stitched within the leaf clusters
+of the clock tree to keep hold repair small. The RTL ties scan_out low until
+the chains are stitched.
+
+The clock gates are sky130_fd_sc_hd__sdlclkp cells behind evp_clock_gate,
+with GATE on the enable and SCE on scan_en. All gated clocks therefore run
+during shift. The modes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Mode
+     - scan_en
+     - test_mode
+     - Use
+   * - func
+     - 0
+     - 0
+     - functional operation
+   * - shift
+     - 1
+     - 1
+     - scan shift, with the periods of section 6.1
+
+A shift simulation through each chain checks the stitching.
+
+11 Sign-off levels
+==================
+
+The block is one level, evp, with top module ``evp``. Its configuration
+signoff/evp.toml includes the locked limits in signoff/evp.limits.toml. At
+its planned size the block fits one flat sign-off run on this machine, so it
+has no partition, and its flat timing is that of the sign-off run itself.
+The late kit-update ECO is signed off by a separate configuration,
+signoff/evp_eco.toml, which includes the same limits and adds a [frozen]
+table and the targets of the ECO.
