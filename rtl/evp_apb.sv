@@ -88,9 +88,10 @@ module evp_apb (
 
   // No reset here: a request that the core has already seen when presetn is
   // asserted must still be performed with the address and data it was issued
-  // with.
+  // with. The capture is held off during the reset for the same reason, since
+  // the core may still read these registers for a few core_clk cycles.
   always_ff @(posedge pclk) begin
-    if (transfer_start) begin
+    if (transfer_start && presetn) begin
       req_addr  <= paddr;
       req_write <= pwrite;
       req_wdata <= pwdata;

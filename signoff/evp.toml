@@ -27,3 +27,53 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+# ---- Crossings --------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.req"]
+reason = "APB request level into the core through evp_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.ack", "u_regs.done"]
+reason = "access acknowledge and done levels into pclk through evp_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.req_addr", "u_apb.req_write", "u_apb.req_wdata"]
+reason = "request words held on pclk while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.ack_rdata", "u_regs.ack_err"]
+reason = "read data and error held on core_clk while the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous reset pins, released through evp_reset_sync in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the pins drive the scan flops directly"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_en", "test_mode"]
+reason = "test inputs held constant in each mode"
+
+# ---- Scan -------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched after the floorplan"
+
+# ---- Memory pins ------------------------------------------------------------
+[[timing.macro_pin]]
+name   = ["*/addr0", "*/addr1", "*/wmask0"]
+reason = "the macros' 0.04 ns transition limit is below any cell's output, so these pins are held to the SDC's limit"

@@ -28,3 +28,9 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/evp_bin.sv" -match "*'ev_group'[2]*"
 
 // The register map is the same at both lane counts.
 lint_off -rule UNUSEDPARAM -file "*rtl/evp_regs.sv" -match "*'LANES'*"
+
+// ---- Reset as data ----------------------------------------------------------
+
+// The holding registers have no reset, and the synchronized presetn only
+// holds off their capture while the core may still be reading them.
+lint_off -rule SYNCASYNCNET -file "*rtl/evp.sv" -match "*'evp.pclk_rst_n'*"

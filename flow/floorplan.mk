@@ -1,0 +1,18 @@
+# -----------------------------------------------------------------------------
+# floorplan.mk
+# Floorplan settings of the evp block
+# -----------------------------------------------------------------------------
+# A 2:1 die of 3,760 x 1,880 um with a 10 um core margin.
+export DIE_AREA            = 0 0 3760 1880
+export CORE_AREA           = 10 10 3750 1870
+export MACRO_PLACEMENT_TCL = $(EVP_ROOT)/flow/macro_place.tcl
+
+# The stock macro step adds no halos of its own, since the row cuts of
+# tapcell.tcl make them.
+export MACRO_PLACE_HALO    = 0 0
+export TAPCELL_TCL         = $(EVP_ROOT)/flow/tapcell.tcl
+export PDN_TCL             = $(EVP_ROOT)/flow/pdn.tcl
+export IO_CONSTRAINTS      = $(EVP_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL  = $(EVP_ROOT)/flow/scan_replace.tcl
+export FLOW_SDC_FILE       = $(EVP_ROOT)/constraints/evp_flow.sdc
+
