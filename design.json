@@ -21,26 +21,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 9.765625, "target_ns": 9.765625},
-    {"port": "pclk",     "period_ns": 40,       "target_ns": 40}
+    {
+      "port": "core_clk",
+      "period_ns": 9.765625,
+      "target_ns": 9.765625
+    },
+    {
+      "port": "pclk",
+      "period_ns": 40,
+      "target_ns": 40
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "evp_tb",
-    "files": ["tb/evp_tb.sv"],
+    "files": [
+      "tb/evp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stall",
+      "+test=format",
+      "+test=row31",
+      "+test=busy",
+      "+test=done_reset",
+      "+test=apb_reset",
+      "+test=window",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7 +seed=7",
+      "+test=tables",
+      "+test=bins",
+      "+test=abort"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/evp_model.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/evp_func.sdc"]},
-  "goal": {"figure": "bench_pixels_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/evp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

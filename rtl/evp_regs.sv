@@ -99,6 +99,7 @@ module evp_regs #(
   logic [31:0] status_value;
   logic        format_error;
   logic [15:0] partial_count;
+  logic [15:0] frame_total;
   logic [31:0] event_count;
   logic [31:0] range_count;
 
@@ -166,7 +167,7 @@ module evp_regs #(
         end
         FRAME_COUNT_WORD: begin
           refused    = req_write;
-          read_value = {16'b0, frame_count};
+          read_value = {16'b0, frame_total};
         end
         PARTIAL_COUNT_WORD: begin
           refused    = req_write;
@@ -322,6 +323,18 @@ module evp_regs #(
     for (int index = 0; index < 8; index++) begin
       update_total = update_total + 4'(update_seen[index]);
       range_total  = range_total + 4'(range_seen[index]);
+    end
+  end
+
+  // The pixel input's count is cleared by every flush, ABORT included, so the
+  // register keeps its own copy, taken only while frames can be counted.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_total <= '0;
+    end else if (start_accept) begin
+      frame_total <= '0;
+    end else if (state >= 3'd2) begin
+      frame_total <= frame_count;
     end
   end
 
