@@ -705,9 +705,14 @@ rises is therefore performed.
 ----------------
 
 When both resets are asserted, both domains are reset as in section 10.1.
-They may be released in either order. No access is accepted until both
-domains are out of reset, since the APB side holds pready low during its
-reset and refuses each access while it sees the core in reset.
+They may be released in either order. No access is accepted while either
+domain is in reset, since the APB side holds pready low during its own reset
+and refuses each access while it sees the core in reset. When both resets
+rise together, an access in the first four pclk cycles is either performed
+or refused with pslverr, and the order is free, because the core leaves
+reset about two core_clk cycles after the pin while the APB side takes up to
+four pclk edges to see it. Software that needs a known outcome waits four
+pclk cycles after the release.
 
 10.4 Minimum length
 -------------------

@@ -14,8 +14,9 @@ readout chip. It takes the digitized samples of a 32 x 32 pixel sensor,
 removes their offset, gain and common-mode errors, finds X-ray events in
 3 x 3 windows and adds each event to an eight-bin energy histogram of its
 pixel. The block is built on the sky130 PDK with the sky130_fd_sc_hd cells
-and 12 SRAM macros. It holds about 85,000 standard cells and is signed off
-as one level, ``evp``.
+and 12 SRAM macros. It synthesizes to about 27,500 standard cells (36,500
+once placed with scan, clock gates and repair) and is signed off as one
+level, ``evp``.
 
 The analog front end delivers eight 14-bit samples in each core_clk cycle in
 row order and cannot be stalled. A core_clk of 102.4 MHz (9.765625 ns)
@@ -124,9 +125,9 @@ specification are therefore estimates.
 2.3 Cell estimate
 -----------------
 
-The cell estimate per unit is listed below. It is a first estimate, and the
-first synthesis of the full design replaces it. The last column is reserved
-for the synthesized counts.
+The cell count per unit is listed below, as first estimated and as the first
+synthesis of the full design gave it (run r05, with every module kept, so its
+sum exceeds the flat count of 27,465 cells by about 1,000).
 
 .. list-table::
    :header-rows: 1
@@ -139,54 +140,59 @@ for the synthesized counts.
    * - Pixel input
      - evp_pixel_in
      - 1,500
-     - not yet measured
+     - 458
    * - Tables
      - evp_tables
      - 1,500
-     - not yet measured
+     - 1,066
    * - Correction
      - evp_correct (8)
      - 18,000
-     - not yet measured
+     - 7,460
    * - Common mode
      - evp_common_mode
      - 7,000
-     - not yet measured
+     - 4,170
    * - Window
      - evp_window
      - 23,000
-     - not yet measured
+     - 7,776
    * - Binning
      - evp_bin (8)
      - 4,000
-     - not yet measured
+     - 2,396
    * - Update
      - evp_bank (8)
      - 5,000
-     - not yet measured
+     - 1,345
    * - Readout
      - evp_readout
      - 2,000
-     - not yet measured
+     - 1,140
    * - Control
      - evp_control
      - 1,000
-     - not yet measured
+     - 80
    * - Registers
      - evp_apb, evp_regs
      - 3,000
-     - not yet measured
+     - 2,545
    * - Wire stages
      - in the units above
      - 2,500
-     - not yet measured
+     - in the units above
    * - Sum
      -
      - 68,500
-     - not yet measured
+     - 28,436
 
-Scan flops, clock gates, the clock tree and repair add about 15% to the sum.
-With some margin this gives the planned 85,000 cells.
+The estimate was about three times too high, mostly in the window stage and
+the correction multipliers, which synthesis maps to compound cells. The
+planned size of the block is therefore corrected to about 28,000 synthesized
+cells at 8 lanes. Placement adds scan, clock gates, taps and repair buffers,
+and r05 holds 36,544 cells besides the taps. The sign-off limit of 113,000
+cells, which the size check allows 1.5 times, is a ceiling and stays as the
+specification sets it.
 
 3 Arithmetic
 ============
