@@ -420,6 +420,64 @@ def unity_registers(frames, sum_mode, hit, share, edges=WINDOW_EDGES):
                      share_threshold=share, edges=edges)
 
 
+# Lane 1 peaks have a west neighbour just below the share threshold that
+# would qualify with bit 5 set. Lane 7 peaks take their south-east neighbour,
+# which has bit 3 clear, from the next group of the row below.
+LANE_SHARE      = 1000
+LANE_EDGES      = (1, 1000, 2000, 3000, 3600, 4000, 4001, 4200, 6000)
+LANE_ONE_ROWS   = (1, 7, 13, 19, 25)
+LANE_SEVEN_ROWS = (4, 10, 16, 22, 28)
+LANE_ONE_PEAK   = 3500
+LANE_SEVEN_SUM  = 4000
+
+WEST_VALUES       = [value for value in range(LANE_SHARE - 32, LANE_SHARE) if not value & 32]
+SOUTH_EAST_VALUES = [value for value in range(LANE_SHARE, LANE_SEVEN_SUM // 2 + 1) if not value & 8]
+
+
+def lane_values(shift):
+    values = [[0] * SIZE for _ in range(SIZE)]
+
+    sites = [(row, group) for row in LANE_ONE_ROWS for group in range(GROUPS)]
+    for index, (row, group) in enumerate(sites):
+        col = group * LANES + 1
+        values[row][col] = LANE_ONE_PEAK
+        values[row][col - 1] = WEST_VALUES[(index + 5 * shift) % len(WEST_VALUES)]
+        values[row - 1][col] = LANE_SHARE - 100
+        values[row][col + 1] = LANE_SHARE - 1
+        values[row + 1][col] = LANE_SHARE - 10
+
+    sites = [(row, group) for row in LANE_SEVEN_ROWS for group in range(GROUPS - 1)]
+    for index, (row, group) in enumerate(sites):
+        col = group * LANES + LANES - 1
+        south_east = SOUTH_EAST_VALUES[(37 * index + 11 * shift) % len(SOUTH_EAST_VALUES)]
+        values[row][col] = LANE_SEVEN_SUM - south_east
+        values[row + 1][col + 1] = south_east
+        values[row][col + 1] = LANE_SHARE - 400
+        values[row + 1][col] = LANE_SHARE - 600
+    return values
+
+
+# One to three pixels of each row lie below the common-mode threshold, and
+# every peak sits exactly OFFSET_PEAK above its row mean.
+OFFSET_THRESHOLD = 100
+OFFSET_PEAK      = 3000
+OFFSET_EDGES     = tuple(OFFSET_PEAK + step for step in range(9))
+
+
+def offset_values(rng, threshold):
+    values = [[300] * SIZE for _ in range(SIZE)]
+    for row in range(SIZE):
+        low = 1 if row % 4 else rng.choice((2, 3))
+        for col in rng.sample(range(SIZE), low):
+            values[row][col] = rng.randrange(threshold)
+    for row in range(1, SIZE - 1, 3):
+        mean = model.row_mean(values[row], threshold)
+        for first, last in ((0, 10), (12, 20), (22, 32)):
+            col = rng.choice([col for col in range(first, last) if values[row][col] >= threshold])
+            values[row][col] = OFFSET_PEAK + mean
+    return values
+
+
 def case_window():
     rng = random.Random(0x5EED_0005)
     tables = unity_tables()
@@ -446,6 +504,15 @@ def case_window():
     acquisitions = []
     for frames, sum_mode, hit, share in settings:
         acquisitions.append((unity_registers(3, sum_mode, hit, share), window_stream(frames())))
+
+    lane_frames = [lane_values(shift) for shift in range(4)]
+    for sum_mode in (0, 1):
+        registers = unity_registers(2, sum_mode, 100, LANE_SHARE, LANE_EDGES)
+        acquisitions.append((registers, window_stream(lane_frames)))
+
+    registers = Registers(frames=2, sum_mode=0, cm_threshold=OFFSET_THRESHOLD, hit_threshold=1000,
+                          share_threshold=1000, edges=OFFSET_EDGES)
+    acquisitions.append((registers, window_stream([offset_values(rng, OFFSET_THRESHOLD) for _ in range(4)])))
     return tables, acquisitions
 
 
@@ -505,6 +572,144 @@ def case_bins():
     return tables, acquisitions
 
 
+# ---- Extreme values ---------------------------------------------------------
+
+# Gain 0xFFFF with offset 0x2001 maps the samples onto every multiple of 4
+# from -32764 to 32760, and sample 0 onto the clamp at -32768.
+EXTREME_GAIN   = 0xFFFF
+EXTREME_OFFSET = 0x2001
+EXTREME_LOW    = -32768
+EXTREME_HIGH   = 32760
+EXTREME_EDGES  = (1, 2000, 8000, 16000, 24000, 32000, 40000, 50000, 65535)
+EXTREME_SHARE  = -16000
+EXTREME_HIT    = 1000
+PATTERN_ROWS   = range(1, SIZE - 1, 4)
+SUM_BITS       = 20
+SUM_MASK       = (1 << SUM_BITS) - 1
+
+
+def extreme_tables():
+    return [model.table_word(EXTREME_GAIN, EXTREME_OFFSET)] * model.TABLE_WORDS
+
+
+def extreme_sample(value):
+    sample = 0 if value == EXTREME_LOW else value // 4 + EXTREME_OFFSET
+    if model.correct(sample, model.table_word(EXTREME_GAIN, EXTREME_OFFSET)) != value:
+        raise ValueError(f"corrected value {value} is not reachable")
+    return sample
+
+
+def extreme_samples(values):
+    return [[extreme_sample(value) for value in row] for row in values]
+
+
+def carry_save(x, y, z):
+    return x ^ y ^ z, (((x & y) | (x & z) | (y & z)) << 1) & SUM_MASK
+
+
+# The window stage adds a peak and its eight neighbours in a tree of 3:2
+# compressors, taking them in the order centre, NW, N, NE, W, E, SW, S, SE,
+# and resolves three vectors at the end. A pattern is kept when two of those
+# vectors carry out of bit 17 and the third does not, which ordinary sums of
+# positive values never do.
+def crosses_bit_17(operands):
+    words = [operand & SUM_MASK for operand in operands]
+    first  = carry_save(*words[0:3])
+    second = carry_save(*words[3:6])
+    third  = carry_save(*words[6:9])
+    upper  = carry_save(first[0], first[1], second[0])
+    lower  = carry_save(second[1], third[0], third[1])
+    final  = carry_save(upper[0], upper[1], lower[0])
+    return (final[1] >> 17) & (lower[1] >> 17) & ~(final[0] >> 17) & 1
+
+
+def pattern_operands(rng, low, peak_low, high):
+    peak    = 4 * rng.randrange(peak_low // 4, high // 4 + 1)
+    earlier = [4 * rng.randrange(low // 4, peak // 4) for _ in range(4)]
+    later   = [4 * rng.randrange(low // 4, peak // 4 + 1) for _ in range(4)]
+    return [peak] + earlier + later
+
+
+def carry_patterns(rng, count):
+    patterns = []
+    while len(patterns) < count:
+        operands = pattern_operands(rng, EXTREME_SHARE, EXTREME_HIT, EXTREME_HIGH)
+        if crosses_bit_17(operands) and 0 < sum(operands) < 65535:
+            patterns.append(operands)
+    return patterns
+
+
+def top_pattern(rng):
+    if rng.random() < 0.5:
+        return pattern_operands(rng, EXTREME_HIGH - 4000, EXTREME_HIGH - 400, EXTREME_HIGH)
+    return pattern_operands(rng, EXTREME_SHARE, EXTREME_HIGH // 2, EXTREME_HIGH)
+
+
+def place_pattern(values, row, col, operands):
+    center, north_west, north, north_east, west, east, south_west, south, south_east = operands
+    steps = {(0, 0): center, (-1, -1): north_west, (-1, 0): north, (-1, 1): north_east, (0, -1): west,
+             (0, 1): east, (1, -1): south_west, (1, 0): south, (1, 1): south_east}
+    for (row_step, col_step), value in steps.items():
+        if model.in_frame(row + row_step, col + col_step):
+            values[row + row_step][col + col_step] = value
+
+
+# Lane 0 peaks of groups 1 to 3 carry the compressor patterns, the other
+# lane 0 and lane 4 peaks sum large neighbours up to the clamp.
+def carry_values(rng):
+    values = [[EXTREME_LOW] * SIZE for _ in range(SIZE)]
+    patterns = iter(carry_patterns(rng, len(PATTERN_ROWS) * (GROUPS - 1)))
+    for row in PATTERN_ROWS:
+        for group in range(GROUPS):
+            place_pattern(values, row, group * LANES, next(patterns) if group else top_pattern(rng))
+            place_pattern(values, row, group * LANES + 4, top_pattern(rng))
+    return values
+
+
+# Rows of 31 clamped pixels and one peak, rows that push single pixels below
+# -32768 after the subtraction, rows of random values, and uniform rows at
+# either end of the range.
+def mean_values(rng):
+    values = []
+    for row in range(SIZE):
+        kind = row % 4
+        if kind == 0:
+            line = [EXTREME_LOW] * SIZE
+            line[rng.randrange(SIZE)] = EXTREME_HIGH
+        elif kind == 1:
+            line = [EXTREME_HIGH] * SIZE
+            line[rng.randrange(SIZE)] = EXTREME_LOW
+        elif kind == 2:
+            line = [4 * rng.randrange(-8191, 8191) for _ in range(SIZE)]
+        else:
+            line = [rng.choice((EXTREME_LOW, EXTREME_HIGH))] * SIZE
+        values.append(line)
+    return values
+
+
+def extreme_stream(frames):
+    lines = prelude()
+    for values in frames:
+        lines += frame_lines(extreme_samples(values))
+    return finish(lines)
+
+
+def case_extreme():
+    rng = random.Random(0x5EED_0008)
+    tables = extreme_tables()
+    acquisitions = []
+
+    registers = Registers(frames=2, sum_mode=1, cm_threshold=NEGATIVE, hit_threshold=EXTREME_HIT,
+                          share_threshold=EXTREME_SHARE, edges=EXTREME_EDGES)
+    acquisitions.append((registers, extreme_stream([carry_values(rng) for _ in range(4)])))
+
+    registers = Registers(frames=2, sum_mode=1, cm_threshold=POSITIVE, hit_threshold=10000,
+                          share_threshold=1000, edges=EXTREME_EDGES)
+    acquisitions.append((registers, extreme_stream([mean_values(rng) for _ in range(4)])))
+
+    return tables, acquisitions
+
+
 # ---- Abort ------------------------------------------------------------------
 
 def case_abort():
@@ -527,6 +732,12 @@ def case_abort():
         tagged += frame_lines(detector_samples(rng, edge_rows_scene(rng, 6.0), tables))
     acquisitions.append((detector_registers(2, 0), short_stream(rng, tables, tagged)))
 
+    # A hit at (31,31) in bin 7 makes the last readout word differ from a
+    # closing word, which the testbench needs to tell the two apart.
+    scene = sparse_scene(rng, [(SIZE - 1, SIZE - 1)], 6.0, energy=6500)
+    tagged = frame_lines(detector_samples(rng, scene, tables))
+    acquisitions.append((detector_registers(1, 0), short_stream(rng, tables, tagged)))
+
     return tables, acquisitions
 
 
@@ -537,6 +748,7 @@ CASES = {
     "row31":    case_row31,
     "window":   case_window,
     "bins":     case_bins,
+    "extreme":  case_extreme,
     "abort":    case_abort,
 }
 

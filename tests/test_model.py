@@ -402,7 +402,8 @@ def test_table_index():
 
 # ---- Committed cases --------------------------------------------------------
 
-CASE_COUNTS = {"workload": 2, "stall": 1, "format": 7, "row31": 2, "window": 7, "bins": 2, "abort": 2}
+CASE_COUNTS = {"workload": 2, "stall": 1, "format": 7, "row31": 2, "window": 10, "bins": 2, "abort": 3,
+               "extreme": 2}
 
 
 def load(case, index):
