@@ -27,8 +27,11 @@ $(SYNTH_EXE) $(if $(4),,--run-record $(dir $(1))run_record.json) \
 endef
 
 # ---- Layout -----------------------------------------------------------------
-# The stock flow runs every step in the place-and-route tool.
-FLOW_TOOL_VARS := OPENROAD_EXE=$(PNR_EXE)
+# The stock flow runs every step in the place-and-route tool. Its tree builder
+# trades skew for slack unless a limit is given, and the limit of 0.39 ns (4%
+# of the core_clk period) keeps every register within 2% of the mean.
+CTS_TOOL_ARGS  := -max_skew 0.39
+FLOW_TOOL_VARS := OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)'
 
 # $(call run_layout_script,SCRIPT,LOG)
 define run_layout_script
