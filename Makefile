@@ -19,6 +19,7 @@ SRAMS        := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x51
 TECH_LEF  := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF  := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 SLOW_LIB  := $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TYP_LIB   := $(CELL_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 FAST_LIB  := $(CELL_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 SRAM_LIBS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_TT_1p8V_25C.lib)
@@ -57,13 +58,30 @@ always:
 # holds those pins to its own limit.
 VIEWS          := $(BUILD)/views
 SRAM_VIEW_LIBS := $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lib)
-export SRAM_VIEW_LIBS
+SRAM_VIEW_LEFS := $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lef)
+export SRAM_VIEW_LIBS SRAM_VIEW_LEFS
 
 $(VIEWS)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(VIEWS)
 	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
 
-views: $(SRAM_VIEW_LIBS)
+# The macro LEFs give no gate area, so the antenna check and repair would
+# pass any wire into them. Every input pin gets the area of a small gate.
+$(VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(VIEWS)
+	sed -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# The platform's layer map leaves out the metal fill, which would stream to
+# layers of no meaning. Fill goes to the kit's fill datatype (28) of each
+# metal's mask layer.
+STREAM_TECH := $(VIEWS)/sky130hd.lyt
+FILL_LAYERS := 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28'
+
+$(STREAM_TECH): $(PLATFORM_DIR)/sky130hd.lyt
+	@mkdir -p $(VIEWS)
+	sed -e "/<lefdef>/,/<\/lefdef>/ s|<layer-map>layer_map(|<layer-map>layer_map($(FILL_LAYERS);|" $< > $@
+
+views: $(SRAM_VIEW_LIBS) $(SRAM_VIEW_LEFS) $(STREAM_TECH)
 
 # ---- Synthesis --------------------------------------------------------------
 SYNTH_NETLIST := $(BUILD)/synth/evp.v
@@ -104,9 +122,10 @@ GROUTE_ODB    := $(BUILD)/groute/evp_groute.odb
 GROUTE_DEF    := $(BUILD)/groute/evp_groute.def
 
 # ---- Floorplan --------------------------------------------------------------
-$(STAMPS)/floorplan.sum: always | $(SYNTH_NETLIST)
+$(STAMPS)/floorplan.sum: always | $(SYNTH_NETLIST) $(SRAM_VIEW_LEFS)
 	$(call stamp,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_CONFIG) flow/floorplan.mk tools/tools.mk $(KIT_VIEWS) \
-	    flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl flow/scan_replace.tcl)
+	    $(SRAM_VIEW_LEFS) flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl flow/scan_replace.tcl \
+	    flow/route_layers.tcl)
 
 $(FLOORPLAN_ODB): $(STAMPS)/floorplan.sum | $(SRAM_VIEW_LIBS)
 	@mkdir -p $(FLOW_RESULTS)
@@ -118,7 +137,8 @@ floorplan: $(FLOORPLAN_ODB)
 
 # ---- Placement --------------------------------------------------------------
 $(STAMPS)/place.sum: always | $(FLOORPLAN_ODB)
-	$(call stamp,$(FLOORPLAN_ODB) $(FLOW_CONFIG) flow/place.mk flow/scan_stitch.tcl flow/capture_place.tcl)
+	$(call stamp,$(FLOORPLAN_ODB) $(FLOW_CONFIG) flow/place.mk flow/scan_stitch.tcl flow/capture_place.tcl \
+	    flow/tie_padding.tcl)
 
 $(PLACE_ODB): $(STAMPS)/place.sum
 	$(FLOW) do-place do-3_6_place_repair_timing
@@ -145,6 +165,135 @@ $(GROUTE_DEF): $(STAMPS)/groute.sum
 	python3 flow/slack_by_unit.py $(dir $@)groute_endpoints.rpt > $(dir $@)groute_units.rpt
 
 groute: $(PLACE_DEF) $(GROUTE_DEF)
+
+# ---- Clock tree -------------------------------------------------------------
+# The stock tree step starts from 3_place.odb, which holds the placement
+# before its timing repair, so the repaired placement is copied over it.
+CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
+CTS_DEF := $(BUILD)/cts/evp_cts.def
+
+$(STAMPS)/cts.sum: always | $(PLACE_ODB)
+	$(call stamp,$(PLACE_ODB) $(SDC_FILES) $(FLOW_CONFIG) flow/cts.mk tools/tools.mk \
+	    flow/clock_tree.tcl flow/tie_padding.tcl)
+
+$(CTS_ODB): $(STAMPS)/cts.sum
+	cp $(PLACE_ODB) $(FLOW_RESULTS)/3_place.odb
+	$(FLOW) do-cts
+
+$(STAMPS)/cts_report.sum: always | $(CTS_ODB)
+	$(call stamp,$(CTS_ODB) $(SDC_FILES) flow/stage_report.tcl)
+
+$(CTS_DEF): $(STAMPS)/cts_report.sum
+	@mkdir -p $(dir $@)
+	LAYOUT_ODB=$(CTS_ODB) LAYOUT_DEF=$@ REPORT_DIR=$(dir $@) REPORT_STAGE=cts REPORT_PARASITICS=placement \
+	    $(call run_layout_script,flow/stage_report.tcl,$(dir $@)cts_report.log)
+
+cts: $(CTS_DEF)
+
+# ---- Routing ----------------------------------------------------------------
+# Global route with its repairs and the antenna hook, then detailed route
+# with filler cells, each from the stock flow.
+GRT_ODB       := $(FLOW_RESULTS)/5_1_grt.odb
+GRT_DEF       := $(BUILD)/grt/evp_grt.def
+ROUTE_ODB     := $(FLOW_RESULTS)/5_route.odb
+ROUTE_DEF     := $(BUILD)/route/evp_route.def
+FLOW_REPORTS  := $(BUILD)/orfs/reports/sky130hd/evp/base
+ROUTE_SCRIPTS := flow/route.mk flow/route_setup.tcl flow/route_layers.tcl flow/antenna_repair.tcl \
+                 flow/tie_padding.tcl
+
+$(STAMPS)/grt.sum: always | $(CTS_ODB)
+	$(call stamp,$(CTS_ODB) $(ROUTE_SCRIPTS))
+
+$(GRT_ODB): $(STAMPS)/grt.sum
+	$(FLOW) do-5_1_grt
+
+$(STAMPS)/grt_report.sum: always | $(GRT_ODB)
+	$(call stamp,$(GRT_ODB) $(SDC_FILES) flow/stage_report.tcl)
+
+$(GRT_DEF): $(STAMPS)/grt_report.sum
+	@mkdir -p $(dir $@)
+	LAYOUT_ODB=$(GRT_ODB) LAYOUT_DEF=$@ REPORT_DIR=$(dir $@) REPORT_STAGE=grt REPORT_PARASITICS=global \
+	    $(call run_layout_script,flow/stage_report.tcl,$(dir $@)grt_report.log)
+	cp $(FLOW_REPORTS)/congestion.rpt $(dir $@)congestion.rpt
+
+$(STAMPS)/route.sum: always | $(GRT_ODB)
+	$(call stamp,$(GRT_ODB) $(ROUTE_SCRIPTS))
+
+$(ROUTE_ODB): $(STAMPS)/route.sum
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(STAMPS)/route_report.sum: always | $(ROUTE_ODB)
+	$(call stamp,$(ROUTE_ODB) $(SDC_FILES) flow/stage_report.tcl)
+
+$(ROUTE_DEF): $(STAMPS)/route_report.sum
+	@mkdir -p $(dir $@)
+	LAYOUT_ODB=$(ROUTE_ODB) LAYOUT_DEF=$@ REPORT_DIR=$(dir $@) REPORT_STAGE=route REPORT_PARASITICS=extracted \
+	    $(call run_layout_script,flow/stage_report.tcl,$(dir $@)route_report.log)
+	cp $(FLOW_REPORTS)/5_route_drc.rpt $(dir $@)route_drc.rpt
+
+route-global: $(PLACE_DEF) $(CTS_DEF) $(GRT_DEF)
+
+route-detail: route-global $(ROUTE_DEF)
+
+# ---- Fill and final ---------------------------------------------------------
+# Metal fill by the stock flow, then the final database, its DEF and timing
+# on extracted wires, and the GDS from that DEF.
+FILL_ODB   := $(FLOW_RESULTS)/6_1_fill.odb
+FINAL      := $(BUILD)/final
+FINAL_ODB  := $(FINAL)/evp.odb
+FINAL_DEF  := $(FINAL)/evp.def
+FINAL_GDS  := $(FINAL)/evp.gds
+CELL_GDS   := $(CELL_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+$(STAMPS)/fill.sum: always | $(ROUTE_ODB)
+	$(call stamp,$(ROUTE_ODB) flow/route.mk)
+
+$(FILL_ODB): $(STAMPS)/fill.sum
+	$(FLOW) do-6_1_fill do-6_1_fill.sdc
+
+$(STAMPS)/final.sum: always | $(FILL_ODB)
+	$(call stamp,$(FILL_ODB) $(SDC_FILES) flow/final.tcl flow/stage_report.tcl)
+
+$(FINAL_DEF): $(STAMPS)/final.sum
+	@mkdir -p $(FINAL)
+	LAYOUT_ODB=$(FILL_ODB) LAYOUT_OUT=$(FINAL_ODB) \
+	    $(call run_layout_script,flow/final.tcl,$(FINAL)/final.log)
+	LAYOUT_ODB=$(FINAL_ODB) LAYOUT_DEF=$@ REPORT_DIR=$(FINAL)/ REPORT_STAGE=final REPORT_PARASITICS=extracted \
+	    $(call run_layout_script,flow/stage_report.tcl,$(FINAL)/final_report.log)
+
+$(STAMPS)/gds.sum: always | $(FINAL_DEF) $(STREAM_TECH)
+	$(call stamp,$(FINAL_DEF) $(STREAM_TECH) $(CELL_GDS) flow/gds_merge.py)
+
+$(FINAL_GDS): $(STAMPS)/gds.sum
+	klayout -zz -rd tech=$(STREAM_TECH) -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_VIEW_LEFS))" \
+	    -rd gds="$(CELL_GDS)" -rd layout_def=$(FINAL_DEF) -rd top=evp -rd out=$@ \
+	    -r flow/gds_merge.py > $(FINAL)/gds_merge.log 2>&1
+
+final: route-detail $(FINAL_DEF)
+
+gds: final $(FINAL_GDS)
+
+# ---- Clock report -----------------------------------------------------------
+# One session a corner, each with that corner's library alone. CLOCK_ODB
+# picks another database, such as the tree stage's.
+CLOCK_ODB     ?= $(FINAL_ODB)
+CLOCK_DIR     := $(BUILD)/clock
+CORNER_LIB_slow    := $(SLOW_LIB)
+CORNER_LIB_typical := $(TYP_LIB)
+CORNER_LIB_fast    := $(FAST_LIB)
+
+clock-report: $(if $(filter $(FINAL_ODB),$(CLOCK_ODB)),final)
+	@mkdir -p $(CLOCK_DIR)
+	@status=0; \
+	for corner in slow typical fast; do \
+	    case $$corner in slow) lib=$(CORNER_LIB_slow);; typical) lib=$(CORNER_LIB_typical);; *) lib=$(CORNER_LIB_fast);; esac; \
+	    CLOCK_CORNER=$$corner CORNER_LIB=$$lib LAYOUT_ODB=$(CLOCK_ODB) CLOCK_REPORT=$(CLOCK_DIR)/clock_$$corner.rpt \
+	    CLOCK_SPEF=$(CLOCK_DIR)/clock_$$corner.spef \
+	        $(call run_layout_script,flow/clock_report.tcl,$(CLOCK_DIR)/clock_$$corner.log) || status=1; \
+	    if [ -s $(CLOCK_DIR)/clock_$$corner.rpt ]; then cat $(CLOCK_DIR)/clock_$$corner.rpt; \
+	    else echo "clock report $$corner: no report, see $(CLOCK_DIR)/clock_$$corner.log"; status=1; fi; \
+	    echo; \
+	done; exit $$status
 
 # ---- Checks -----------------------------------------------------------------
 early: $(PLACE_DEF)
@@ -177,3 +326,45 @@ ci-flow:
 	exit $$status
 
 .PHONY: floorplan place groute early check-floorplan pictures ci-flow
+
+# ---- Tests ------------------------------------------------------------------
+UNIT_TESTS := window front:pixel_in front:tables front:correct front:common_mode \
+              back:bin back:bank back:readout ctrl
+
+lint:
+	bash tests/lint.sh
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+unit:
+	@status=0; \
+	for test in $(UNIT_TESTS); do \
+	    script=$${test%%:*}; unit=$${test#*:}; [ "$$unit" = "$$test" ] && unit=; \
+	    echo "== unit $$test"; \
+	    bash tests/unit/run_$$script.sh $$unit > $(BUILD)/../unit_$${test/:/_}.log 2>&1 || status=1; \
+	    tail -n 1 $(BUILD)/../unit_$${test/:/_}.log; \
+	done; exit $$status
+
+xcheck:
+	bash tools/poppy_xcheck.sh
+
+bench:
+	signoff run signoff/evp.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench
+
+# Every part runs even when an earlier one fails; the last line counts them.
+CI_PARTS := lint model-test unit xcheck bench ci-flow scan-sim eqcheck
+
+ci:
+	@mkdir -p $(BUILD); passed=0; failed=0; \
+	for part in $(CI_PARTS); do \
+	    echo "==== $$part"; \
+	    if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "==== $$part failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: lint model-test unit xcheck bench ci
+
+include tests/netlist_checks.mk

@@ -15,9 +15,10 @@ export SDC_FILE            = $(EVP_ROOT)/constraints/evp_flow.sdc
 
 # ---- Libraries --------------------------------------------------------------
 # Setup is repaired at the slow corner and hold at the fast one. The memory
-# views are the flow's copies without the 0.04 ns pin limit.
-export ADDITIONAL_LEFS = $(EVP_KIT)/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
-                         $(EVP_KIT)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+# views are the flow's copies, the Liberty without the 0.04 ns pin limit and
+# the LEF with a gate area on each input pin.
+export ADDITIONAL_LEFS = $(EVP_ROOT)/build/evp/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+                         $(EVP_ROOT)/build/evp/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 export ADDITIONAL_LIBS = $(EVP_ROOT)/build/evp/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib \
                          $(EVP_ROOT)/build/evp/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 export CORNERS         = slow fast
@@ -36,3 +37,5 @@ export MIN_CLK_ROUTING_LAYER = met3
 # reruns that stage and those after it only.
 include $(EVP_ROOT)/flow/floorplan.mk
 include $(EVP_ROOT)/flow/place.mk
+include $(EVP_ROOT)/flow/cts.mk
+include $(EVP_ROOT)/flow/route.mk

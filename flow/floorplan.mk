@@ -13,6 +13,7 @@ export MACRO_PLACE_HALO    = 0 0
 export TAPCELL_TCL         = $(EVP_ROOT)/flow/tapcell.tcl
 export PDN_TCL             = $(EVP_ROOT)/flow/pdn.tcl
 export IO_CONSTRAINTS      = $(EVP_ROOT)/flow/pins.tcl
+export FASTROUTE_TCL       = $(EVP_ROOT)/flow/route_layers.tcl
 export POST_FLOORPLAN_TCL  = $(EVP_ROOT)/flow/scan_replace.tcl
 export FLOW_SDC_FILE       = $(EVP_ROOT)/constraints/evp_flow.sdc
 

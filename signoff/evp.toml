@@ -5,10 +5,15 @@
 include = "signoff/evp.limits.toml"
 design  = "design.json"
 
+# A frozen copy of a layout can be judged with -D layout=DIR -D synth=FILE.
+[vars]
+layout = "build/evp/final"
+synth  = "build/evp/synth/evp.v"
+
 [files]
-synth = "build/evp/synth/evp.v"
-def   = "build/evp/final/evp.def"
-gds   = "build/evp/final/evp.gds"
+synth = "$synth"
+def   = "$layout/evp.def"
+gds   = "$layout/evp.gds"
 
 # ---- Modes ------------------------------------------------------------------
 [[mode]]
@@ -20,12 +25,16 @@ name = "shift"
 sdc  = ["constraints/evp_shift.sdc"]
 
 # ---- Memory macros ----------------------------------------------------------
+# The layout reads run-time copies of the kit's LEFs with a gate area on each
+# input pin (make views), so that the antenna repair protects those pins.
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/evp/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/evp/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 # ---- Crossings --------------------------------------------------------------
@@ -77,3 +86,14 @@ reason = "scan flops are swapped and stitched after the floorplan"
 [[timing.macro_pin]]
 name   = ["*/addr0", "*/addr1", "*/wmask0"]
 reason = "the macros' 0.04 ns transition limit is below any cell's output, so these pins are held to the SDC's limit"
+
+# ---- Structure --------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]"]
+reason = "APB addresses are word aligned and the byte offset is ignored, as the interface description states"
+
+# ---- Register matching ------------------------------------------------------
+[[retimed]]
+registers = ["u_window.*", "u_common_mode.*", "cm_valid", "cm_tag", "cm_row_good"]
+reason    = "synthesis exchanges the equal carry-save operand registers and joins the metadata delay lines of these units, which the register match can't pair; the layout netlist is proved equal to the RTL by make eqcheck"
