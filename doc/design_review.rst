@@ -93,8 +93,9 @@ The findings are listed below, the most serious first.
      - The outline follows from (2H - 20)(H - 20) = area / 0.58, first a
        3,760 x 1,880 um die, with the channels taken from the 629 um left.
        It is fixed at RTL freeze from the placed figures.
-     - floorplan check, make check-floorplan (missing), die area goal at
-       freeze (missing)
+     - floorplan check (make check-floorplan, utilization open at 51.3%),
+       outline fixed at freeze (specification section 8.1); the die area
+       goal is not yet in the locked limits
    * - DR-8
      - A stage between scan flops leaves about 7.9 ns of logic at the slow
        corner. The planned second window stage held a four-level carry-save
@@ -104,8 +105,8 @@ The findings are listed below, the most serious first.
      - Each stage is planned for 7.5 ns of logic. The comparisons, flags and
        sum of the window take four stages, with the carry-save tree split
        over two.
-     - placed timing at ss_100C_1v60 in the flow run make place, sign-off
-       timing
+     - placed timing at ss_100C_1v60 (r05, +1.352 ns), sign-off slack
+       (r06, +1.353 ns)
    * - DR-9
      - At R0 port 0 uses the bottom and left edges and port 1 the top and
        right edges, with addr1[8:7] of a bank on the bottom edge. Port 0 of
@@ -116,8 +117,8 @@ The findings are listed below, the most serious first.
        gap beside the port 0 edge of its bank, alternate columns are
        mirrored, and the bottom channel is sized for port 0 of row A. Soft
        blockages stay out of the places of the update logic.
-     - congestion and overflow in the flow run make groute, router DRC at
-       the first full route (missing)
+     - congestion and overflow at global route (r05, 152 tracks), router
+       and DRC checks of sign-off at the first full route (r06, none)
    * - DR-10
      - dout0 and dout1 allow 27.56 fF. A 150 um met3 route at maximum RC is
        about 36 fF with the flop input, and 150 um of met4 exceeds the limit
@@ -125,7 +126,8 @@ The findings are listed below, the most serious first.
      - medium
      - Each capture register stands within 100 um of route of its pin, or
        the pin gets a buffer that the read budget counts.
-     - electrical check of sign-off on the frozen and ECO databases
+     - electrical check of sign-off on the frozen database (r06, pass);
+       the ECO database is not built yet
    * - DR-11
      - SHARE_THRESHOLD = -32,768 with padded neighbours at -32,768. All
        border peaks are shared, so rejecting mode drops them all, and summing

@@ -686,6 +686,30 @@ die with a 3,740 x 1,860 um core (6.956 mm2, 58.1% utilization). At RTL
 freeze the same formula is applied to the placed cell and tap area, and the
 outline is then fixed (DR-7).
 
+The first synthesis gave about a third of the estimated cells, so the first
+outline is filled to only 51.3% (sign-off run r06). The layout of r06 holds
+3.039 mm2 of macros, 0.463 mm2 of cells and about 0.061 mm2 of tap cells,
+3.563 mm2 in all. The formula then asks for a 6.143 mm2 core and gives
+H = 1,767.6 um, which is rounded up to the fixed outline below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outline
+     - Die (um)
+     - Core (um)
+   * - First outline
+     - 3,760 x 1,880
+     - 3,740 x 1,860
+   * - Fixed at RTL freeze
+     - 3,536 x 1,768 (6,251,648 um2)
+     - 3,516 x 1,748 (57.97%)
+
+The fixed outline is 112 um lower than the first one. The bands of section
+8.2 keep their macro rows and channels, and the logic band is reduced from
+350 um to about 238 um, which its 0.46 mm2 of cells fill to about half.
+
 8.2 Bands
 ---------
 
@@ -912,3 +936,13 @@ has no partition, and its flat timing is that of the sign-off run itself.
 The late kit-update ECO is signed off by a separate configuration,
 signoff/evp_eco.toml, which includes the same limits and adds a [frozen]
 table and the targets of the ECO.
+
+12 RTL freeze
+=============
+
+The RTL is frozen at the sources of commit ad97317, after the first whole
+sign-off run (r06) of its layout. Every later change of ``rtl/`` needs a
+reason from a sign-off report, a review finding or a failing test, and its
+commit names that reason. The outline is fixed at the same point, as
+section 8.1 gives it. From freeze on, CI also holds the testbench to the
+coverage bar of 90% of lines and branches (r06 reached 99.5% and 98.8%).

@@ -9,3 +9,4 @@ r03_density_0.40,2026-12-23,,groute,0.486,0.000,0.311,308,,3529461,50.7
 r03_density_0.30,2026-12-23,,groute,0.492,0.000,,512,,,
 r04_halo_row_cuts,2026-12-23,,groute,0.640,0.000,0.289,152,,3522449,50.6
 r05_baseline,2026-12-23,,groute,0.640,0.000,0.289,152,,3522449,50.6
+r06_signoff,2026-12-23,0d3e259,signoff,1.353,0.000,0.057,0,0,3562995,51.3
