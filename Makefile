@@ -295,6 +295,12 @@ clock-report: $(if $(filter $(FINAL_ODB),$(CLOCK_ODB)),final)
 	    echo; \
 	done; exit $$status
 
+# ---- Hold share -------------------------------------------------------------
+HOLD_DEF ?= $(FINAL_DEF)
+
+hold-share: $(if $(filter $(FINAL_DEF),$(HOLD_DEF)),final)
+	python3 flow/hold_share.py --def $(HOLD_DEF) --lef $(CELL_LEF) $(SRAM_VIEW_LEFS)
+
 # ---- Checks -----------------------------------------------------------------
 early: $(PLACE_DEF)
 	signoff run signoff/evp.toml --early $(PLACE_DEF) --out build/signoff_early
