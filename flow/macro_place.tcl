@@ -87,16 +87,3 @@ foreach x $column_x {
         $blockage setSoft
     }
 }
-
-# ---- Centre gap -------------------------------------------------------------
-# Global placement packed the register file and its buffers into the gap
-# between banks 2 and 4, where the port 1 pins of both banks and the traffic
-# between the logic band and the bins already meet, and global route then
-# overflowed met2 there. A soft blockage over that gap in bank row B sends
-# the logic to the open bands.
-set gap_lo [expr {[lindex $column_x 1] + $bank_width + $halo}]
-set gap_hi [expr {[lindex $column_x 2] - $halo}]
-set blockage [odb::dbBlockage_create $block \
-    [expr {round($gap_lo * $dbu)}] [expr {round($row_b_y * $dbu)}] \
-    [expr {round($gap_hi * $dbu)}] [expr {round(($row_b_y + 416.54) * $dbu)}]]
-$blockage setSoft
