@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # Makefile
-# Build of the evp block from RTL to global route
+# Build of the evp block from RTL to GDS
 # -----------------------------------------------------------------------------
 
 SHELL         := /bin/bash
@@ -174,7 +174,7 @@ CTS_DEF := $(BUILD)/cts/evp_cts.def
 
 $(STAMPS)/cts.sum: always | $(PLACE_ODB)
 	$(call stamp,$(PLACE_ODB) $(SDC_FILES) $(FLOW_CONFIG) flow/cts.mk tools/tools.mk \
-	    flow/clock_tree.tcl flow/tie_padding.tcl)
+	    flow/clock_tree.tcl flow/clock_sinks.tcl flow/tie_padding.tcl)
 
 $(CTS_ODB): $(STAMPS)/cts.sum
 	cp $(PLACE_ODB) $(FLOW_RESULTS)/3_place.odb
@@ -188,7 +188,7 @@ $(CTS_DEF): $(STAMPS)/cts_report.sum
 	LAYOUT_ODB=$(CTS_ODB) LAYOUT_DEF=$@ REPORT_DIR=$(dir $@) REPORT_STAGE=cts REPORT_PARASITICS=placement \
 	    $(call run_layout_script,flow/stage_report.tcl,$(dir $@)cts_report.log)
 
-cts: $(CTS_DEF)
+cts: $(PLACE_DEF) $(CTS_DEF)
 
 # ---- Routing ----------------------------------------------------------------
 # Global route with its repairs and the antenna hook, then detailed route
@@ -276,17 +276,15 @@ gds: final $(FINAL_GDS)
 # ---- Clock report -----------------------------------------------------------
 # One session a corner, each with that corner's library alone. CLOCK_ODB
 # picks another database, such as the tree stage's.
-CLOCK_ODB     ?= $(FINAL_ODB)
-CLOCK_DIR     := $(BUILD)/clock
-CORNER_LIB_slow    := $(SLOW_LIB)
-CORNER_LIB_typical := $(TYP_LIB)
-CORNER_LIB_fast    := $(FAST_LIB)
+CLOCK_ODB ?= $(FINAL_ODB)
+CLOCK_DIR := $(BUILD)/clock
 
 clock-report: $(if $(filter $(FINAL_ODB),$(CLOCK_ODB)),final)
 	@mkdir -p $(CLOCK_DIR)
 	@status=0; \
 	for corner in slow typical fast; do \
-	    case $$corner in slow) lib=$(CORNER_LIB_slow);; typical) lib=$(CORNER_LIB_typical);; *) lib=$(CORNER_LIB_fast);; esac; \
+	    case $$corner in slow) lib=$(SLOW_LIB);; typical) lib=$(TYP_LIB);; *) lib=$(FAST_LIB);; esac; \
+	    rm -f $(CLOCK_DIR)/clock_$$corner.rpt; \
 	    CLOCK_CORNER=$$corner CORNER_LIB=$$lib LAYOUT_ODB=$(CLOCK_ODB) CLOCK_REPORT=$(CLOCK_DIR)/clock_$$corner.rpt \
 	    CLOCK_SPEF=$(CLOCK_DIR)/clock_$$corner.spef \
 	        $(call run_layout_script,flow/clock_report.tcl,$(CLOCK_DIR)/clock_$$corner.log) || status=1; \
@@ -300,6 +298,51 @@ HOLD_DEF ?= $(FINAL_DEF)
 
 hold-share: $(if $(filter $(FINAL_DEF),$(HOLD_DEF)),final)
 	python3 flow/hold_share.py --def $(HOLD_DEF) --lef $(CELL_LEF) $(SRAM_VIEW_LEFS)
+
+# ---- Route check ------------------------------------------------------------
+# The routed layout after fill and supply connection, in each sign-off mode.
+CHECK_ODB ?= $(FINAL_ODB)
+CHECK_DIR := $(BUILD)/check
+
+route-check: $(if $(filter $(FINAL_ODB),$(CHECK_ODB)),final)
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	for mode in func shift; do \
+	    CHECK_MODE=$$mode LAYOUT_ODB=$(CHECK_ODB) PENDING_FILE=signoff/pending \
+	    ROUTE_DRC=$(BUILD)/route/route_drc.rpt CHECK_SPEF=$(CHECK_DIR)/check_$$mode.spef \
+	        $(call run_layout_script,flow/route_check.tcl,$(CHECK_DIR)/check_$$mode.log) || status=1; \
+	    grep -E '^(slack|open|FAIL|route check)' $(CHECK_DIR)/check_$$mode.log \
+	        || { echo "route check $$mode: no verdict, see $(CHECK_DIR)/check_$$mode.log"; status=1; }; \
+	done; exit $$status
+
+# ---- Routed pictures --------------------------------------------------------
+# The congestion of the global route, read before detailed routing, and the
+# routed layout without the supply grid. The width keeps the routed picture
+# under 300 KB.
+route-pictures: $(GRT_DEF) $(ROUTE_DEF)
+	@mkdir -p $(PICTURES)
+	python3 flow/congestion_map.py --def $(GRT_DEF) --congestion $(BUILD)/grt/congestion.rpt \
+	    --out $(PICTURES)/evp_grt_congestion.png
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ROUTE_DEF) PICTURE=$(PICTURES)/evp_routed.png PICTURE_WIDTH=800 \
+	    SRAM_LEFS="$(SRAM_VIEW_LEFS)" openroad -no_init -threads $(THREADS) -exit flow/picture.tcl \
+	    > $(PICTURES)/routed_picture.log 2>&1
+	test -s $(PICTURES)/evp_routed.png && test -s $(PICTURES)/evp_grt_congestion.png
+
+route: gds route-pictures
+
+# ---- Route CI ---------------------------------------------------------------
+# The full-size flow through detailed route and fill, then the project's own
+# checks of the routed layout. Each part runs even when an earlier one fails.
+ci-route:
+	@status=0; \
+	$(MAKE) --no-print-directory final        || status=1; \
+	$(MAKE) --no-print-directory route-check  || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory hold-share   || status=1; \
+	exit $$status
+
+.PHONY: cts route-global route-detail final gds clock-report hold-share route-check route-pictures \
+        route ci-route
 
 # ---- Checks -----------------------------------------------------------------
 early: $(PLACE_DEF)

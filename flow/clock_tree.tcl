@@ -102,7 +102,8 @@ proc ::stage_outputs {net} {
 # their branches. Each pin whose late arrival lies more than the tolerance off
 # the mean of the registers that load and capture it is tried on the five
 # free tree nets within reach whose loads come closest to that mean, and
-# stays on whichever net, its own included, gives the smallest offset.
+# stays on whichever net, its own included, gives the smallest offset without
+# delaying that net's own loads by more than the limit above.
 set moved 0
 foreach macro $macros {
     foreach port {0 1} {
@@ -183,6 +184,7 @@ foreach macro $macros {
             foreach iterm [$own_net getITerms] {
                 odb::dbInst_destroy [$iterm getInst]
             }
+            dict unset tree_nets $own_net
             odb::dbNet_destroy $own_net
         }
         utl::info FLW 954 [format "%s, moved to %s at %6.3f ns" $label [$best getName] $after]

@@ -15,7 +15,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # ---- Memory clock balance ---------------------------------------------------
 # Largest offset of a macro clock pin from the mean of its registers (ns),
-# and the reach within which it may be moved to another leaf net (um).
+# and the reach within which it may be moved to another net of the tree (um).
 export SRAM_CLOCK_TOLERANCE   = 0.05
 export SRAM_CLOCK_REACH       = 300
 

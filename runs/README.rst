@@ -2,13 +2,20 @@ Run records of the evp block
 ============================
 
 Each run that decided something has a record here, and ``runs.csv`` holds
-one line for every run. WNS, TNS and hold are functional mode at
-ss_100C_1v60 with ideal clocks, at the stage named, and overflow is that of
-the trial global route in tracks. Area is the placed area with the macros,
-and utilization counts cells, taps and macros over the core. Empty fields
-were not recorded in that run, and no run has reached detailed routing, so
-the DRC count is empty throughout. The commit is filled in when the run's
-sources are committed.
+one line for every run. WNS and TNS are functional mode at ss_100C_1v60 at
+the stage named. Up to placement the clocks are ideal and hold is taken at
+the same corner. From the clock tree on the clocks are propagated and hold
+is taken at ff_n40C_1v95, and routed stages are extracted (the sign-off
+lines with sign-off's own extraction). Overflow is that of global route in
+tracks, and DRC counts the router's markers. Area is the design area with
+the macros, and utilization counts cells, taps and macros over the core.
+Empty fields were not recorded in that run. The commit is filled in when the
+run's sources are committed.
 
 ``evp_placed.png`` is the placed design of r05 by cell density, made by
 ``make pictures`` with flow/placement_map.py.
+
+``evp_grt_congestion.png`` is the overflow of the r09 global route over the
+macros, read before detailed routing, and ``evp_routed.png`` the routed
+layout of r09 without the supply grid. Both are made by
+``make route-pictures``, with flow/congestion_map.py and flow/picture.tcl.

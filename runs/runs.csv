@@ -10,3 +10,17 @@ r03_density_0.30,2026-12-23,,groute,0.492,0.000,,512,,,
 r04_halo_row_cuts,2026-12-23,,groute,0.640,0.000,0.289,152,,3522449,50.6
 r05_baseline,2026-12-23,,groute,0.640,0.000,0.289,152,,3522449,50.6
 r06_signoff,2026-12-23,0d3e259,signoff,1.353,0.000,0.057,0,0,3562995,51.3
+r07a_tree_limit_0.3,2026-12-23,,cts,1.100,0.000,-0.070,,,,
+r07b_tree_limit_0.2,2026-12-23,,cts,0.610,0.000,-0.150,,,,
+r07c_macro_pins_on_branches,2026-12-23,,final,1.329,0.000,0.098,103,0,,
+r08a_first_route,2026-12-23,,grt,1.117,0.000,0.149,727,,,
+r08b_centre_gap_blockage,2026-12-23,,grt,0.526,0.000,0.150,947,,,
+r08c_placer_reads_reductions,2026-12-23,,grt,1.199,0.000,0.119,1232,,,
+r08d_cell_padding_2,2026-12-23,,grt,1.273,0.000,0.142,135,,,
+r08e_cell_padding_3,2026-12-23,,grt,0.809,0.000,0.126,130,,,
+r09_routed_baseline,2026-12-23,,place,1.413,0.000,0.291,,,3535513,50.9
+r09_routed_baseline,2026-12-23,,cts,1.230,0.000,0.146,,,3548969,51.1
+r09_routed_baseline,2026-12-23,,grt,0.944,0.000,0.150,134,,3553705,51.2
+r09_routed_baseline,2026-12-23,,route,1.103,0.000,0.119,,0,3553792,51.2
+r09_routed_baseline,2026-12-23,,final,1.084,0.000,0.119,,0,3553792,51.2
+r09_routed_baseline,2026-12-23,,signoff,0.955,0.000,0.061,,0,3553792,51.2
