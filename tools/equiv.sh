@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
 # -----------------------------------------------------------------------------
-# eqcheck.sh
+# equiv.sh
 # Equivalence of an evp netlist against the RTL
 # -----------------------------------------------------------------------------
 
 set -euo pipefail
 
-usage="usage: eqcheck.sh synth|layout NETLIST STAGE_DIR WORK_DIR"
+usage="usage: equiv.sh synth|layout NETLIST STAGE_DIR WORK_DIR"
 kind=${1:?$usage}
 netlist=${2:?$usage}
 shown=$netlist
