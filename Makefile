@@ -396,13 +396,13 @@ unit:
 	done; exit $$status
 
 xcheck:
-	bash tools/poppy_xcheck.sh
+	bash tools/xcheck_sim.sh
 
 bench:
 	signoff run signoff/evp.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 # Every part runs even when an earlier one fails; the last line counts them.
-CI_PARTS := lint model-test unit xcheck bench ci-flow scan-sim eqcheck
+CI_PARTS := lint model-test unit xcheck bench ci-flow ci-route scan-sim equiv
 
 ci:
 	@mkdir -p $(BUILD); passed=0; failed=0; \

@@ -31,7 +31,7 @@ reason. The registers that the rtl check could not pair lie in the window
 and common-mode units only. Synthesis exchanges equal carry-save operand
 registers there and joins the window's metadata delay line with the one of
 common mode, and each unpaired register makes its fan-out differ too. The
-equivalence check of the layout netlist (``make eqcheck``) proves the
+equivalence check of the layout netlist (``make equiv``) proves the
 netlist equal to the RTL, so the two units are listed under ``[[retimed]]``
 and rest on the random runs of the rtl check.
 

@@ -96,4 +96,4 @@ reason = "APB addresses are word aligned and the byte offset is ignored, as the 
 # ---- Register matching ------------------------------------------------------
 [[retimed]]
 registers = ["u_window.*", "u_common_mode.*", "cm_valid", "cm_tag", "cm_row_good"]
-reason    = "synthesis exchanges the equal carry-save operand registers and joins the metadata delay lines of these units, which the register match can't pair; the layout netlist is proved equal to the RTL by make eqcheck"
+reason    = "synthesis exchanges the equal carry-save operand registers and joins the metadata delay lines of these units, which the register match can't pair; the layout netlist is proved equal to the RTL by make equiv"

@@ -18,7 +18,7 @@ CHECK_DEF      ?= $(firstword $(wildcard $(FINAL_DEF)) $(PLACE_DEF))
 LAYOUT_NETLIST := $(NETCHECK)/layout/evp.v
 CHECK_NETLIST  ?= $(LAYOUT_NETLIST)
 
-scan-sim eqcheck: THREADS := 4
+scan-sim equiv: THREADS := 4
 
 # ---- Layout netlist ---------------------------------------------------------
 # Written again on every call, since it takes under a second and can never
@@ -48,11 +48,11 @@ scan-sim:
 # Both netlists are proved even when the first fails.
 EQUIV_DIR := $(NETCHECK)/equiv
 
-eqcheck:
+equiv:
 	$(write_layout_netlist)
 	@status=0; \
-	bash tools/eqcheck.sh synth $(SYNTH_NETLIST) $(SYNTH_STAGES) $(EQUIV_DIR)/synth || status=1; \
-	bash tools/eqcheck.sh layout $(CHECK_NETLIST) $(SYNTH_STAGES) $(EQUIV_DIR)/layout || status=1; \
+	bash tools/equiv.sh synth $(SYNTH_NETLIST) $(SYNTH_STAGES) $(EQUIV_DIR)/synth || status=1; \
+	bash tools/equiv.sh layout $(CHECK_NETLIST) $(SYNTH_STAGES) $(EQUIV_DIR)/layout || status=1; \
 	exit $$status
 
-.PHONY: scan-sim eqcheck
+.PHONY: scan-sim equiv
