@@ -416,4 +416,34 @@ ci:
 
 .PHONY: lint model-test unit xcheck bench ci
 
+# ---- Sign-off ---------------------------------------------------------------
+# A clean rebuild of evp to GDS, the sign-off command on it, and the
+# project's own checks of what sign-off does not trace. It runs outside CI,
+# takes about half an hour and needs about 30 GB under build/. Every part
+# runs even when an earlier one fails, and the last line counts them.
+# SIGNOFF_ARGS adds options, such as --record after a change of figures.
+SIGNOFF_OUT   := build/signoff
+SIGNOFF_ARGS  ?=
+SIGNOFF_PARTS := xcheck check-floorplan scan-sim equiv route-check clock-report hold-share
+
+signoff:
+	@rm -rf $(BUILD) build/netcheck $(SIGNOFF_OUT)
+	@passed=0; failed=0; \
+	echo "==== gds"; \
+	if $(MAKE) --no-print-directory gds; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "==== gds failed"; fi; \
+	echo "==== signoff run"; \
+	if signoff run signoff/evp.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1; \
+	then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "==== signoff run failed"; fi; \
+	tail -n 3 $(SIGNOFF_OUT).log; \
+	for part in $(SIGNOFF_PARTS); do \
+	    echo "==== $$part"; \
+	    if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "==== $$part failed"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: signoff
+
 include tests/netlist_checks.mk

@@ -706,17 +706,22 @@ H = 1,767.6 um, which is rounded up to the fixed outline below.
      - 3,536 x 1,768 (6,251,648 um2)
      - 3,516 x 1,748 (57.97%)
 
-The fixed outline is 112 um lower than the first one. The bands of section
-8.2 keep their macro rows and channels, and the logic band is reduced from
-350 um to about 238 um, which its 0.46 mm2 of cells fill to about half.
+The fixed outline is 112 um lower and 224 um narrower than the first one.
+The bands of section 8.2 keep their macro rows and channels, and the logic
+band is reduced from 350 um to 237.3 um. The columns of section 8.3 move
+closer together. The first layout of the fixed outline is placed at 57.3%
+(floorplan check) and ends at 57.7% after the tree, repair and routing
+(clock report), both run r10.
 
 8.2 Bands
 ---------
 
 The data flow runs from the pixel pins on the top edge to the readout and
 APB pins on the bottom edge. The core is stacked in the bands listed below,
-from the bottom. The macro rows take 1,230.58 um of the core height, and the
-629 um that remain form the channels, with the halos inside them.
+from the bottom, for the fixed outline. The macro rows take 1,230.58 um of
+the 1,748 um core height, and the 517.42 um that remain form the channels,
+with the halos inside them. The first outline had a logic band of 350 um and
+a top channel of 89 um.
 
 .. list-table::
    :header-rows: 1
@@ -738,16 +743,18 @@ from the bottom. The macro rows take 1,230.58 um of the core height, and the
      - 416.54
      - Banks 0, 2, 4, 6, port 0 facing down
    * - Logic band
-     - 350
+     - 237.3
      - Correction, common mode, window, binning
    * - Table row
      - 397.50
      - Tables 0 to 3, port 0 facing down
    * - Top channel
-     - 89
+     - 87.4
      - Pixel pins, input registers, port 1 of the tables
 
-The bands add up to 1,859.58 um.
+The bands add up to 1,748 um. The bottom channel is 91.76 um and channel C1
+100.96 um; the top edge of each macro row lies 0.8 um above a multiple of
+6.9 um, the gcell pitch of global route.
 
 8.3 Columns
 -----------
@@ -776,8 +783,9 @@ orientation.
      - 1
      - csb1, the other address bits
 
-The banks stand in four columns at a pitch of about 950 um, which leaves
-gaps of about 270 um between them and about 100 um at the sides. Column j
+The banks stand in four columns at a pitch of 896.3 um, which leaves gaps
+of 213.2 um between them and 72 um at the sides of the core (first outline:
+952.3, 269.2 and 100 um). Column j
 holds banks 2j and 2j + 1 under table j, so each lane pair runs straight down
 from its table to its banks. Alternate columns are mirrored about the
 vertical axis, so that the port 0 edges of two columns face one gap and their

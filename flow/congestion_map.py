@@ -37,7 +37,7 @@ def main():
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    dbu, die, macros = 1000.0, (3760.0, 1880.0), []
+    dbu, die, macros = 1000.0, (3536.0, 1768.0), []
     with open(arguments.def_file) as text:
         for line in text:
             if line.startswith("UNITS"):

@@ -11,13 +11,13 @@ set dbu   [$block getDbUnitsPerMicron]
 # sky130hd, where 2.5 and 3.6 um overflowed.
 set row_a_y 101.76
 set row_b_y 619.26
-set table_y 1383.50
+set table_y 1273.10
 
 # ---- Columns ----------------------------------------------------------------
-# Left edges of the four bank columns at a pitch of 952.3 um. Columns 0 and 2
-# are mirrored, so that the port 0 edges of columns 0 and 1 (and 2 and 3)
-# face each other across one gap.
-set column_x     {110.00 1062.30 2014.60 2966.90}
+# Left edges of the four bank columns at a pitch of 896.3 um, 72 um in from
+# the core's sides. Columns 0 and 2 are mirrored, so that the port 0 edges
+# of columns 0 and 1 (and 2 and 3) face each other across one gap.
+set column_x     {82.00 978.30 1874.60 2770.90}
 set column_orient {MY R0 MY R0}
 set bank_width   683.10
 set table_width  479.78

@@ -49,7 +49,7 @@ def main():
     sizes = read_sizes(arguments.lef)
     scale = arguments.scale
 
-    dbu, die, cells, macros, pins = 1000.0, (3760.0, 1880.0), [], [], []
+    dbu, die, cells, macros, pins = 1000.0, (3536.0, 1768.0), [], [], []
     section = None
     with open(arguments.def_file) as text:
         for line in text:

@@ -10,7 +10,7 @@ import sys
 from collections import defaultdict
 
 # ---- Targets ----------------------------------------------------------------
-DIE            = (3760.0, 1880.0)
+DIE            = (3536.0, 1768.0)
 CORE_MARGIN    = 10.0
 SNAP           = 3.0
 UTILIZATION    = (55.0, 61.0)
