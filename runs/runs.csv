@@ -24,3 +24,7 @@ r09_routed_baseline,2026-12-23,,grt,0.944,0.000,0.150,134,,3553705,51.2
 r09_routed_baseline,2026-12-23,,route,1.103,0.000,0.119,,0,3553792,51.2
 r09_routed_baseline,2026-12-23,,final,1.084,0.000,0.119,,0,3553792,51.2
 r09_routed_baseline,2026-12-23,,signoff,0.955,0.000,0.061,,0,3553792,51.2
+r10_fixed_outline,2026-12-23,f5226dc,place,,,,,,3524157,57.3
+r10_fixed_outline,2026-12-23,f5226dc,grt,,,,1522,,,
+r10_fixed_outline,2026-12-23,f5226dc,final,1.061,0.000,0.137,,0,,57.7
+r10_fixed_outline,2026-12-23,f5226dc,signoff,1.058,0.000,0.118,,3,3494327,57.7
