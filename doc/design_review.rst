@@ -93,9 +93,9 @@ The findings are listed below, the most serious first.
      - The outline follows from (2H - 20)(H - 20) = area / 0.58, first a
        3,760 x 1,880 um die, with the channels taken from the 629 um left.
        It is fixed at RTL freeze from the placed figures.
-     - floorplan check (make check-floorplan, utilization open at 51.3%),
-       outline fixed at freeze (specification section 8.1); the die area
-       goal is not yet in the locked limits
+     - floorplan check (make check-floorplan), 51.3% on the first outline
+       (r06) and 57.3% on the outline fixed at freeze (r10, specification
+       section 8.1); the die area goal is not in the locked limits
    * - DR-8
      - A stage between scan flops leaves about 7.9 ns of logic at the slow
        corner. The planned second window stage held a four-level carry-save
@@ -117,8 +117,10 @@ The findings are listed below, the most serious first.
        gap beside the port 0 edge of its bank, alternate columns are
        mirrored, and the bottom channel is sized for port 0 of row A. Soft
        blockages stay out of the places of the update logic.
-     - congestion and overflow at global route (r05, 152 tracks), router
-       and DRC checks of sign-off at the first full route (r06, none)
+     - congestion and overflow at global route (r05, 152 tracks; r10 on
+       the fixed outline, 1,522 tracks over the adjusted capacity), router
+       and DRC checks of sign-off (r06, none; r10, no router violation and
+       three npc.2 markers between abutted cells, see runs/r10)
    * - DR-10
      - dout0 and dout1 allow 27.56 fF. A 150 um met3 route at maximum RC is
        about 36 fF with the flop input, and 150 um of met4 exceeds the limit

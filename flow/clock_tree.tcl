@@ -104,7 +104,56 @@ proc ::stage_outputs {net} {
 # free tree nets within reach whose loads come closest to that mean, and
 # stays on whichever net, its own included, gives the smallest offset without
 # delaying that net's own loads by more than the limit above.
-set moved 0
+# A pin that stays early by more than the tolerance gets a clock delay cell
+# of its own, the one of the list below that brings it closest to its
+# registers. It is kept only where that beats the pin's own net.
+set ::delay_cells {clkbuf_1 clkbuf_2 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1}
+
+proc ::delay_pin {clock_pin target} {
+    set own_net [$clock_pin getNet]
+    set before  [::late_arrival $clock_pin]
+    set box [$clock_pin getBBox]
+    set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_1 -load_pins [list [::pin_name $clock_pin]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_delay -net_name clock_delay
+    set buffer ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    if {$buffer eq ""} {
+        utl::error FLW 958 "No delay cell was inserted before [::pin_name $clock_pin]."
+    }
+
+    set db       [ord::get_db]
+    set best     ""
+    set best_gap [expr {abs($before - $target)}]
+    foreach cell $::delay_cells {
+        $buffer swapMaster [$db findMaster sky130_fd_sc_hd__$cell]
+        estimate_parasitics -placement
+        set gap [expr {abs([::late_arrival $clock_pin] - $target)}]
+        if {$gap < $best_gap} {
+            set best     $cell
+            set best_gap $gap
+        }
+    }
+    if {$best eq ""} {
+        remove_buffers [list [$buffer getName]]
+        estimate_parasitics -placement
+        return $before
+    }
+    $buffer swapMaster [$db findMaster sky130_fd_sc_hd__$best]
+    set_dont_touch [get_cells [$buffer getName]]
+    estimate_parasitics -placement
+    return [::late_arrival $clock_pin]
+}
+
+set moved   0
+set delayed 0
 foreach macro $macros {
     foreach port {0 1} {
         set clock_pin [$macro findITerm clk$port]
@@ -170,6 +219,14 @@ foreach macro $macros {
         $clock_pin connect $best
         estimate_parasitics -placement
         set after [::late_arrival $clock_pin]
+        if {$best eq $own_net && $target - $after > $tolerance} {
+            set after [::delay_pin $clock_pin $target]
+            if {abs($after - $target) < $best_gap} {
+                utl::info FLW 957 [format "%s, delayed to %6.3f ns" $label $after]
+                incr delayed
+                continue
+            }
+        }
         if {$best eq $own_net} {
             utl::warn FLW 955 "$label, kept: no tree net within reach is closer."
             continue
@@ -191,7 +248,7 @@ foreach macro $macros {
         incr moved
     }
 }
-utl::info FLW 956 "Moved $moved of [expr {2 * [llength $macros]}] macro clock pins."
+utl::info FLW 956 "Moved $moved and delayed $delayed of [expr {2 * [llength $macros]}] macro clock pins."
 
 # ---- Port budgets -----------------------------------------------------------
 # The port delays count from the mean clock arrival, which the constraints
