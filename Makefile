@@ -331,11 +331,12 @@ route-pictures: $(GRT_DEF) $(ROUTE_DEF)
 route: gds route-pictures
 
 # ---- Route CI ---------------------------------------------------------------
-# The full-size flow through detailed route and fill, then the project's own
-# checks of the routed layout. Each part runs even when an earlier one fails.
+# The full-size flow through detailed route, fill and the GDS merge, then the
+# project's own checks of the routed layout. Each part runs even when an
+# earlier one fails.
 ci-route:
 	@status=0; \
-	$(MAKE) --no-print-directory final        || status=1; \
+	$(MAKE) --no-print-directory gds          || status=1; \
 	$(MAKE) --no-print-directory route-check  || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory hold-share   || status=1; \

@@ -783,18 +783,23 @@ orientation.
      - 1
      - csb1, the other address bits
 
-The banks stand in four columns at a pitch of 896.3 um, which leaves gaps
-of 213.2 um between them and 72 um at the sides of the core (first outline:
-952.3, 269.2 and 100 um). Column j
-holds banks 2j and 2j + 1 under table j, so each lane pair runs straight down
-from its table to its banks. Alternate columns are mirrored about the
+The banks stand in four columns, 60 um in from the sides of the core. The
+two gaps at the port 0 edges are 80 um wide and the centre gap 503.6 um
+(first outline: three gaps of 269.2 um and sides of 100 um). The wide centre
+gap holds the window and common mode, which overflowed the logic band in
+global route when they were placed along it (run r11). Column j holds banks
+2j and 2j + 1 under table j, so each lane pair runs straight down from its
+table to its banks. Alternate columns are mirrored about the
 vertical axis, so that the port 0 edges of two columns face one gap and their
 port 1 edges another.
 
-Correction sits under its table. Common mode and window sit together at the
-centre of the logic band, because each lane needs its neighbours and lane 7
-borders lane 0 of the next group. Binning and the update logic of each bank
-sit in the gap beside its port 0 edge. The write follows its read by one
+Correction is planned under its table. Common mode and window sit together
+at the centre, because each lane needs its neighbours and lane 7 borders
+lane 0 of the next group. Binning and the update logic of each bank are
+planned in the gap beside its port 0 edge. The placer is not bound to these
+places, and in r11 the correction lanes and binning stand away from them
+(binning at the height of row B in the centre gap), since no placement
+region holds them. The write follows its read by one
 cycle and must reach the opposite corner of the macro, about 960 um of
 route. The buses between these places carry registered lane words, with one
 wire stage each way. The macros are placed by a script that finds them by

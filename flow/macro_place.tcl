@@ -14,10 +14,12 @@ set row_b_y 619.26
 set table_y 1273.10
 
 # ---- Columns ----------------------------------------------------------------
-# Left edges of the four bank columns at a pitch of 896.3 um, 72 um in from
-# the core's sides. Columns 0 and 2 are mirrored, so that the port 0 edges
-# of columns 0 and 1 (and 2 and 3) face each other across one gap.
-set column_x     {82.00 978.30 1874.60 2770.90}
+# Left edges of the four bank columns, 60 um in from the core's sides.
+# Columns 0 and 2 are mirrored, so that the port 0 edges of columns 0 and 1
+# (and 2 and 3) face each other across one gap. The port 0 gaps are held to
+# 80 um so that the centre gap widens to 503.6 um, because the window and
+# common mode placed outside it overflowed the logic band with their buses.
+set column_x     {70.00 833.10 2019.80 2782.90}
 set column_orient {MY R0 MY R0}
 set bank_width   683.10
 set table_width  479.78

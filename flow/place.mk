@@ -2,12 +2,14 @@
 # place.mk
 # Placement settings of the evp block
 # -----------------------------------------------------------------------------
-export PLACE_DENSITY                 = 0.40
+# At 0.60 the window and common mode stay together in the centre gap. At
+# 0.40 the window spread out into the logic band, and its own wires
+# overflowed the horizontal tracks there.
+export PLACE_DENSITY                 = 0.60
 
-# The window and common-mode logic packs to the target density at the centre
-# of the logic band, where only met1 and met3 run across and global route
-# overflowed on both. Two sites of padding on either side of every cell in
-# global placement spread that logic over more of the band.
+# Only met1 and met3 run across the logic band, and global route overflowed
+# on both where logic packed there. Two sites of padding on either side of
+# every cell in global placement spread it out.
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(EVP_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(EVP_ROOT)/flow/capture_place.tcl
