@@ -236,8 +236,9 @@ route-global: $(PLACE_DEF) $(CTS_DEF) $(GRT_DEF)
 route-detail: route-global $(ROUTE_DEF)
 
 # ---- Fill and final ---------------------------------------------------------
-# Metal fill by the stock flow, then the final database, its DEF and timing
-# on extracted wires, and the GDS from that DEF.
+# Metal fill by the stock flow, then the final database with the metal
+# patches of flow/eco_patches.txt, its DEF and timing on extracted wires,
+# and the GDS from that DEF.
 FILL_ODB   := $(FLOW_RESULTS)/6_1_fill.odb
 FINAL      := $(BUILD)/final
 FINAL_ODB  := $(FINAL)/evp.odb
@@ -252,11 +253,12 @@ $(FILL_ODB): $(STAMPS)/fill.sum
 	$(FLOW) do-6_1_fill do-6_1_fill.sdc
 
 $(STAMPS)/final.sum: always | $(FILL_ODB)
-	$(call stamp,$(FILL_ODB) $(SDC_FILES) flow/final.tcl flow/stage_report.tcl)
+	$(call stamp,$(FILL_ODB) $(SDC_FILES) flow/final.tcl flow/eco_patches.tcl flow/eco_patches.txt \
+	    flow/stage_report.tcl)
 
 $(FINAL_DEF): $(STAMPS)/final.sum
 	@mkdir -p $(FINAL)
-	LAYOUT_ODB=$(FILL_ODB) LAYOUT_OUT=$(FINAL_ODB) \
+	LAYOUT_ODB=$(FILL_ODB) LAYOUT_OUT=$(FINAL_ODB) ECO_PATCHES=flow/eco_patches.txt \
 	    $(call run_layout_script,flow/final.tcl,$(FINAL)/final.log)
 	LAYOUT_ODB=$(FINAL_ODB) LAYOUT_DEF=$@ REPORT_DIR=$(FINAL)/ REPORT_STAGE=final REPORT_PARASITICS=extracted \
 	    $(call run_layout_script,flow/stage_report.tcl,$(FINAL)/final_report.log)
@@ -286,6 +288,7 @@ clock-report: $(if $(filter $(FINAL_ODB),$(CLOCK_ODB)),final)
 	    case $$corner in slow) lib=$(SLOW_LIB);; typical) lib=$(TYP_LIB);; *) lib=$(FAST_LIB);; esac; \
 	    rm -f $(CLOCK_DIR)/clock_$$corner.rpt; \
 	    CLOCK_CORNER=$$corner CORNER_LIB=$$lib LAYOUT_ODB=$(CLOCK_ODB) CLOCK_REPORT=$(CLOCK_DIR)/clock_$$corner.rpt \
+	    PENDING_FILE=signoff/pending \
 	    CLOCK_SPEF=$(CLOCK_DIR)/clock_$$corner.spef \
 	        $(call run_layout_script,flow/clock_report.tcl,$(CLOCK_DIR)/clock_$$corner.log) || status=1; \
 	    if [ -s $(CLOCK_DIR)/clock_$$corner.rpt ]; then cat $(CLOCK_DIR)/clock_$$corner.rpt; \

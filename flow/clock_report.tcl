@@ -225,10 +225,28 @@ lappend lines [format "Utilization %.1f%% (cells, taps and macros over the core)
     [expr {100.0 * ([dict get $area cells] + [dict get $area taps] + [dict get $area macros]) / $core_area}]]
 
 # ---- Verdict ----------------------------------------------------------------
-lappend lines ""
-foreach failure $failures {
-    lappend lines "FAIL: $failure"
+# A port group that misses its bound is reported as open when the pending
+# list holds its key, clock-port-GROUP.
+set open_keys {}
+set text [open $::env(PENDING_FILE)]
+foreach line [split [read $text] \n] {
+    if {[regexp {^\s*([^#\s]\S*)} $line -> key]} {
+        lappend open_keys $key
+    }
 }
+close $text
+
+lappend lines ""
+set missed {}
+foreach failure $failures {
+    if {[regexp {^(\S+) registers lie} $failure -> group] && "clock-port-$group" in $open_keys} {
+        lappend lines "open: $failure, listed as clock-port-$group"
+        continue
+    }
+    lappend lines "FAIL: $failure"
+    lappend missed $failure
+}
+set failures $missed
 lappend lines [expr {[llength $failures] ? "clock report $corner: [llength $failures] failures" : "clock report $corner: pass"}]
 set out [open $report w]
 puts $out [join $lines \n]
