@@ -711,7 +711,8 @@ The bands of section 8.2 keep their macro rows and channels, and the logic
 band is reduced from 350 um to 237.3 um. The columns of section 8.3 move
 closer together. The first layout of the fixed outline is placed at 57.3%
 (floorplan check) and ends at 57.7% after the tree, repair and routing
-(clock report), both run r10.
+(clock report), both run r10. The signed-off layout of r12, with the wider
+centre gap of section 8.3, is placed at 57.1% and ends at 57.4%.
 
 8.2 Bands
 ---------

@@ -7,15 +7,18 @@ the stage named. Up to placement the clocks are ideal and hold is taken at
 the same corner. From the clock tree on the clocks are propagated and hold
 is taken at ff_n40C_1v95, and routed stages are extracted (the sign-off
 lines with sign-off's own extraction). Overflow is that of global route in
-tracks, and DRC counts the router's markers. Area is the design area with
+tracks over the adjusted capacity, after the tree from r07 on. DRC counts
+the router's markers, and on sign-off lines those of the DRC deck. Area is the design area with
 the macros, and utilization counts cells, taps and macros over the core.
 Empty fields were not recorded in that run. The commit is filled in when the
 run's sources are committed.
 
-``evp_placed.png`` is the placed design of r05 by cell density, made by
+``evp_placed.png`` is the placed design of r12 by cell density, made by
 ``make pictures`` with flow/placement_map.py.
 
-``evp_grt_congestion.png`` is the overflow of the r09 global route over the
+``evp_grt_congestion.png`` is the overflow of the r12 global route over the
 macros, read before detailed routing, and ``evp_routed.png`` the routed
-layout of r09 without the supply grid. Both are made by
+layout of r12 without the supply grid. Both are made by
 ``make route-pictures``, with flow/congestion_map.py and flow/picture.tcl.
+The layout of r12 is that of commit f0240e7, whose whole sign-off run gave
+SIGNOFF PASS.

@@ -28,3 +28,12 @@ r10_fixed_outline,2026-12-23,f5226dc,place,,,,,,3524157,57.3
 r10_fixed_outline,2026-12-23,f5226dc,grt,,,,1522,,,
 r10_fixed_outline,2026-12-23,f5226dc,final,1.061,0.000,0.137,,0,,57.7
 r10_fixed_outline,2026-12-23,f5226dc,signoff,1.058,0.000,0.118,,3,3494327,57.7
+r11_npc_padding,2026-12-23,3c92133,final,0.959,0.000,0.111,,0,,
+r11_npc_padding,2026-12-23,3c92133,signoff,0.957,0.000,0.103,,0,3499198,
+r11_centre_gap,2026-12-23,7a96484,grt,0.960,0.000,,146,,,
+r11_centre_gap,2026-12-23,7a96484,final,0.956,0.000,0.091,,0,,
+r12_first_run,2026-12-23,7a96484,signoff,0.670,0.000,0.101,127,1,3474310,57.4
+r12_signoff_pass,2026-12-23,f0240e7,place,,,,,,,57.1
+r12_signoff_pass,2026-12-23,f0240e7,grt,,,,127,,,
+r12_signoff_pass,2026-12-23,f0240e7,final,0.660,0.000,0.135,,0,,
+r12_signoff_pass,2026-12-23,f0240e7,signoff,0.670,0.000,0.101,,0,3474310,57.4
