@@ -81,7 +81,7 @@ $(STREAM_TECH): $(PLATFORM_DIR)/sky130hd.lyt
 	@mkdir -p $(VIEWS)
 	sed -e "/<lefdef>/,/<\/lefdef>/ s|<layer-map>layer_map(|<layer-map>layer_map($(FILL_LAYERS);|" $< > $@
 
-views: $(SRAM_VIEW_LIBS) $(SRAM_VIEW_LEFS) $(STREAM_TECH)
+kit-views: $(SRAM_VIEW_LIBS) $(SRAM_VIEW_LEFS) $(STREAM_TECH)
 
 # ---- Synthesis --------------------------------------------------------------
 SYNTH_NETLIST := $(BUILD)/synth/evp.v
@@ -105,7 +105,7 @@ $(UNIT_NETLIST): $(STAMPS)/synth.sum $(SRAM_VIEW_LIBS)
 
 synth-units: $(UNIT_NETLIST)
 
-.PHONY: views synth synth-units
+.PHONY: kit-views synth synth-units
 
 # ---- Layout -----------------------------------------------------------------
 FLOW_CONFIG  := flow/config.mk

@@ -26,7 +26,7 @@ sdc  = ["constraints/evp_shift.sdc"]
 
 # ---- Memory macros ----------------------------------------------------------
 # The layout reads run-time copies of the kit's LEFs with a gate area on each
-# input pin (make views), so that the antenna repair protects those pins.
+# input pin (make kit-views), so that the antenna repair protects those pins.
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef   = "build/evp/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
