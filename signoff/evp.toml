@@ -94,6 +94,20 @@ names  = ["paddr[0]", "paddr[1]"]
 reason = "APB addresses are word aligned and the byte offset is ignored, as the interface description states"
 
 # ---- Register matching ------------------------------------------------------
+# The register match numbers the elements and bits of arrays declared from 1
+# (or 2) from 0, where synthesis keeps the declared numbers, so these pair
+# one or two places off. The layout netlist is proved equal to the RTL by
+# make equiv.
 [[retimed]]
-registers = ["u_window.*", "u_common_mode.*", "cm_valid", "cm_tag", "cm_row_good"]
-reason    = "synthesis exchanges the equal carry-save operand registers and joins the metadata delay lines of these units, which the register match can't pair; the layout netlist is proved equal to the RTL by make equiv"
+registers = ["u_window.partial_b_s3*", "u_window.partial_c_s3*", "u_window.ev_energy*"]
+reason    = "the carry-save operand registers of each lane's window sum hold bits from 1 and 2 up, so the match pairs them off by one and two bits, and the energy register that adds them has no partner"
+
+[[retimed]]
+registers = ["u_common_mode.valid_line*", "u_common_mode.tag_line*", "u_common_mode.row_good_line*",
+             "cm_valid", "cm_tag", "cm_row_good",
+             "u_window.meta_valid*", "u_window.meta_tag*", "u_window.meta_row_good*", "u_window.counted_s1"]
+reason    = "the metadata delay lines of the common-mode unit and the window are declared from stage 1, so the match pairs each stage with its neighbour, and it names the last common-mode stage by the port that it drives"
+
+[[retimed]]
+registers = ["u_common_mode.group_sum_q*", "u_common_mode.group_carry_q*", "u_common_mode.group_count_q*"]
+reason    = "the group sum, carry and count registers of the common-mode row sum read the delay-line stages above, so their next states differ under that pairing"
