@@ -5,8 +5,14 @@
 
 # ---- Global route -----------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL          = $(EVP_ROOT)/flow/route_setup.tcl
-export POST_GLOBAL_ROUTE_TCL         = $(EVP_ROOT)/flow/antenna_repair.tcl
+export POST_GLOBAL_ROUTE_TCL         = $(EVP_ROOT)/flow/post_global_route.tcl
 export GLOBAL_ROUTE_ARGS             = -congestion_iterations 50 -verbose
+
+# ---- Port clock balance -----------------------------------------------------
+# Largest early offset of a port register from the core_clk mean (ns) on
+# the global routes before it gets a clock buffer of its own, 40% of the 2%
+# bound of the clock report.
+export PORT_CLOCK_TOLERANCE          = 0.08
 
 # ---- Antennas ---------------------------------------------------------------
 # The hook repairs with a margin after global route, so the stock repair
