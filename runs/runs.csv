@@ -37,3 +37,4 @@ r12_signoff_pass,2026-12-23,f0240e7,place,,,,,,,57.1
 r12_signoff_pass,2026-12-23,f0240e7,grt,,,,127,,,
 r12_signoff_pass,2026-12-23,f0240e7,final,0.660,0.000,0.135,,0,,
 r12_signoff_pass,2026-12-23,f0240e7,signoff,0.670,0.000,0.101,,0,3474310,57.4
+r13_port_clock,2026-12-23,b1f760c,final,0.803,0.000,0.134,,,,
