@@ -451,3 +451,4 @@ signoff:
 .PHONY: signoff
 
 include tests/netlist_checks.mk
+include eco/kit.mk
