@@ -81,7 +81,22 @@ $(STREAM_TECH): $(PLATFORM_DIR)/sky130hd.lyt
 	@mkdir -p $(VIEWS)
 	sed -e "/<lefdef>/,/<\/lefdef>/ s|<layer-map>layer_map(|<layer-map>layer_map($(FILL_LAYERS);|" $< > $@
 
-kit-views: $(SRAM_VIEW_LIBS) $(SRAM_VIEW_LEFS) $(STREAM_TECH)
+# ---- Technology view --------------------------------------------------------
+# The technology LEF gives a minimum enclosed area on met1 and met2 alone, so
+# the router does not see holes on met3 and met4 that the kit's deck fails
+# (m3.7 and m4.7, 0.2 um2), such as a loop of wire against a macro pin. The
+# layout reads a copy with the deck's area on both layers, and the copy is
+# refused unless each of them took it once.
+TECH_VIEW_LEF := $(VIEWS)/sky130_fd_sc_hd.tlef
+HOLE_AREA     := 0.2
+
+$(TECH_VIEW_LEF): $(TECH_LEF)
+	@mkdir -p $(VIEWS)
+	sed -e '/^LAYER met[34]$$/,/^END met[34]$$/ s/^\( *\)AREA .*/&\n\1MINENCLOSEDAREA $(HOLE_AREA) ;/' $< > $@.new
+	test "$$(sed -n '/^LAYER met[34]$$/,/^END met[34]$$/ p' $@.new | grep -c '^ *MINENCLOSEDAREA')" = 2
+	mv $@.new $@
+
+kit-views: $(SRAM_VIEW_LIBS) $(SRAM_VIEW_LEFS) $(STREAM_TECH) $(TECH_VIEW_LEF)
 
 # ---- Synthesis --------------------------------------------------------------
 SYNTH_NETLIST := $(BUILD)/synth/evp.v
@@ -122,9 +137,9 @@ GROUTE_ODB    := $(BUILD)/groute/evp_groute.odb
 GROUTE_DEF    := $(BUILD)/groute/evp_groute.def
 
 # ---- Floorplan --------------------------------------------------------------
-$(STAMPS)/floorplan.sum: always | $(SYNTH_NETLIST) $(SRAM_VIEW_LEFS)
+$(STAMPS)/floorplan.sum: always | $(SYNTH_NETLIST) $(SRAM_VIEW_LEFS) $(TECH_VIEW_LEF)
 	$(call stamp,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_CONFIG) flow/floorplan.mk tools/tools.mk $(KIT_VIEWS) \
-	    $(SRAM_VIEW_LEFS) flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl flow/scan_replace.tcl \
+	    $(SRAM_VIEW_LEFS) $(TECH_VIEW_LEF) flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl flow/scan_replace.tcl \
 	    flow/route_layers.tcl)
 
 $(FLOORPLAN_ODB): $(STAMPS)/floorplan.sum | $(SRAM_VIEW_LIBS)
@@ -236,9 +251,9 @@ route-global: $(PLACE_DEF) $(CTS_DEF) $(GRT_DEF)
 route-detail: route-global $(ROUTE_DEF)
 
 # ---- Fill and final ---------------------------------------------------------
-# Metal fill by the stock flow, then the final database with the metal
-# patches of flow/eco_patches.txt, its DEF and timing on extracted wires,
-# and the GDS from that DEF.
+# Metal fill by the stock flow, then the final database with its supply
+# connections, its DEF and timing on extracted wires, and the GDS from that
+# DEF.
 FILL_ODB   := $(FLOW_RESULTS)/6_1_fill.odb
 FINAL      := $(BUILD)/final
 FINAL_ODB  := $(FINAL)/evp.odb
@@ -253,12 +268,11 @@ $(FILL_ODB): $(STAMPS)/fill.sum
 	$(FLOW) do-6_1_fill do-6_1_fill.sdc
 
 $(STAMPS)/final.sum: always | $(FILL_ODB)
-	$(call stamp,$(FILL_ODB) $(SDC_FILES) flow/final.tcl flow/eco_patches.tcl flow/eco_patches.txt \
-	    flow/stage_report.tcl)
+	$(call stamp,$(FILL_ODB) $(SDC_FILES) flow/final.tcl flow/stage_report.tcl)
 
 $(FINAL_DEF): $(STAMPS)/final.sum
 	@mkdir -p $(FINAL)
-	LAYOUT_ODB=$(FILL_ODB) LAYOUT_OUT=$(FINAL_ODB) ECO_PATCHES=flow/eco_patches.txt \
+	LAYOUT_ODB=$(FILL_ODB) LAYOUT_OUT=$(FINAL_ODB) \
 	    $(call run_layout_script,flow/final.tcl,$(FINAL)/final.log)
 	LAYOUT_ODB=$(FINAL_ODB) LAYOUT_DEF=$@ REPORT_DIR=$(FINAL)/ REPORT_STAGE=final REPORT_PARASITICS=extracted \
 	    $(call run_layout_script,flow/stage_report.tcl,$(FINAL)/final_report.log)
@@ -312,7 +326,8 @@ route-check: $(if $(filter $(FINAL_ODB),$(CHECK_ODB)),final)
 	@status=0; \
 	for mode in func shift; do \
 	    CHECK_MODE=$$mode LAYOUT_ODB=$(CHECK_ODB) PENDING_FILE=signoff/pending \
-	    ROUTE_DRC=$(BUILD)/route/route_drc.rpt CHECK_SPEF=$(CHECK_DIR)/check_$$mode.spef \
+	    ROUTE_DRC=$(BUILD)/route/route_drc.rpt FINAL_DRC=$(CHECK_DIR)/final_drc.rpt \
+	    CHECK_SPEF=$(CHECK_DIR)/check_$$mode.spef \
 	        $(call run_layout_script,flow/route_check.tcl,$(CHECK_DIR)/check_$$mode.log) || status=1; \
 	    grep -E '^(slack|open|FAIL|route check)' $(CHECK_DIR)/check_$$mode.log \
 	        || { echo "route check $$mode: no verdict, see $(CHECK_DIR)/check_$$mode.log"; status=1; }; \

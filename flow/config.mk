@@ -25,6 +25,12 @@ export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(EVP_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(EVP_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
+# ---- Technology -------------------------------------------------------------
+# The flow's copy of the technology LEF adds the kit's minimum hole area on
+# met3 and met4 (make kit-views). The platform sets TECH_LEF after this file
+# is read, so the setting must be an override.
+override export TECH_LEF = $(EVP_ROOT)/build/evp/views/sky130_fd_sc_hd.tlef
+
 # ---- Routing layers ---------------------------------------------------------
 # Signals stay on met1 to met4, and met5 carries only the supply straps. Every
 # stage reads these, the floorplan for the pins and placement for its wires.

@@ -8,7 +8,4 @@ read_db $::env(LAYOUT_ODB)
 # the grid, so their supply pins are joined here.
 global_connect
 
-# ---- Patches ----------------------------------------------------------------
-source [file join [file dirname [info script]] eco_patches.tcl]
-
 write_db $::env(LAYOUT_OUT)

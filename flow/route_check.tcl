@@ -181,6 +181,26 @@ if {$mode eq "func"} {
             lappend failures "the router left $markers DRC markers"
         }
     }
+
+    # Final database markers
+    # The router's report comes before fill and any later edit of the wires,
+    # so the final database is checked again by the rules that it carries,
+    # the minimum hole area of met3 and met4 among them.
+    file delete $::env(FINAL_DRC)
+    if {[catch {drt::check_drc -output_file $::env(FINAL_DRC)} message]} {
+        lappend failures "check_drc of the final database failed: $message"
+    } elseif {![file exists $::env(FINAL_DRC)]} {
+        lappend failures "check_drc wrote no report $::env(FINAL_DRC)"
+    } else {
+        set text [open $::env(FINAL_DRC)]
+        set report [read $text]
+        close $text
+        set markers [regexp -all -line {^\s*violation type:} $report]
+        set holes   [regexp -all -line {^\s*violation type: Min Hole} $report]
+        if {$markers} {
+            lappend failures "the final database has $markers DRC markers, $holes of them holes"
+        }
+    }
 }
 
 # ---- Slack ------------------------------------------------------------------
