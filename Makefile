@@ -467,3 +467,4 @@ signoff:
 
 include tests/netlist_checks.mk
 include eco/kit.mk
+include flow/views.mk

@@ -1,0 +1,459 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# check_views.py
+# Ports, directions and pin edges of the hand-off views
+# -----------------------------------------------------------------------------
+import argparse
+import os
+import re
+import sys
+
+# ---- Targets ----------------------------------------------------------------
+DIE             = (3536.0, 1768.0)
+EDGE_TOLERANCE  = 0.001
+CENTRE_REACH    = 1.0
+SIGNAL_LAYERS   = ("met1", "met2", "met3", "met4")
+SUPPLY_LAYER    = "met5"
+SUPPLIES        = {"vccd1": "POWER", "vssd1": "GROUND"}
+PG_TYPES        = {"vccd1": "primary_power", "vssd1": "primary_ground"}
+STRAP_END_REACH = 10.5
+MODE_PERIODS    = {"func": {"core_clk": 9.765625, "pclk": 40.0}, "shift": {"core_clk": 40.0, "pclk": 40.0}}
+DIRECTIONS      = {"in": "input", "out": "output"}
+SDC_INPUT_USES  = ("set_input_delay", "set_driving_cell", "create_clock", "set_case_analysis")
+SDC_OUTPUT_USES = ("set_output_delay", "set_load")
+
+
+class ViewError(Exception):
+    pass
+
+
+def read_text(path):
+    try:
+        with open(path, errors="replace") as handle:
+            return handle.read()
+    except OSError as error:
+        raise ViewError(f"cannot read {path}: {error.strerror}")
+
+
+def expand(name, width):
+    return [name] if width == 1 else [f"{name}[{bit}]" for bit in range(width)]
+
+
+# ---- Interface description --------------------------------------------------
+def read_interface(path):
+    text = read_text(path)
+    match = re.search(r"^2 Ports\n=+\n(.*?)^3 ", text, re.S | re.M)
+    if not match:
+        raise ViewError("no section '2 Ports'")
+    rows = []
+    for line in match.group(1).splitlines():
+        if re.match(r"^\s+\* - ", line):
+            rows.append([line.split("* - ", 1)[1].strip()])
+        elif re.match(r"^\s+-( |$)", line) and rows:
+            rows[-1].append(line.split("-", 1)[1].strip())
+        elif line.strip() and rows and not line.lstrip().startswith(":"):
+            rows[-1][-1] += " " + line.strip()
+    if not rows or rows[0][:5] != ["Port", "Width", "Dir", "Clock", "Edge"]:
+        raise ViewError("the port table has no header Port, Width, Dir, Clock, Edge")
+
+    ports = {}
+    for row in rows[1:]:
+        if len(row) < 5:
+            raise ViewError(f"short row in the port table: {row}")
+        names = [name.strip() for name in row[0].split(",")]
+        width = re.match(r"^(\d+)", row[1])
+        if not width or row[2] not in DIRECTIONS:
+            raise ViewError(f"unreadable width or direction in the port table: {row}")
+        words = [word.strip() for word in row[4].split(",")]
+        if words[0] not in ("top", "bottom", "left", "right"):
+            raise ViewError(f"unknown edge '{row[4]}' of {row[0]}")
+        for name in names:
+            for bit in expand(name, int(width.group(1))):
+                ports[bit] = (DIRECTIONS[row[2]], words[0], "centre" in words)
+    return ports
+
+
+# ---- LEF --------------------------------------------------------------------
+def read_lef(path):
+    size = None
+    pins = {}
+    pin = layer = None
+    in_obstruction = False
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "SIZE" and len(words) >= 4:
+            size = (float(words[1]), float(words[3]))
+        elif words[0] == "OBS":
+            in_obstruction = True
+        elif words[0] == "PIN" and len(words) == 2:
+            pin = pins.setdefault(words[1], {"direction": None, "use": "SIGNAL", "shapes": []})
+        elif words[0] == "END" and pin is not None and len(words) == 2 and words[1] in pins:
+            pin = None
+        elif in_obstruction and words[0] == "END":
+            in_obstruction = False
+        elif pin is not None and words[0] == "DIRECTION":
+            pin["direction"] = words[1].lower()
+        elif pin is not None and words[0] == "USE":
+            pin["use"] = words[1]
+        elif pin is not None and words[0] == "LAYER":
+            layer = words[1]
+        elif pin is not None and words[0] == "RECT":
+            try:
+                pin["shapes"].append((layer, tuple(float(value) for value in words[1:5])))
+            except ValueError:
+                raise ViewError(f"line {number}: unreadable RECT")
+    if size is None or not pins:
+        raise ViewError("no SIZE or no PIN")
+    return size, pins
+
+
+def pin_edge(rect, size):
+    x1, y1, x2, y2 = rect
+    edges = []
+    if abs(y2 - size[1]) <= EDGE_TOLERANCE:
+        edges.append("top")
+    if abs(y1) <= EDGE_TOLERANCE:
+        edges.append("bottom")
+    if abs(x1) <= EDGE_TOLERANCE:
+        edges.append("left")
+    if abs(x2 - size[0]) <= EDGE_TOLERANCE:
+        edges.append("right")
+    return edges
+
+
+# ---- Liberty ----------------------------------------------------------------
+GROUP = re.compile(r'(\w+)\s*\(\s*"?([^")]*?)"?\s*\)\s*\{|(\})|(\w+)\s*:\s*"?([^;"]*)"?\s*;')
+
+
+def read_liberty(path):
+    text = re.sub(r"/\*.*?\*/", "", read_text(path), flags=re.S).replace("\\\n", " ")
+    stack = []
+    header = {}
+    pins = {}
+    supplies = {}
+    tree = {}
+    for match in GROUP.finditer(text):
+        kind, name, close, key, value = match.groups()
+        if close:
+            if not stack:
+                raise ViewError("unbalanced braces")
+            stack.pop()
+            continue
+        if kind:
+            stack.append((kind, name))
+            continue
+        groups = [group for group, _ in stack]
+        if groups == ["library"]:
+            header[key] = value.strip()
+        if "cell" not in groups:
+            continue
+        kind, name = stack[-1]
+        if key == "direction" and kind == "pin":
+            pins[name] = value.strip()
+        elif key == "pg_type" and kind == "pg_pin":
+            supplies[name] = value.strip()
+        elif key == "timing_type" and value.strip() == "max_clock_tree_path":
+            clock = next(pin for group, pin in reversed(stack) if group == "pin")
+            tree[clock] = match.end()
+    if stack:
+        raise ViewError("unbalanced braces")
+    cells = re.findall(r'\bcell\s*\(\s*"?([^")]*)"?\s*\)', text)
+
+    # Insertion delay at the smallest transition of each clock's table
+    insertion = {}
+    for clock, offset in tree.items():
+        values = re.search(r'cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*"([^"]*)"', text[offset:])
+        if values:
+            insertion[clock] = float(values.group(1).split(",")[0])
+    return header, cells, pins, supplies, insertion
+
+
+def corner_conditions(corner):
+    match = re.match(r"^[a-z]+_(n?)(\d+)C_(\d)v(\d+)$", corner)
+    if not match:
+        raise ViewError(f"corner name '{corner}' is not of the form ss_100C_1v60")
+    temperature = float(match.group(2)) * (-1 if match.group(1) else 1)
+    return temperature, float(f"{match.group(3)}.{match.group(4)}")
+
+
+# ---- Verilog ----------------------------------------------------------------
+def read_netlist(path):
+    text = read_text(path)
+    match = re.search(r"\bmodule\s+evp\s*\((.*?)\);(.*?)\bendmodule", text, re.S)
+    if not match:
+        raise ViewError("no module evp")
+    header = {name.strip() for name in match.group(1).split(",")}
+    ports = {}
+    for kind, msb, lsb, names in re.findall(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);",
+                                            match.group(2), re.M):
+        for name in (name.strip() for name in names.split(",")):
+            if name not in header:
+                raise ViewError(f"{kind} {name} is not in the port list of evp")
+            width = abs(int(msb) - int(lsb)) + 1 if msb else 1
+            low = min(int(lsb), int(msb)) if msb else 0
+            bits = [name] if not msb else [f"{name}[{bit}]" for bit in range(low, low + width)]
+            for bit in bits:
+                ports[bit] = kind
+    return ports
+
+
+# ---- SDC --------------------------------------------------------------------
+def read_sdc(path):
+    commands = re.sub(r"\\\n", " ", read_text(path)).splitlines()
+    uses = {}
+    periods = {}
+    problems = []
+    for number, command in enumerate(commands, 1):
+        command = command.strip()
+        if not command or command.startswith("#"):
+            continue
+        words = command.split()
+        if words[0] in ("source", "set", "proc", "if", "foreach") or "mean_arrival" in command:
+            problems.append(f"{os.path.basename(path)}:{number}: '{words[0]}' does not belong in a stand-alone SDC")
+        unbraced = re.sub(r"\{[^{}]*\}", "", command)
+        if "$" in unbraced:
+            problems.append(f"{os.path.basename(path)}:{number}: unresolved variable")
+        if words[0] in ("set_input_delay", "set_output_delay") and "-reference_pin" not in command:
+            problems.append(f"{os.path.basename(path)}:{number}: port delay without -reference_pin, so it "
+                            f"counts from the ideal clock edge")
+        if words[0] == "create_clock":
+            name = re.search(r"-name\s+(\S+)", command)
+            period = re.search(r"-period\s+(\S+)", command)
+            if name and period:
+                periods[name.group(1)] = float(period.group(1))
+        ports = []
+        for group in re.findall(r"\[get_ports\s+(\{[^}]*\}|\S+?)\]", command):
+            ports.extend(group.strip("{}").split())
+        if ports:
+            for port in ports:
+                uses.setdefault(port, set()).add(words[0])
+    return uses, periods, problems
+
+
+# ---- SPEF -------------------------------------------------------------------
+def read_spef(path):
+    names = {}
+    ports = {}
+    design = None
+    section = None
+    try:
+        with open(path, errors="replace") as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "*DESIGN" and len(words) > 1:
+                    design = words[1].strip('"')
+                elif words[0] in ("*NAME_MAP", "*PORTS"):
+                    section = words[0]
+                elif words[0].startswith("*D_NET") or words[0] == "*POWER_NETS" or words[0] == "*GROUND_NETS":
+                    break
+                elif section == "*NAME_MAP" and len(words) == 2 and words[0].startswith("*"):
+                    names[words[0]] = words[1]
+                elif section == "*PORTS" and len(words) >= 2:
+                    ports[names.get(words[0], words[0]).replace("\\", "")] = words[1]
+    except OSError as error:
+        raise ViewError(f"cannot read {path}: {error.strerror}")
+    if design is None or not ports:
+        raise ViewError("no *DESIGN or no *PORTS")
+    return design, ports
+
+
+# ---- Comparison -------------------------------------------------------------
+def compare(view, found, expected, failures):
+    missing = sorted(set(expected) - set(found))
+    extra = sorted(set(found) - set(expected))
+    wrong = sorted(name for name in set(found) & set(expected) if found[name] != expected[name])
+    if missing:
+        failures.append(f"{view}: {len(missing)} ports missing, such as {missing[:4]}")
+    if extra:
+        failures.append(f"{view}: {len(extra)} ports not in the interface, such as {extra[:4]}")
+    for name in wrong[:4]:
+        failures.append(f"{view}: {name} is {found[name]}, the interface gives {expected[name]}")
+    if len(wrong) > 4:
+        failures.append(f"{view}: {len(wrong) - 4} more ports with the wrong direction")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--interface", required=True)
+    parser.add_argument("--dir", required=True)
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--modes", nargs="+", required=True)
+    args = parser.parse_args()
+
+    failures = []
+    lines = []
+
+    def run(view, check):
+        try:
+            check()
+        except ViewError as error:
+            failures.append(f"{view}: {error}")
+        except (ValueError, IndexError, KeyError, StopIteration) as error:
+            failures.append(f"{view}: unreadable ({type(error).__name__}: {error})")
+
+    path = lambda name: os.path.join(args.dir, name)
+    interface = {}
+
+    def check_interface():
+        interface.update(read_interface(args.interface))
+        lines.append(f"interface: {len(interface)} ports")
+
+    run(args.interface, check_interface)
+    if not interface:
+        for failure in failures:
+            print(f"FAIL: {failure}")
+        print("views check: the interface could not be read")
+        return 1
+    directions = {name: port[0] for name, port in interface.items()}
+
+    # ---- GDS ------------------------------------------------------------
+    def check_gds():
+        try:
+            with open(path("evp.gds"), "rb") as handle:
+                record = handle.read(4)
+        except OSError as error:
+            raise ViewError(f"cannot read {path('evp.gds')}: {error.strerror}")
+        if record != b"\x00\x06\x00\x02":
+            raise ViewError("does not start with a GDSII HEADER record")
+        lines.append(f"evp.gds: {os.path.getsize(path('evp.gds')) / 1e6:.1f} MB")
+
+    run("evp.gds", check_gds)
+
+    # ---- LEF ------------------------------------------------------------
+    def check_lef():
+        size, pins = read_lef(path("evp.lef"))
+        if abs(size[0] - DIE[0]) > EDGE_TOLERANCE or abs(size[1] - DIE[1]) > EDGE_TOLERANCE:
+            failures.append(f"evp.lef: SIZE {size[0]} BY {size[1]}, the die is {DIE[0]} x {DIE[1]} um")
+        signals = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
+        compare("evp.lef", {name: pin["direction"] for name, pin in signals.items()}, directions, failures)
+
+        counts = {}
+        for name, pin in sorted(signals.items()):
+            if name not in interface:
+                continue
+            _, edge, centre = interface[name]
+            if not pin["shapes"]:
+                failures.append(f"evp.lef: {name} has no shape")
+                continue
+            for layer, rect in pin["shapes"]:
+                edges = pin_edge(rect, size)
+                if layer not in SIGNAL_LAYERS:
+                    failures.append(f"evp.lef: {name} lies on {layer}, not on a signal layer")
+                if edges != [edge]:
+                    failures.append(f"evp.lef: {name} at {rect} sits on {edges or 'no edge'}, "
+                                    f"the interface gives the {edge} edge")
+                elif centre and abs((rect[0] + rect[2]) / 2 - size[0] / 2) > CENTRE_REACH:
+                    failures.append(f"evp.lef: {name} at x = {(rect[0] + rect[2]) / 2:.2f} um is not at the "
+                                    f"centre of the {edge} edge")
+                counts[(edge, layer)] = counts.get((edge, layer), 0) + 1
+        lines.append("evp.lef: " + ", ".join(f"{count} pins on the {edge} edge on {layer}"
+                                             for (edge, layer), count in sorted(counts.items())))
+
+        for supply, use in SUPPLIES.items():
+            pin = pins.get(supply)
+            if pin is None or pin["use"] != use:
+                failures.append(f"evp.lef: no {use} pin {supply}")
+                continue
+            straps = [rect for layer, rect in pin["shapes"] if layer == SUPPLY_LAYER]
+            others = sorted({layer for layer, _ in pin["shapes"] if layer != SUPPLY_LAYER})
+            if others or not straps:
+                failures.append(f"evp.lef: {supply} has shapes on {others or 'no layer'} beside {SUPPLY_LAYER}")
+            short = [rect for rect in straps if rect[0] > STRAP_END_REACH or rect[2] < size[0] - STRAP_END_REACH]
+            if short:
+                failures.append(f"evp.lef: {len(short)} {supply} straps end more than {STRAP_END_REACH} um inside "
+                                f"the left or right edge, such as {short[0]}")
+            lines.append(f"evp.lef: {supply} {len(straps)} straps on {SUPPLY_LAYER}")
+
+    run("evp.lef", check_lef)
+
+    # ---- Liberty --------------------------------------------------------
+    insertion = {}
+    for corner in args.corners:
+        name = f"evp_{corner}.lib"
+
+        def check_liberty(corner=corner, name=name):
+            header, cells, pins, supplies, tree = read_liberty(path(name))
+            if cells != ["evp"]:
+                failures.append(f"{name}: cells {cells}, not evp alone")
+            temperature, voltage = corner_conditions(corner)
+            if float(header.get("nom_temperature", "nan")) != temperature or \
+                    float(header.get("nom_voltage", "nan")) != voltage:
+                failures.append(f"{name}: written at {header.get('nom_temperature')} C and "
+                                f"{header.get('nom_voltage')} V, not at {corner}")
+            compare(name, pins, directions, failures)
+            if supplies != PG_TYPES:
+                failures.append(f"{name}: supply pins {supplies}, not {PG_TYPES}")
+            insertion[corner] = tree
+            lines.append(f"{name}: {len(pins)} pins, insertion delay " +
+                         ", ".join(f"{clock} {delay:.3f} ns" for clock, delay in sorted(tree.items())))
+
+        run(name, check_liberty)
+
+    # A view written with another corner loaded carries that corner's delays.
+    ordered = [corner for corner in ("ff_n40C_1v95", "tt_025C_1v80", "ss_100C_1v60") if corner in insertion]
+    for clock in ("core_clk", "pclk"):
+        delays = [insertion[corner].get(clock) for corner in ordered]
+        if None in delays:
+            failures.append(f"Liberty: no max_clock_tree_path of {clock} in every corner")
+        elif delays != sorted(delays) or len(set(delays)) != len(delays):
+            failures.append(f"Liberty: {clock} insertion delay does not grow from fast to slow: "
+                            + ", ".join(f"{corner} {delay:.3f}" for corner, delay in zip(ordered, delays)))
+
+    # ---- Netlist --------------------------------------------------------
+    def check_netlist():
+        ports = read_netlist(path("evp.v"))
+        compare("evp.v", ports, directions, failures)
+        lines.append(f"evp.v: {len(ports)} ports")
+
+    run("evp.v", check_netlist)
+
+    # ---- SDC ------------------------------------------------------------
+    for mode in args.modes:
+        name = f"evp_{mode}.sdc"
+
+        def check_sdc(mode=mode, name=name):
+            uses, periods, problems = read_sdc(path(name))
+            failures.extend(problems)
+            found = {}
+            for port, commands in uses.items():
+                kinds = {"input" for command in commands if command in SDC_INPUT_USES} | \
+                        {"output" for command in commands if command in SDC_OUTPUT_USES}
+                found[port] = kinds.pop() if len(kinds) == 1 else "both" if kinds else "unused"
+            compare(name, found, directions, failures)
+            if mode in MODE_PERIODS and periods != MODE_PERIODS[mode]:
+                failures.append(f"{name}: clock periods {periods}, the specification gives {MODE_PERIODS[mode]}")
+            lines.append(f"{name}: {len(found)} ports, clocks " +
+                         ", ".join(f"{clock} {period:g} ns" for clock, period in sorted(periods.items())))
+
+        run(name, check_sdc)
+
+    # ---- SPEF -----------------------------------------------------------
+    for corner in args.corners:
+        name = f"evp_{corner}.spef"
+
+        def check_spef(name=name):
+            design, ports = read_spef(path(name))
+            if design != "evp":
+                failures.append(f"{name}: design {design}, not evp")
+            letters = {"I": "input", "O": "output", "B": "inout"}
+            compare(name, {port: letters.get(kind, kind) for port, kind in ports.items()}, directions, failures)
+            lines.append(f"{name}: {len(ports)} ports")
+
+        run(name, check_spef)
+
+    # ---- Verdict --------------------------------------------------------
+    for line in lines:
+        print(line)
+    for failure in failures:
+        print(f"FAIL: {failure}")
+    views = 3 + 2 * len(args.corners) + len(args.modes)
+    print(f"views check {args.dir}: " + (f"{len(failures)} failures" if failures else f"pass, {views} views"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
