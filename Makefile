@@ -443,7 +443,7 @@ ci:
 # SIGNOFF_ARGS adds options, such as --record after a change of figures.
 SIGNOFF_OUT   := build/signoff
 SIGNOFF_ARGS  ?=
-SIGNOFF_PARTS := xcheck check-floorplan scan-sim equiv route-check clock-report hold-share
+SIGNOFF_PARTS := xcheck check-floorplan scan-sim equiv route-check clock-report hold-share current-density
 
 signoff:
 	@rm -rf $(BUILD) build/netcheck $(SIGNOFF_OUT)
@@ -466,5 +466,6 @@ signoff:
 .PHONY: signoff
 
 include tests/netlist_checks.mk
+include tests/power_checks.mk
 include eco/kit.mk
 include flow/views.mk
