@@ -152,8 +152,8 @@ floorplan: $(FLOORPLAN_ODB)
 
 # ---- Placement --------------------------------------------------------------
 $(STAMPS)/place.sum: always | $(FLOORPLAN_ODB)
-	$(call stamp,$(FLOORPLAN_ODB) $(FLOW_CONFIG) flow/place.mk flow/scan_stitch.tcl flow/capture_place.tcl \
-	    flow/tie_padding.tcl)
+	$(call stamp,$(FLOORPLAN_ODB) $(FLOW_CONFIG) flow/place.mk flow/regions.tcl flow/scan_stitch.tcl \
+	    flow/capture_place.tcl flow/tie_padding.tcl)
 
 $(PLACE_ODB): $(STAMPS)/place.sum
 	$(FLOW) do-place do-3_6_place_repair_timing

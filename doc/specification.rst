@@ -845,7 +845,7 @@ a top channel of 89 um.
      - Banks 0, 2, 4, 6, port 0 facing down
    * - Logic band
      - 237.3
-     - Correction, common mode, window, binning
+     - Correction under the tables, common mode, window, binning
    * - Table row
      - 397.50
      - Tables 0 to 3, port 0 facing down
@@ -894,13 +894,49 @@ table to its banks. Alternate columns are mirrored about the
 vertical axis, so that the port 0 edges of two columns face one gap and their
 port 1 edges another.
 
-Correction is planned under its table. Common mode and window sit together
-at the centre, because each lane needs its neighbours and lane 7 borders
-lane 0 of the next group. Binning and the update logic of each bank are
-planned in the gap beside its port 0 edge. The placer is not bound to these
-places, and in r11 the correction lanes and binning stand away from them
-(binning at the height of row B in the centre gap), since no placement
-region holds them. The write follows its read by one
+The correction lanes of table j, lanes 2j and 2j + 1, are held in a
+placement region under that table (run r15). Placed freely, they stood by
+the centre gap, and the read data of each table (64 bits) and the raw pixels
+crossed the logic band to reach them. A region spans the width of its
+table and the logic band between the table and bank 2j, less a strip of
+24 um inside each halo. The placer keeps other cells
+out of a region, so these strips hold the read capture of port 0 of the table
+and of port 1 of the bank, with its repair buffers, within the reach of
+section 8.4. A region holds the registers of its two lanes and every gate
+whose loads all lie in one of them. The script that makes the regions finds
+the macros by query and derives the boxes from their places. The regions of
+the fixed outline are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 30 30
+
+   * - Region
+     - Lanes
+     - x (um)
+     - y (um)
+   * - correction_table_0
+     - 0, 1
+     - 171.58 to 651.36
+     - 1,069.80 to 1,239.10
+   * - correction_table_1
+     - 2, 3
+     - 934.72 to 1,414.50
+     - 1,069.80 to 1,239.10
+   * - correction_table_2
+     - 4, 5
+     - 2,121.52 to 2,601.30
+     - 1,069.80 to 1,239.10
+   * - correction_table_3
+     - 6, 7
+     - 2,884.66 to 3,364.44
+     - 1,069.80 to 1,239.10
+
+Common mode and window sit together at the centre, because each lane needs
+its neighbours and lane 7 borders lane 0 of the next group. Binning and the
+update logic of each bank are planned in the gap beside its port 0 edge. No
+region holds them, and the placer puts binning in the centre gap at the
+height of row A and channel C1. The write follows its read by one
 cycle and must reach the opposite corner of the macro, about 960 um of
 route. The buses between these places carry registered lane words, with one
 wire stage each way. The macros are placed by a script that finds them by

@@ -11,6 +11,10 @@ export PLACE_DENSITY                 = 0.60
 # on both where logic packed there. Two sites of padding on either side of
 # every cell in global placement spread it out.
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+
+# The correction lanes are held under their tables from the first global
+# placement on, so that the pins and the scan chains follow them.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(EVP_ROOT)/flow/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(EVP_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(EVP_ROOT)/flow/capture_place.tcl
 export SCAN_CHAIN_COUNT              = 16

@@ -38,3 +38,9 @@ r12_signoff_pass,2026-12-23,f0240e7,grt,,,,127,,,
 r12_signoff_pass,2026-12-23,f0240e7,final,0.660,0.000,0.135,,0,,
 r12_signoff_pass,2026-12-23,f0240e7,signoff,0.670,0.000,0.101,,0,3474310,57.4
 r13_port_clock,2026-12-23,b1f760c,final,0.803,0.000,0.134,,,,
+r15a_regions_to_halo,2026-12-23,,groute,0.644,0.000,0.259,96,,,
+r15a_regions_to_halo,2026-12-23,,grt,-1.017,-11.199,0.115,114,,,
+r15_correction_fence,2026-12-23,,place,1.253,0.000,0.423,,,3511265,57.1
+r15_correction_fence,2026-12-23,,groute,0.799,0.000,0.363,62,,3511265,
+r15_correction_fence,2026-12-23,,grt,0.758,0.000,0.149,65,,3524764,
+r15_correction_fence,2026-12-23,,route,0.855,0.000,0.118,,0,3524936,

@@ -24,6 +24,8 @@ CLOCK_CENTRE   = 20.0
 CHAINS         = 16
 SCAN_FANOUT    = 40
 READ_REACH     = 100.0
+CAPTURE_STRIP  = 24.0
+LANES          = 8
 PCLK_CHAIN     = 15
 SIGNAL_LAYERS  = ("met1", "met2", "met3", "met4")
 SUPPLY_LAYERS  = ("met1", "met4", "met5")
@@ -35,6 +37,7 @@ REPEATER       = re.compile(r"__(clkbuf|buf|clkinv|inv|clkdlybuf4s|dlygate4sd|dl
 SCAN_FLOP      = re.compile(r"__s(e?df)\w*_\d+$")
 PLAIN_FLOP     = re.compile(r"__(e?df)\w*_\d+$")
 TIE            = re.compile(r"__conb_")
+LANE_CELL      = re.compile(r"^g_correct\[(\d+)\]\.u_correct\.")
 
 
 class Failures:
@@ -109,7 +112,8 @@ def read_config(path, settings=None):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "rows": [], "special_layers": set()}
+    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "rows": [], "special_layers": set(),
+              "regions": {}, "groups": {}}
     section = None
     statement = []
     with open(path) as text:
@@ -127,7 +131,7 @@ def read_def(path):
                     x, y, count, step = float(words[3]), float(words[4]), int(words[7]), float(words[11])
                     dbu = design["dbu"]
                     design["rows"].append((x / dbu, y / dbu, (x + count * step) / dbu, y / dbu + ROW_HEIGHT))
-                elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES"):
+                elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "REGIONS", "GROUPS"):
                     section = words[0]
                 continue
             if words[0] == "END" and len(words) > 1 and words[1] == section:
@@ -178,6 +182,15 @@ def parse_statement(design, section, words):
                 shape = words[index + 5] if words[index + 3:index + 5] == ["+", "SHAPE"] else ""
                 if width.isdigit() and int(width) > 0 and shape != "DRCFILL":
                     design["special_layers"].add(layer)
+    elif section == "REGIONS" and words[0] == "-":
+        numbers = [float(value) / dbu for value in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", " ".join(words))
+                   for value in value]
+        boxes = [tuple(numbers[index:index + 4]) for index in range(0, len(numbers) - 3, 4)]
+        design["regions"][words[1]] = boxes
+    elif section == "GROUPS" and words[0] == "-":
+        region = words[words.index("REGION") + 1] if "REGION" in words else None
+        end = words.index("+") if "+" in words else len(words) - 1
+        design["groups"][words[1]] = (region, {unescape(word) for word in words[2:end]})
     elif section == "BLOCKAGES" and "PLACEMENT" in words:
         numbers = [float(value) / dbu for value in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", " ".join(words)) for value in value]
         design["blockages"].append((numbers, "SOFT" in words))
@@ -189,6 +202,11 @@ def unescape(name):
 
 def overlap(box, other):
     return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+
+
+def inside(box, location, size):
+    return (location is not None and box[0] - 0.01 <= location[0] and location[0] + size[0] <= box[2] + 0.01
+            and box[1] - 0.01 <= location[1] and location[1] + size[1] <= box[3] + 0.01)
 
 
 def macro_box(location, orient, size):
@@ -319,6 +337,59 @@ def check_read_pins(design, sizes, pins, failures):
                              f"such as {over[:3]}")
     failures.check(not blocked, f"read data loads stand in a channel mouth blockage: {blocked[:3]}")
     print(f"read data pins: longest reach {longest:.1f} um")
+
+
+def check_regions(design, sizes, macros, failures):
+    # Lane i is held in one region under table i / 2, which leaves a strip
+    # free for the read capture under the table and over the bank below it.
+    tables = {value[1]: value[2] for value in macros.values() if value[0] == TABLE_MASTER}
+    banks = {value[1]: value[2] for value in macros.values() if value[0] == BANK_MASTER}
+    if not failures.check(len(tables) == 4 and len(banks) == 8, "regions: tables or banks missing"):
+        return
+    region_of = {}
+    for table, box in sorted(tables.items()):
+        bank_top = banks[2 * table][3]
+        under = [name for name, boxes in design["regions"].items()
+                 if len(boxes) == 1 and box[0] - 0.01 <= boxes[0][0] and boxes[0][2] <= box[2] + 0.01
+                 and bank_top < boxes[0][1] and boxes[0][3] < box[1]]
+        if not failures.check(len(under) == 1, f"table {table}: {len(under)} placement regions under it, not 1"):
+            continue
+        region = design["regions"][under[0]][0]
+        failures.check(region[1] >= bank_top + HALO + CAPTURE_STRIP - 0.01,
+                       f"region {under[0]} starts {region[1] - bank_top:.1f} um over bank {2 * table}, "
+                       f"under {HALO + CAPTURE_STRIP}")
+        failures.check(region[3] <= box[1] - HALO - CAPTURE_STRIP + 0.01,
+                       f"region {under[0]} ends {box[1] - region[3]:.1f} um under table {table}, "
+                       f"under {HALO + CAPTURE_STRIP}")
+        region_of[table] = (under[0], region)
+
+    groups = {region: members for region, members in design["groups"].values()}
+    components = design["components"]
+    lanes = defaultdict(int)
+    outside = []
+    for name, (master, location, orient) in components.items():
+        found = LANE_CELL.match(name)
+        if not found or location is None:
+            continue
+        lane = int(found.group(1))
+        lanes[lane] += 1
+        if lane // 2 not in region_of:
+            continue
+        region_name, region = region_of[lane // 2]
+        if not inside(region, location, sizes.get(master, (0.0, 0.0))) or name not in groups.get(region_name, ()):
+            outside.append(name)
+    failures.check(sorted(lanes) == list(range(LANES)), f"correction lanes found: {sorted(lanes)}")
+    failures.check(not outside, f"{len(outside)} correction lane cells stand outside the region of their table "
+                                f"or its group, such as {sorted(outside)[:3]}")
+
+    strays = []
+    for region_name, region in region_of.values():
+        for member in groups.get(region_name, ()):
+            master, location, _ = components.get(member, (None, None, None))
+            if not inside(region, location, sizes.get(master, (0.0, 0.0))):
+                strays.append(member)
+    failures.check(not strays, f"{len(strays)} group members stand outside their region, such as {strays[:3]}")
+    print(f"regions: {len(region_of)} under the tables, {sum(lanes.values())} named lane cells in {len(lanes)} lanes")
 
 
 def check_pins(design, die, failures):
@@ -513,7 +584,8 @@ def main():
 
     die = check_outline(design, settings, failures)
     utilization = check_utilization(design, sizes, die, failures)
-    check_macros(design, sizes, failures)
+    macros = check_macros(design, sizes, failures)
+    check_regions(design, sizes, macros, failures)
     check_pins(design, die, failures)
     check_read_pins(design, sizes, pins, failures)
     check_layers(design, settings, failures)
