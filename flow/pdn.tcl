@@ -16,11 +16,14 @@ set_voltage_domain -name CORE -power vccd1 -ground vssd1
 
 # ---- Standard cell grid -----------------------------------------------------
 # Rails on met1, met4 straps over the cell areas and met5 straps over the
-# whole core. The met5 straps are the block's supply pins.
+# whole core. The met5 straps are the block's supply pins. At 1.6 um the
+# met5 straps took a single via4 over each macro ring, and sign-off's drop
+# analysis put up to 2.70 mA on three of them (limit 2.49 mA). At 3.2 um
+# every join but those at the ring ends has two cuts.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins met5
 add_pdn_stripe  -grid core_grid -layer met1 -width 0.48 -followpins
 add_pdn_stripe  -grid core_grid -layer met4 -width 1.60 -pitch 27.14 -offset 13.57
-add_pdn_stripe  -grid core_grid -layer met5 -width 1.60 -pitch 27.20 -offset 13.60
+add_pdn_stripe  -grid core_grid -layer met5 -width 3.20 -pitch 27.20 -offset 13.60
 add_pdn_connect -grid core_grid -layers {met1 met4}
 add_pdn_connect -grid core_grid -layers {met4 met5}
 
