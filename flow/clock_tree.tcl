@@ -258,6 +258,22 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ---- Port buffers -----------------------------------------------------------
+# Every signal port must meet a buffer before any logic. A setup repair once
+# rebuffered the net of core_rst_n and joined the port to its synchronizer
+# flop, so the nets between the ports and their buffers are kept from every
+# later repair.
+set port_nets 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    $net setDoNotTouch 1
+    incr port_nets
+}
+utl::info FLW 959 "Kept $port_nets port nets from the repairs."
+
 # ---- Repair -----------------------------------------------------------------
 repair_timing_helper
 detailed_placement
