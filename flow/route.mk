@@ -9,9 +9,9 @@ export POST_GLOBAL_ROUTE_TCL         = $(EVP_ROOT)/flow/post_global_route.tcl
 export GLOBAL_ROUTE_ARGS             = -congestion_iterations 50 -verbose
 
 # ---- Port clock balance -----------------------------------------------------
-# Largest early offset of a port register from the core_clk mean (ns) on
-# the global routes before it gets a clock buffer of its own, 40% of the 2%
-# bound of the clock report.
+# Largest early offset of a port register from the core_clk mean, or of a
+# macro clock pin from its registers (ns), on the global routes before it
+# gets a clock buffer of its own, 40% of the 2% bound of the clock report.
 export PORT_CLOCK_TOLERANCE          = 0.08
 
 # ---- Antennas ---------------------------------------------------------------
