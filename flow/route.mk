@@ -8,6 +8,10 @@ export PRE_GLOBAL_ROUTE_TCL          = $(EVP_ROOT)/flow/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL         = $(EVP_ROOT)/flow/post_global_route.tcl
 export GLOBAL_ROUTE_ARGS             = -congestion_iterations 50 -verbose
 
+# Slew margin of the repair after global route (percent of the limit),
+# set by the stage hook for this stage alone.
+export GLOBAL_ROUTE_SLEW_MARGIN      = 10
+
 # ---- Port clock balance -----------------------------------------------------
 # Largest early offset of a port register from the core_clk mean, or of a
 # macro clock pin from its registers (ns), on the global routes before it
