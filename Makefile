@@ -437,16 +437,20 @@ ci:
 
 # ---- Sign-off ---------------------------------------------------------------
 # A clean rebuild of evp to GDS, the sign-off command on it, and the
-# project's own checks of what sign-off does not trace. It runs outside CI,
-# takes about half an hour and needs about 30 GB under build/. Every part
-# runs even when an earlier one fails, and the last line counts them.
-# SIGNOFF_ARGS adds options, such as --record after a change of figures.
-SIGNOFF_OUT   := build/signoff
-SIGNOFF_ARGS  ?=
-SIGNOFF_PARTS := xcheck check-floorplan scan-sim equiv route-check clock-report hold-share current-density
+# project's own checks of what sign-off does not trace; then the kit update,
+# the ECO on that frozen database, its own sign-off configuration and
+# checks, and the hand-off views of both. It runs outside CI, takes about
+# an hour and needs about 30 GB under build/. Every part runs even when an
+# earlier one fails, and the last line counts them. SIGNOFF_ARGS adds
+# options, such as --record after a change of figures.
+SIGNOFF_OUT       := build/signoff
+ECO_SIGNOFF_OUT   := build/signoff_eco
+SIGNOFF_ARGS      ?=
+SIGNOFF_PARTS     := xcheck check-floorplan scan-sim equiv route-check clock-report hold-share current-density
+ECO_SIGNOFF_PARTS := kit-test eco-checks eco-current-density views
 
 signoff:
-	@rm -rf $(BUILD) build/netcheck $(SIGNOFF_OUT)
+	@rm -rf $(BUILD) build/eco build/netcheck build/handoff $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT)
 	@passed=0; failed=0; \
 	echo "==== gds"; \
 	if $(MAKE) --no-print-directory gds; then passed=$$((passed + 1)); \
@@ -460,12 +464,30 @@ signoff:
 	    if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "==== $$part failed"; fi; \
 	done; \
+	echo "==== eco"; \
+	if $(MAKE) --no-print-directory kit-update eco; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "==== eco failed"; fi; \
+	echo "==== eco signoff run"; \
+	if signoff run signoff/evp_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+	    > $(ECO_SIGNOFF_OUT).log 2>&1; \
+	then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "==== eco signoff run failed"; fi; \
+	tail -n 3 $(ECO_SIGNOFF_OUT).log; \
+	for part in $(ECO_SIGNOFF_PARTS); do \
+	    echo "==== $$part"; \
+	    if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "==== $$part failed"; fi; \
+	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: signoff
+# The current density of the ECO's own drop analysis
+eco-current-density:
+	$(MAKE) --no-print-directory current-density IR_DIR=$(ECO_SIGNOFF_OUT)/ir DENSITY_DEF=build/eco/final/evp.def
+
+.PHONY: signoff eco-current-density
 
 include tests/netlist_checks.mk
 include tests/power_checks.mk
 include eco/kit.mk
+include eco/eco.mk
 include flow/views.mk

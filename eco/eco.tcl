@@ -1,0 +1,322 @@
+# -----------------------------------------------------------------------------
+# eco.tcl
+# Kit-update ECO on the frozen routed database
+# -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] eco_cells.tcl]
+
+set kit_dir    $::env(ECO_KIT)
+set out_dir    $::env(ECO_OUT)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+# ---- Libraries and database -------------------------------------------------
+define_corners slow fast
+read_liberty -corner slow $::env(SLOW_LIB)
+read_liberty -corner fast $::env(FAST_LIB)
+foreach lib $::env(SRAM_VIEW_LIBS) {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast $lib
+}
+read_db $::env(ECO_FROZEN_ODB)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---- Kit update -------------------------------------------------------------
+set ::banned [dict create]
+foreach name [::read_list $kit_dir/banned_cells.txt] {
+    dict set ::banned $name 1
+}
+set_dont_use [::read_list $kit_dir/dont_use.txt]
+source $kit_dir/set_rc.tcl
+
+# ---- Constraints ------------------------------------------------------------
+# The flow constraints leave scan_en and test_mode free, so that the repairs
+# see the shift paths too.
+set ::clock_tree_built 1
+read_sdc constraints/evp_flow.sdc
+set_propagated_clock [all_clocks]
+
+# ---- Parasitics at the new capacitance --------------------------------------
+proc ::extract_corners {tag} {
+    define_process_corner -ext_model_index 0 X
+    foreach {corner rules} {slow rcx_max fast rcx_min} {
+        extract_parasitics -ext_model_file $::kit_dir/$rules.rules
+        write_spef $::out_dir/${tag}_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::out_dir/${tag}_$corner.spef
+    }
+}
+::extract_corners frozen
+
+proc ::report_round {tag} {
+    set summary $::report_dir/${tag}_timing.rpt
+    report_worst_slack -max -digits 3 > $summary
+    report_worst_slack -min -digits 3 >> $summary
+    foreach corner {slow fast} {
+        foreach {check delay} {setup max hold min} {
+            set out [open $summary a]
+            puts $out "$check $corner"
+            close $out
+            report_checks -path_delay $delay -scenes $corner -format slack_only >> $summary
+        }
+    }
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+}
+::report_round frozen
+
+# ---- Banned cells before ----------------------------------------------------
+proc ::report_banned {tag} {
+    set counts [::count_masters [::banned_insts]]
+    set out [open $::report_dir/banned_$tag.rpt w]
+    puts $out [format "%-40s %6s" "Banned master ($tag)" Cells]
+    foreach name [lsort [dict keys $::banned]] {
+        set count [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]
+        puts $out [format "%-40s %6d" $name $count]
+    }
+    puts $out [format "%-40s %6d" total [tcl::mathop::+ 0 {*}[dict values $counts]]]
+    close $out
+    utl::info ECO 920 "Banned instances $tag: [tcl::mathop::+ 0 {*}[dict values $counts]]"
+}
+::report_banned before
+
+# ---- Start of the edits -----------------------------------------------------
+# Fill and filler cells return after the route. The metal fill is not seen
+# by the router, so it goes before any wire changes.
+foreach fill [$block getFills] {
+    odb::dbFill_destroy $fill
+}
+remove_fillers
+source flow/route_setup.tcl
+global_route -start_incremental
+
+set frozen_masters [::cell_masters]
+set frozen_nets    [::net_signatures]
+
+# ---- Memory clock delay cells -----------------------------------------------
+# A delay cell that the tree put before an early macro clock pin is replaced
+# by whichever allowed clock buffer, or none, brings the pin closest to the
+# mean of its registers, as the tree step chose it.
+set delay_choices {clkbuf_1 clkbuf_2 clkbuf_4}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    foreach port {0 1} {
+        set clock_pin [$macro findITerm clk$port]
+        set driver [::driver_pin [$clock_pin getNet]]
+        if {$driver eq "NULL" || ![dict exists $::banned [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set driver [$driver getInst]
+        set registers [::macro_registers $macro $port]
+        set target [::mean [lmap inst $registers {::late_arrival [$inst findITerm CLK]}]]
+        set best     none
+        set best_gap [expr {abs([::late_arrival [$driver findITerm A]] - $target)}]
+        foreach choice $delay_choices {
+            $driver swapMaster [::master $choice]
+            set gap [expr {abs([::late_arrival $clock_pin] - $target)}]
+            if {$gap < $best_gap} {
+                set best     $choice
+                set best_gap $gap
+            }
+        }
+        if {$best eq "none"} {
+            remove_buffers [list [$driver getName]]
+        } else {
+            $driver swapMaster [::master $best]
+            set_dont_touch [get_cells [$driver getName]]
+        }
+        utl::info ECO 930 [format "%s: delay cell %s replaced by %s, %.3f ns off its registers" \
+            [::pin_name $clock_pin] [$driver getName] $best $best_gap]
+    }
+}
+
+# ---- Clock tree drive -------------------------------------------------------
+# Each banned cell of the tree takes the allowed cell of its function whose
+# loads see the arrivals they had, so the skew and the offsets of the port
+# registers stay. Where no single cell comes within the tolerance, the cell
+# is cloned and the pair of the best match takes half the loads each. Cells
+# nearer the root go first, since every cell below them moves with them.
+set clock_choices {
+    buffer   {clkbuf_8 clkbuf_4 buf_12 buf_8 buf_6 clkbuf_2 clkbuf_1}
+    inverter {clkinv_8 clkinv_4 inv_12 inv_8 inv_6}
+}
+set clock_tolerance 0.010
+set clock_cells {}
+foreach inst [::banned_insts] {
+    if {[::on_clock_tree $inst]} {
+        lappend clock_cells [list [::tree_depth $inst] $inst]
+    }
+}
+set cloned 0
+foreach entry [lsort -integer -index 0 $clock_cells] {
+    set inst    [lindex $entry 1]
+    set old     [$inst getMaster]
+    set kind    [expr {[[[::output_pin $inst] getMTerm] getName] eq "Y" ? "inverter" : "buffer"}]
+    set choices [dict get $clock_choices $kind]
+    set target  [::load_arrivals $inst]
+    set best    ""
+    set shift   inf
+    foreach choice $choices {
+        $inst swapMaster [::master $choice]
+        set gap [::arrival_shift [::load_arrivals $inst] $target]
+        if {abs($gap) < abs($shift)} {
+            set best  $choice
+            set shift $gap
+        }
+    }
+    if {abs($shift) > $clock_tolerance} {
+        $inst swapMaster $old
+        set clone [::split_loads $inst [::master [lindex $choices 0]]]
+        set pair  ""
+        foreach choice [lrange $choices 0 2] {
+            $inst  swapMaster [::master $choice]
+            $clone swapMaster [::master $choice]
+            set gap [::arrival_shift [::pair_arrivals $inst $clone] $target]
+            if {abs($gap) < abs($shift)} {
+                set pair  $choice
+                set shift $gap
+            }
+        }
+        if {$pair ne ""} {
+            $inst  swapMaster [::master $pair]
+            $clone swapMaster [::master $pair]
+            set best "2 x $pair"
+            incr cloned
+        } else {
+            ::join_loads $inst $clone
+        }
+    }
+    if {![string match "2 x *" $best]} {
+        $inst swapMaster [::master $best]
+    }
+    utl::info ECO 931 [format "%-34s %-34s -> %-14s %+.3f ns" [$inst getName] [$old getName] $best $shift]
+}
+utl::info ECO 936 "Replaced [llength $clock_cells] banned clock cells, $cloned of them by two cells."
+
+# ---- Long-net drivers -------------------------------------------------------
+# Strength 16 buffers and inverters on signal nets step down to strength 12.
+# repair_design below rebuffers the nets that then break a limit.
+foreach inst [::banned_insts] {
+    if {[regexp {__(clk)?(buf|inv)_16$} [[$inst getMaster] getName] -> clock kind]} {
+        $inst swapMaster [::master ${kind}_12]
+    }
+}
+
+# ---- Delay cells ------------------------------------------------------------
+# Hold buffers of the frozen repair go and hold is repaired again below.
+# Other delay cells (port buffers that an earlier repair sized up) become
+# plain buffers of the same drive.
+set hold_cells {}
+foreach inst [::banned_insts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {__(dlygate4sd|dlymetal6s|clkdlybuf4s)\d+s?_(\d)$} $name -> family drive]} {
+        continue
+    }
+    if {[regexp {^hold\d+$} [$inst getName]]} {
+        lappend hold_cells [$inst getName]
+    } else {
+        $inst swapMaster [::master buf_$drive]
+    }
+}
+if {[llength $hold_cells]} {
+    remove_buffers $hold_cells
+}
+utl::info ECO 932 "Removed [llength $hold_cells] delay cells of the hold repair."
+
+# ---- Four-input multiplexers ------------------------------------------------
+set rebuilt 0
+foreach inst [::banned_insts] {
+    if {[string match *__mux4_* [[$inst getMaster] getName]]} {
+        ::rebuild_mux4 $inst
+        incr rebuilt
+    }
+}
+utl::info ECO 933 "Rebuilt $rebuilt mux4 cells from mux2 cells, each proved equal."
+
+# ---- Repair at the new capacitance ------------------------------------------
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -skip_pin_swap -hold_margin $::env(ECO_HOLD_MARGIN)
+::report_round repaired
+
+# ---- Legalization -----------------------------------------------------------
+::legalize [::changed_cells $frozen_masters]
+
+# ---- Route ------------------------------------------------------------------
+::route_changes $frozen_nets first
+
+# ---- Hold on the routed layout ----------------------------------------------
+# The routed clock nets move some branches by up to 0.26 ns from the
+# estimates that the repairs saw, so hold is repaired once more on the
+# extracted route.
+::extract_corners routed
+global_route -start_incremental
+set routed_nets    [::net_signatures]
+set routed_masters [::cell_masters]
+repair_timing -hold -skip_pin_swap -hold_margin $::env(ECO_HOLD_MARGIN)
+::legalize [::changed_cells $routed_masters]
+::route_changes $routed_nets hold
+
+# ---- Fill -------------------------------------------------------------------
+filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+density_fill -rules $::env(PLATFORM_DIR)/fill.json
+global_connect
+check_placement -verbose
+
+# ---- Results ----------------------------------------------------------------
+write_db $out_dir/evp.odb
+write_def $out_dir/evp.def
+write_verilog $out_dir/evp.v
+
+# ---- Reports ----------------------------------------------------------------
+::report_banned after
+::extract_corners eco
+::report_round eco
+check_antennas -report_file $report_dir/antennas.rpt
+
+set added   {}
+set resized {}
+set present [dict create]
+foreach inst [$block getInsts] {
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(fill|tapvpwrvgnd)_} $master]} {
+        continue
+    }
+    dict set present $name 1
+    if {![dict exists $frozen_masters $name]} {
+        lappend added [list $name $master]
+    } elseif {[dict get $frozen_masters $name] ne $master} {
+        lappend resized [list $name [dict get $frozen_masters $name] $master]
+    }
+}
+set removed {}
+dict for {name master} $frozen_masters {
+    if {![dict exists $present $name] && ![regexp {__(fill|tapvpwrvgnd)_} $master]} {
+        lappend removed [list $name $master]
+    }
+}
+set out [open $report_dir/cells.rpt w]
+puts $out [format "%-12s %6d\n%-12s %6d\n%-12s %6d\n" added [llength $added] removed [llength $removed] \
+    resized [llength $resized]]
+foreach {kind entries} [list added $added removed $removed resized $resized] {
+    foreach entry $entries {
+        puts $out "$kind [join $entry { }]"
+    }
+}
+close $out
+
+set hold_count 0
+set hold_area  0.0
+foreach inst [$block getInsts] {
+    if {[regexp {^hold\d+$} [$inst getName]]} {
+        set master [$inst getMaster]
+        incr hold_count
+        set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+}
+utl::info ECO 935 [format "Cells added %d, removed %d, resized %d; %d hold buffers of %.1f um2." \
+    [llength $added] [llength $removed] [llength $resized] $hold_count $hold_area]
