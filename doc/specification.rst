@@ -674,7 +674,7 @@ routed on met1 to met4 only.
 Because met5 is the top metal of the PDK, no wire of the chip can cross the
 block above its straps. The chip grid joins each met5 strap only where the
 strap ends, at the left and right edges of the core (x = 10.12 um and
-3,525.90 um). Each rail has 64 straps of 1.6 um at a pitch of 27.2 um, and
+3,525.90 um). Each rail has 64 straps of 3.2 um at a pitch of 27.2 um, and
 the static IR-drop analysis feeds it with an ideal supply at both ends of
 every strap, 128 points per rail. The points lie half a strap width inside
 each end and are generated from the layout DEF by tests/power_sources.py
@@ -687,16 +687,16 @@ the 36 mV.
 
 At the workload power of 128 mW, which includes the macro figures above,
 each rail carries 71.1 mA. A met5 strap has 0.0285 ohm per square, which is
-17.8 mohm/um at 1.6 um, or 62.6 ohm over its 3,515.8 um. The 64 straps of a
-rail in parallel have 0.978 ohm. A load spread evenly along a line that is
-fed at both ends drops I R / 8 at the middle, 8.7 mV (0.48%). The macros
+8.9 mohm/um at 3.2 um, or 31.3 ohm over its 3,515.8 um. The 64 straps of a
+rail in parallel have 0.489 ohm. A load spread evenly along a line that is
+fed at both ends drops I R / 8 at the middle, 4.3 mV (0.24%). The macros
 draw 93 mW in four columns, and the outer columns lie within 750 um of the
 edges, so 54% of the current is drawn in the outer quarters of the width.
 The same line model with the load of the placed layout, each macro taken
-half at each of its two met4 rings, gives 9.3 mV at x = 1,810 um. The drop
+half at each of its two met4 rings, gives 4.7 mV at x = 1,810 um. The drop
 below met5 (met4 straps, via stacks and rails) was 0.78 mV in sign-off run
 r12, which held the straps ideal. The expected worst drop is therefore about
-10 mV (0.56%) on each rail. The estimates and the analysis are compared
+5.5 mV (0.31%) on each rail. The estimates and the analysis are compared
 below.
 
 .. list-table::
@@ -707,22 +707,24 @@ below.
      - vccd1
      - vssd1
    * - Even load, met5 only
-     - 8.7 mV
-     - 8.7 mV
+     - 4.3 mV
+     - 4.3 mV
    * - Layout load, met5 plus local
-     - 10.1 mV
-     - 10.1 mV
-   * - Sign-off analysis, edge feed
+     - 5.5 mV
+     - 5.5 mV
+   * - Sign-off analysis, edge feed, 1.6 um straps (r12 layout)
      - 6.29 mV (0.35%)
      - 6.54 mV (0.36%)
+   * - Sign-off analysis, edge feed, 3.2 um straps (run r18)
+     - 3.75 mV (0.21%)
+     - 4.16 mV (0.23%)
    * - Limit
      - 36 mV (2%)
      - 36 mV (2%)
 
-The analysis reads less than the estimate because a macro draws more of its
-current through the ring nearer the feed, and the met1 rails of the channels
-carry about a tenth of the lateral current. The worst drop lies at the
-centre of banks 4 (vccd1) and 2 (vssd1), beside the centre gap.
+The analysis of the 1.6 um straps read less than the estimate because a
+macro draws more of its current through the ring nearer the feed, and the
+met1 rails of the channels carry about a tenth of the lateral current.
 
 7.3 Current density
 -------------------
@@ -751,21 +753,20 @@ supply wires and vias are listed below.
      - 1.6 um strap
      - 10.9
    * - via4
-     - 1 cut
-     - 2.49
+     - 2 cuts
+     - 4.98
    * - met5
-     - 1.6 um strap
-     - 16.3
+     - 3.2 um strap
+     - 32.5
 
-A strap end carries half of the load of its strap, 0.6 mA on average. The
-tightest point is the single via4 cut where a strap crosses a macro ring.
-The analysis draws the current of each macro from its pin nodes at the
-height of the macro centre, so the via4 at that height takes about half of
-the current of its ring. In the analysis with the edge feed, the outer rings
-of banks 0, 1 and 6 carry 2.70, 2.65 and 2.54 mA there, over the single-cut
-limit, and bank 7 carries 2.47 mA. A macro that draws its current along the
-whole ring would put about 0.16 mA on each via4. The project check
-``make current-density`` judges the currents of a sign-off run
+The tightest point is the via4 where a strap crosses a macro ring. The
+analysis draws the current of each macro from its pin nodes at the height
+of the macro centre, so the via4 at that height takes about half of the
+current of its ring. With 1.6 um straps that join had a single cut, and the
+outer rings of banks 0, 1 and 6 carried 2.70, 2.65 and 2.54 mA there
+against 2.49 mA. The 3.2 um straps give two cuts at every join but the
+ring ends, and the worst via4 carries 65.7% of its limit in run r18. The
+project check ``make current-density`` judges the currents of a sign-off run
 (tests/check_current_density.py).
 
 8 Floorplan
