@@ -256,6 +256,12 @@ repair_timing -hold -skip_pin_swap -hold_margin $::env(ECO_HOLD_MARGIN)
 global_route -start_incremental
 set routed_nets    [::net_signatures]
 set routed_masters [::cell_masters]
+
+# The estimate before routing saw the net of a strength 16 inverter that
+# stepped down to strength 12 within the slew limit, while extraction gave
+# its loads 0.92 ns at ss_100C_1v60 (limit 0.75 ns), so the limits are
+# repaired on the extracted route too.
+repair_design
 repair_timing -hold -skip_pin_swap -hold_margin $::env(ECO_HOLD_MARGIN)
 ::legalize [::changed_cells $routed_masters]
 ::route_changes $routed_nets hold
