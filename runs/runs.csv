@@ -47,3 +47,5 @@ r15_correction_fence,2026-12-23,,route,0.855,0.000,0.118,,0,3524936,
 r16_closure,2026-12-23,c98a5ec,signoff,1.091,0.000,0.117,,0,3481318,57.5
 r17_make_signoff,2026-12-23,63f95e7,signoff,,,,,0,,
 r18_make_signoff,2026-12-24,0836e84,signoff,1.003,0.000,0.114,,0,3477643,57.4
+r19a_eco,2026-12-24,73564f3,signoff,,,,,,,
+r19b_eco,2026-12-24,6cf7ebe,signoff,0.340,0.000,0.124,,0,,

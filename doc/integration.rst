@@ -1,0 +1,370 @@
+=============================
+Aberaeron-EVP Event Processor
+=============================
+
+-----------------
+Integration Notes
+-----------------
+
+1 Block
+=======
+
+evp is a hard block of the readout chip, built on sky130A with the
+sky130_fd_sc_hd cells and 12 SRAM macros (sky130_sram_macros). Its die is
+3,536 x 1,768 um and its core lies 10 um inside each edge. Signals are routed
+on met1 to met4, and the supply grid uses met4 and met5, with the met5
+straps as the supply pins. The block has two asynchronous clocks, core_clk
+(102.4 MHz) and pclk (25 MHz), and two modes, func for normal operation and
+shift for scan. Ports and protocols are given in the interface description
+(doc/interface.rst) and the design in the specification
+(doc/specification.rst).
+
+The frozen layout is that of run r18 (runs/r16_closure.rst), rebuilt and
+signed off by ``make signoff``. A late ECO for the kit update follows it
+(doc/eco.rst, run r19), and the chip integration team receives the same set
+of views for each of the two layouts.
+
+2 Views
+=======
+
+2.1 Contents
+------------
+
+``make views`` writes both sets, ``make views-frozen`` and
+``make views-eco`` one each, into ``build/handoff/frozen`` and
+``build/handoff/eco``. Each set holds the files below, with a
+``SHA256SUMS`` of them. None of them is committed.
+
+==========================  ==================================================
+File                        Content
+==========================  ==================================================
+``evp.gds``                 Layout of the final database, with the cells and
+                            macros merged and the pin shapes on drawing (20)
+                            as well as on pin (16)
+``evp.lef``                 Abstract: pins, supply straps and obstructions
+``evp.v``                   Flat netlist without supply connections, fill
+                            and tap cells
+``evp_func.sdc``            Constraints of func mode, written out resolved
+``evp_shift.sdc``           Constraints of shift mode, written out resolved
+``evp_CORNER.lib``          Timing model of func mode, one for each corner
+``evp_CORNER.spef``         Extracted parasitics, one for each corner
+==========================  ==================================================
+
+The SDC files stand alone. They source nothing and hold every value as
+sign-off resolved it on the layout, port delays included. The netlist, the
+SPEF of a corner and the SDC of a mode together time the block flat at the
+top.
+
+2.2 Checks
+----------
+
+``tests/check_views.py`` runs at the end of each target and fails the
+target on any mismatch or unreadable file. It holds the views of one set to
+the port table of the interface description as listed below.
+
+==========================  ==================================================
+View                        Checked
+==========================  ==================================================
+LEF                         Size of the die, each port present with its
+                            direction, each pin on a signal layer and on the
+                            edge that the interface gives (core_clk at the
+                            centre of the top edge, within 1 um), vccd1 and
+                            vssd1 on met5 alone, every strap reaching to
+                            within 10.5 um of the left and right edges
+Liberty                     Cell evp alone, its ports and directions, the
+                            supply pins, the temperature and voltage of the
+                            corner in its name, and an insertion delay of
+                            each clock that grows from the fast to the slow
+                            corner
+Netlist, SPEF               Ports and directions
+SDC                         Ports and directions (inputs from their driving
+                            cells, outputs from their loads), the clock
+                            periods of the mode, no source, variable or
+                            helper command, and a reference pin on every
+                            port delay
+GDS                         A readable GDSII header
+==========================  ==================================================
+
+2.3 Frozen set
+--------------
+
+The frozen set is written from the layout of r18 in about 30 s on four
+threads, most of it in the three extractions. Its files have the sizes
+below.
+
+==========================  ==========
+File                        Size (MB)
+==========================  ==========
+``evp.gds``                 159.1
+``evp.lef``                 17.1
+``evp.v``                   5.7
+``evp_func.sdc``            0.13
+``evp_shift.sdc``           0.13
+``evp_ss_100C_1v60.lib``    0.69
+``evp_tt_025C_1v80.lib``    0.77
+``evp_ff_n40C_1v95.lib``    0.77
+``evp_ss_100C_1v60.spef``   66.2
+``evp_tt_025C_1v80.spef``   63.8
+``evp_ff_n40C_1v95.spef``   61.2
+==========================  ==========
+
+3 Outline and pins
+==================
+
+The outline and its layers are listed below.
+
+==========================  ==================================================
+Item                        Value
+==========================  ==================================================
+Die                         3,536 x 1,768 um (6.252 mm2)
+Core                        3,516 x 1,748 um, 10 um inside each edge
+Signal layers               met1 to met4
+Supply layers               met1 rails in the rows, met4 straps over the
+                            cells, met4 rings round the macros, met5 straps
+                            over the core
+Macros                      4 table SRAMs (256 x 32), 8 bank SRAMs (512 x 32)
+==========================  ==================================================
+
+All 271 signal pins lie on met2, on the top and bottom edges only, as
+listed below. Each pin shape is 0.14 um wide and 0.485 um deep (core_clk
+0.49 um), and the pins of an edge stand at a pitch of at least 0.92 um.
+
+==========  =====  =======  ===================  ===============================
+Edge        Layer  Pins     x range (um)         Ports
+==========  =====  =======  ===================  ===============================
+Top         met2   116      508.00 to 2,999.36   core_clk (at x = 1,768.0),
+                                                 pix_valid, pix_sof, pix_sor,
+                                                 pix_data[111:0]
+Bottom      met2   155      2.00 to 2,861.36     all other signal ports
+Left        none
+Right       none
+==========  =====  =======  ===================  ===============================
+
+The obstructions of the abstract follow the block's own shapes, most of
+them the wells of the cell rows. On met5 they cover the core alone, so the
+10 um margin is open there and the top can reach into it to meet the ends
+of the supply straps. On met1 to met4 the wires to the signal pins cross the
+margin.
+
+4 Supply
+========
+
+The block is fed over its met5 straps, which run across the full width of
+the core as listed below.
+
+==========  ======  ======  ===========  ===========================  ==========
+Rail        Use     Straps  Width (um)   Centre y, lowest, highest    Pitch (um)
+==========  ======  ======  ===========  ===========================  ==========
+vccd1       power   64      3.2          38.08 and 1,751.68           27.2
+vssd1       ground  64      3.2          24.48 and 1,738.08           27.2
+==========  ======  ======  ===========  ===========================  ==========
+
+Each strap runs from x = 10.12 um to x = 3,525.90 um, so its ends lie
+10.12 um inside the left and right edges. The straps of the two rails
+alternate, 13.6 um apart.
+
+The block draws about 75 mA in each rail at 1.80 V (specification,
+section 7). The chip grid must join every strap at both of its ends on
+met5, since met5 is the top metal and no chip wire can cross the block
+above it. The static drop analysis of sign-off feeds each rail at exactly
+those points, 128 a rail, half a strap width inside each end
+(``[power]`` of signoff/evp.toml). With them the drop of r18 is 0.21% (3.75 mV) on vccd1 and 0.23% (4.16 mV) on vssd1,
+against a budget of 2% (36 mV) on each rail that covers the block alone,
+so the drop of the chip grid up to the strap ends comes on top.
+
+5 Clocks
+========
+
+The clocks are listed below. Both are used on their rising edge and have no
+common period.
+
+==========  ===========  ==========  ===========  ===============================
+Clock       Port, edge   func (ns)   shift (ns)   Sinks
+==========  ===========  ==========  ===========  ===============================
+core_clk    top, centre  9.765625    40           7,626 registers, 24 macro
+                                                  clock pins
+pclk        bottom       40          40           92 registers
+==========  ===========  ==========  ===========  ===============================
+
+The late insertion delay from each clock port to the registers is given
+by the clock-tree paths of the timing models, listed below for both sets
+at a sharp clock edge.
+
+==============  ==============  ==============  ==============  ==============
+Corner          core_clk,       core_clk,       pclk,           pclk,
+                frozen (ns)     ECO (ns)        frozen (ns)     ECO (ns)
+==============  ==============  ==============  ==============  ==============
+ss_100C_1v60    3.175           3.397           0.529           0.631
+tt_025C_1v80    1.734           1.824           0.298           0.348
+ff_n40C_1v95    1.163           1.199           0.207           0.233
+==============  ==============  ==============  ==============  ==============
+
+Sign-off of r18 gave a core_clk latency of 3.223 ns and a skew of 0.361 ns
+at ss_100C_1v60. The chip clock tree must allow for these delays, because
+every port budget of section 6 counts from the mean clock arrival at the
+block's registers, not from the clock port, and the ECO moves the latency
+by up to 0.22 ns at ss.
+
+6 Port budgets
+==============
+
+The external delays of the SDC are listed below. Each counts from a
+register clock pin of the port's clock, near the mean arrival of that clock
+(``-reference_pin`` in the SDC files), and the timer takes that pin's
+latency at each corner. Each input is driven by a sky130_fd_sc_hd__buf_2 and
+each output loaded with 15 fF. The specification derives the budgets in its
+section 9.3.
+
+========================================  ========  ============  ============
+Ports                                     Clock     Max (ns)      Min (ns)
+========================================  ========  ============  ============
+pix_valid, pix_sof, pix_sor, pix_data     core_clk  3.9           0.0
+ro_ready; ro_valid, ro_last, ro_data      core_clk  4.9           0.0
+psel, penable, pwrite, paddr, pwdata;     pclk      20.0          0.0
+prdata, pready, pslverr, irq
+scan_in[14:0], scan_out[14:0]             core_clk  25% of the    0.0
+                                                    period
+scan_in[15], scan_out[15]                 pclk      25% of the    0.0
+                                                    period
+========================================  ========  ============  ============
+
+The timing models of the r12 layout gave the figures below at the port's clock pin, with a
+sharp edge and the smallest load of their tables (14 fF). A negative setup
+time means that the data may arrive after the clock edge at the port.
+
+========================  =================  =================  ======================
+Ports                     Setup, ss (ns)     Hold, ff (ns)      Clock to output (ns)
+========================  =================  =================  ======================
+Pixel inputs              -2.153 to -1.142   0.674 to 0.943
+ro_ready                  -0.441 to -0.408   0.830 to 0.885
+APB inputs                0.291 to 4.023     -0.180 to 0.022
+ro_valid, ro_last,                                              1.500 (ff) to 4.425 (ss)
+ro_data
+APB outputs, irq                                                0.576 (ff) to 1.953 (ss)
+========================  =================  =================  ======================
+
+The models are written from the SDC without its driving cells, so the top's
+own drivers and wires time the inputs.
+
+7 Resets
+========
+
+The two resets are listed below. Each is asserted asynchronously and
+released through a two-flop synchronizer of its domain.
+
+==========  ==========  ======================  ===========================
+Reset       Active      Released at             Minimum length
+==========  ==========  ======================  ===========================
+core_rst_n  low         second core_clk edge    8 pclk cycles (320 ns)
+presetn     low         second pclk edge        8 pclk cycles (320 ns)
+==========  ==========  ======================  ===========================
+
+The minimum length holds for each reset alone and for both together. The
+SDC bounds the path from each reset pin to its flops by one core_clk period
+(9.766 ns) and sets no hold check on it. The timing models carry this bound
+as a setup arc of each reset to its clock. The readout serializer must share core_rst_n, so
+that a packet cut off by a core reset is discarded on both sides. The
+outcomes of each reset at the ports are given in section 10 of the
+interface description.
+
+8 Scan
+======
+
+The block has full scan in 16 chains. Chains 0 to 14 hold core_clk flops
+and chain 15 the pclk flops. The shift simulation of r18 passed all
+16 chains with 7,718 flops in 1,026 shift cycles. The modes are set by two
+static inputs as listed below.
+
+==========  =======  =========  =============================================
+Mode        scan_en  test_mode  Use
+==========  =======  =========  =============================================
+func        0        0          normal operation, both tied low on the chip
+shift       1        1          scan shift at 40 ns on both clocks, with the
+                                reset synchronizers bypassed
+==========  =======  =========  =============================================
+
+The tester budget is a quarter of the period of the chain's clock at
+scan_in and at scan_out. The timing models hold func mode only, so scan_en
+and test_mode have no arcs in them. Shift timing at chip level is taken from
+``evp_shift.sdc`` with the netlist and a SPEF.
+
+9 Corners and parasitics
+========================
+
+Each timing view is written in a session of its own, with that corner's
+cell library alone, so that no view takes delays from another corner. The
+corners and the extraction rules of each view are listed below.
+
+==============  =======================  ======================================
+Corner          Views                    Extraction rules
+==============  =======================  ======================================
+ss_100C_1v60    Liberty, SPEF            max RC
+tt_025C_1v80    Liberty, SPEF, both SDC  nominal RC
+ff_n40C_1v95    Liberty, SPEF            min RC
+==============  =======================  ======================================
+
+The frozen set takes the kit's rules.openrcx.sky130A.{max,nom,min}.calibre,
+as sign-off does. The ECO set takes the scaled copies of the ECO,
+``build/eco/kit/rcx_{max,nom,min}.rules``. The SDC files are resolved on the
+typical wires only to choose their reference pins. Setup is signed off at
+ss_100C_1v60 and hold at ff_n40C_1v95, with derates of 5% early and late on
+cells and nets.
+
+The SRAM macros have a typical Liberty view only (TT, 1.8 V, 25 C), and the
+views read run-time copies of it (``build/evp/views/*.lib``) at every
+corner. Every path through a macro, in the slow and the fast models too,
+is therefore an estimate, and the SDC derates the macros by 10% early and
+late. The ports are registered next to their pins (specification,
+section 9.3), so the port arcs of the models do not pass through a macro.
+
+The timing models do not carry the bounds of the clock crossings, which end
+on inner pins, so they can be tighter than the block's own sign-off but not
+looser.
+
+10 ECO
+======
+
+The ECO brings the frozen layout to the kit update, which raises the wire
+capacitance per unit length by 10% on met1 and met2 and by 6% on met3 to
+met5 (doc/kit_update.rst). Its views are extracted with the ECO's scaled
+copies of the kit's rules, and it is signed off by its own configuration,
+signoff/evp_eco.toml, which adds a [frozen] table to the same limits. The
+changes and figures of the ECO (run r19, runs/r19_eco.rst) are listed below
+against those of the frozen layout (r18).
+
+==================================  ===================  =====================
+Item                                r18 (frozen)         r19 (ECO)
+==================================  ===================  =====================
+Banned instances                    150                  0
+Cells added, removed, resized       none                 494, 21, 146
+RC of the extraction rules          kit                  scaled
+Setup slack, func, ss_100C_1v60     +1.003 ns            +0.340 ns
+Hold slack, ff_n40C_1v95            +0.114 ns            +0.124 ns
+core_clk insertion, ss (late)       3.175 ns             3.397 ns
+Static IR drop, worst rail          0.23%                0.23%
+Hold buffer share                   0.27%                0.63%
+Sign-off run                        r18, SIGNOFF PASS    r19b, FAIL (slew)
+==================================  ===================  =====================
+
+The pins, the outline and the supply straps of the ECO set equal those of
+the frozen set (the [frozen] check keeps ports, pins, pin order and
+outline), and the check of section 2.2 holds both sets to the same
+interface.
+
+11 Open items
+=============
+
+The following items stay open for the integration:
+
+* The project's clock report of the ECO at ss_100C_1v60 leaves the pixel
+  registers 0.217 ns off the core_clk mean and three macro clock pins up
+  to 0.273 ns off their registers, against 0.195 ns (signoff/pending,
+  eco-clock-report). The port budgets of the ECO set therefore count from
+  a mean that the pixel registers miss by more than in the frozen set.
+* SRAM timing is typical only at every corner (section 9).
+* The timing models cover func mode only, and the netlist has no supply
+  connections, so it does not serve LVS.
+* The GDS is checked for its header only, and its pins are not compared
+  with the other views.
+* The port timing figures of section 6 come from the views of r12 and were
+  not read again from the r18 and r19 views.
