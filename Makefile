@@ -294,13 +294,21 @@ gds: final $(FINAL_GDS)
 # picks another database, such as the tree stage's.
 CLOCK_ODB ?= $(FINAL_ODB)
 CLOCK_DIR := $(BUILD)/clock
+# The wire RC of the estimate and the extraction rules of each corner: the
+# platform's by default; a kit update gives its scaled set_rc.tcl and its
+# rcx_max, rcx_nom and rcx_min rules for the slow, typical and fast corners.
+CLOCK_SET_RC   ?= $(PLATFORM_DIR)/setRC.tcl
+CLOCK_RCX_DIR  ?=
 
 clock-report: $(if $(filter $(FINAL_ODB),$(CLOCK_ODB)),final)
 	@mkdir -p $(CLOCK_DIR)
 	@status=0; \
 	for corner in slow typical fast; do \
-	    case $$corner in slow) lib=$(SLOW_LIB);; typical) lib=$(TYP_LIB);; *) lib=$(FAST_LIB);; esac; \
+	    case $$corner in slow) lib=$(SLOW_LIB); rcx=max;; typical) lib=$(TYP_LIB); rcx=nom;; \
+	        *) lib=$(FAST_LIB); rcx=min;; esac; \
+	    rules=$(if $(CLOCK_RCX_DIR),$(CLOCK_RCX_DIR)/rcx_$$rcx.rules,$(PLATFORM_DIR)/rcx_patterns.rules); \
 	    rm -f $(CLOCK_DIR)/clock_$$corner.rpt; \
+	    CLOCK_SET_RC=$(CLOCK_SET_RC) CLOCK_RCX=$$rules \
 	    CLOCK_CORNER=$$corner CORNER_LIB=$$lib LAYOUT_ODB=$(CLOCK_ODB) CLOCK_REPORT=$(CLOCK_DIR)/clock_$$corner.rpt \
 	    PENDING_FILE=signoff/pending \
 	    CLOCK_SPEF=$(CLOCK_DIR)/clock_$$corner.spef \

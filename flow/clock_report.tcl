@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc constraints/evp_func.sdc
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(CLOCK_SET_RC)
 
 # ---- Parasitics -------------------------------------------------------------
 # A routed layout is extracted, a placed one estimated.
@@ -30,7 +30,7 @@ foreach net [$block getNets] {
 }
 if {$routed} {
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::env(CLOCK_RCX)
     write_spef $::env(CLOCK_SPEF)
     read_spef $::env(CLOCK_SPEF)
 } else {
