@@ -15,6 +15,16 @@ ECO_HOLD_MARGIN ?= 0.05
 # (percent) in its repairs, as the flow's global route stage does.
 ECO_SLEW_MARGIN ?= 10
 
+# The repairs of the limits on the extracted route keep a wider margin
+# (percent), since the sign-off extraction reads single nets up to 37% above
+# this one (eco/eco.tcl).
+ECO_LIMIT_MARGIN ?= 25
+
+# A macro clock pin that comes earlier than its registers by more than this
+# (ns) on the extracted route gets a clock buffer, as in the flow
+# (PORT_CLOCK_TOLERANCE).
+ECO_CLOCK_TOLERANCE ?= 0.08
+
 ECO_SOURCE      := $(ECO_FROZEN)/..
 ECO_VIEWS       := $(ECO_SOURCE)/views
 ECO_SRAM_LIBS   := $(foreach sram,$(SRAMS),$(ECO_VIEWS)/$(sram).lib)
@@ -41,7 +51,7 @@ $(ECO_DEF): $(ECO_FROZEN_ODB) $(ECO_KIT_FILES) $(ECO_SCRIPTS) $(SDC_FILES)
 	@mkdir -p $(ECO_FINAL)/reports
 	@rm -f $(ECO_ODB) $@
 	ECO_FROZEN_ODB=$(ECO_FROZEN_ODB) ECO_KIT=$(ECO_KIT) ECO_OUT=$(ECO_FINAL) \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) GLOBAL_ROUTE_SLEW_MARGIN=$(ECO_SLEW_MARGIN) SRAM_VIEW_LIBS='$(ECO_SRAM_LIBS)' \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_LIMIT_MARGIN=$(ECO_LIMIT_MARGIN) ECO_CLOCK_TOLERANCE=$(ECO_CLOCK_TOLERANCE) GLOBAL_ROUTE_SLEW_MARGIN=$(ECO_SLEW_MARGIN) SRAM_VIEW_LIBS='$(ECO_SRAM_LIBS)' \
 	    $(call run_layout_script,eco/eco.tcl,$(ECO_FINAL)/eco.log)
 	@for stage in frozen eco; do \
 	    case $$stage in frozen) odb=$(ECO_FROZEN_ODB);; *) odb=$(ECO_ODB);; esac; \
@@ -80,7 +90,7 @@ eco-mux4-test: $(ECO_FROZEN_ODB) $(ECO_KIT_FILES)
 
 # ---- Checks -----------------------------------------------------------------
 # The project's own checks of the ECO database, each in its own folder under
-# ECO_BUILD. The clock report reads the platform's RC, not the kit's.
+# ECO_BUILD. The clock report reads the kit's RC and scaled rules.
 ECO_CHECK_VARS := SRAM_VIEW_LIBS='$(ECO_SRAM_LIBS)' SRAM_VIEW_LEFS='$(ECO_SRAM_LEFS)' \
                   NETCHECK=$(ECO_BUILD)/netcheck CHECK_DEF=$(ECO_DEF) \
                   PLACE_DEF=$(ECO_SOURCE)/place/evp_placed.def SYNTH_NETLIST=$(ECO_SOURCE)/synth/evp.v \
@@ -94,7 +104,8 @@ eco-checks: eco
 	for part in eco-mux4-test hold-share clock-report scan-sim equiv; do \
 	    echo "==== $$part"; \
 	    if $(MAKE) --no-print-directory $$part $(ECO_CHECK_VARS) HOLD_DEF=$(ECO_DEF) \
-	        CLOCK_ODB=$(ECO_ODB) CLOCK_DIR=$(ECO_BUILD)/clock; \
+	        CLOCK_ODB=$(ECO_ODB) CLOCK_DIR=$(ECO_BUILD)/clock \
+	        CLOCK_SET_RC=$(ECO_KIT)/set_rc.tcl CLOCK_RCX_DIR=$(ECO_KIT); \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "==== $$part failed"; fi; \
 	done; \
 	echo "eco checks: $$passed passed, $$failed failed"; \

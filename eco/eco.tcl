@@ -135,15 +135,24 @@ foreach macro [$block getInsts] {
 
 # ---- Clock tree drive -------------------------------------------------------
 # Each banned cell of the tree takes the allowed cell of its function whose
-# loads see the arrivals they had, so the skew and the offsets of the port
-# registers stay. Where no single cell comes within the tolerance, the cell
-# is cloned and the pair of the best match takes half the loads each. Cells
-# nearer the root go first, since every cell below them moves with them.
+# loads see the arrivals they had, edge by edge, so the skew and the offsets
+# of the port registers stay. Where no single cell comes within the
+# tolerance, the cell is cloned beside itself, each of the pair drives the
+# loads of one side of the net and takes the allowed cell that matches its
+# own loads. Cells nearer the root go first, since every cell below them
+# moves with them.
 set clock_choices {
     buffer   {clkbuf_8 clkbuf_4 buf_12 buf_8 buf_6 clkbuf_2 clkbuf_1}
     inverter {clkinv_8 clkinv_4 inv_12 inv_8 inv_6}
 }
 set clock_tolerance 0.010
+# A replacement may raise the slew at its loads by at most this share over
+# the frozen tree's, so that the clock pins keep their slew limit.
+set ::clock_slew_tolerance 1.10
+# On the extracted route, a single cell whose loads stay later than this
+# (ns) is cloned.
+set clock_clone_limit 0.030
+set clock_entries {}
 set clock_cells {}
 foreach inst [::banned_insts] {
     if {[::on_clock_tree $inst]} {
@@ -156,43 +165,32 @@ foreach entry [lsort -integer -index 0 $clock_cells] {
     set old     [$inst getMaster]
     set kind    [expr {[[[::output_pin $inst] getMTerm] getName] eq "Y" ? "inverter" : "buffer"}]
     set choices [dict get $clock_choices $kind]
-    set target  [::load_arrivals $inst]
-    set best    ""
-    set shift   inf
-    foreach choice $choices {
-        $inst swapMaster [::master $choice]
-        set gap [::arrival_shift [::load_arrivals $inst] $target]
-        if {abs($gap) < abs($shift)} {
-            set best  $choice
-            set shift $gap
-        }
-    }
+    set target  [::pin_arrivals $inst]
+    lassign [::best_master $inst $choices $target] best shift
+    set clone ""
     if {abs($shift) > $clock_tolerance} {
-        $inst swapMaster $old
+        # Each of the pair is matched to its own loads' arrivals
         set clone [::split_loads $inst [::master [lindex $choices 0]]]
-        set pair  ""
-        foreach choice [lrange $choices 0 2] {
-            $inst  swapMaster [::master $choice]
-            $clone swapMaster [::master $choice]
-            set gap [::arrival_shift [::pair_arrivals $inst $clone] $target]
-            if {abs($gap) < abs($shift)} {
-                set pair  $choice
-                set shift $gap
-            }
-        }
-        if {$pair ne ""} {
-            $inst  swapMaster [::master $pair]
-            $clone swapMaster [::master $pair]
-            set best "2 x $pair"
+        lassign [::best_master $inst  $choices $target] own_best own_shift
+        $inst swapMaster $own_best
+        lassign [::best_master $clone $choices $target] clone_best clone_shift
+        $clone swapMaster $clone_best
+        set pair_shift [expr {abs($own_shift) > abs($clone_shift) ? $own_shift : $clone_shift}]
+        if {abs($pair_shift) < abs($shift)} {
+            set best  "[[$inst getMaster] getName] + [[$clone getMaster] getName]"
+            set shift $pair_shift
             incr cloned
         } else {
             ::join_loads $inst $clone
+            set clone ""
         }
     }
-    if {![string match "2 x *" $best]} {
-        $inst swapMaster [::master $best]
+    if {$clone eq ""} {
+        $inst swapMaster $best
+        set best [$best getName]
     }
-    utl::info ECO 931 [format "%-34s %-34s -> %-14s %+.3f ns" [$inst getName] [$old getName] $best $shift]
+    lappend clock_entries [list [$inst getName] [expr {$clone ne "" ? "[$inst getName]_clone" : ""}] $kind $target]
+    utl::info ECO 931 [format "%-34s %-34s -> %-60s %+.3f ns" [$inst getName] [$old getName] $best $shift]
 }
 utl::info ECO 936 "Replaced [llength $clock_cells] banned clock cells, $cloned of them by two cells."
 
@@ -248,23 +246,84 @@ repair_timing -hold -skip_pin_swap -hold_margin $::env(ECO_HOLD_MARGIN)
 # ---- Route ------------------------------------------------------------------
 ::route_changes $frozen_nets first
 
-# ---- Hold on the routed layout ----------------------------------------------
-# The routed clock nets move some branches by up to 0.26 ns from the
-# estimates that the repairs saw, so hold is repaired once more on the
-# extracted route.
+# ---- Extraction of the route ------------------------------------------------
 ::extract_corners routed
-global_route -start_incremental
-set routed_nets    [::net_signatures]
-set routed_masters [::cell_masters]
 
-# The estimate before routing saw the net of a strength 16 inverter that
-# stepped down to strength 12 within the slew limit, while extraction gave
-# its loads 0.92 ns at ss_100C_1v60 (limit 0.75 ns), so the limits are
-# repaired on the extracted route too.
-repair_design
-repair_timing -hold -skip_pin_swap -hold_margin $::env(ECO_HOLD_MARGIN)
-::legalize [::changed_cells $routed_masters]
-::route_changes $routed_nets hold
+# ---- Clock drive on the extracted route -------------------------------------
+# The matches above saw the frozen wires; the nets of the clones and the
+# stubs to them had no wire until routed. Each round matches every replaced
+# cell of the tree again, root first, on the extracted route, to the load
+# arrivals that the frozen tree gave at the new capacitance, and routes the
+# resized cells' nets again, until no cell is off by more than the tolerance.
+# A single cell that stays late by more than the clone limit is cloned.
+for {set round 1} {$round <= 4} {incr round} {
+    global_route -start_incremental
+    set round_nets    [::net_signatures]
+    set round_masters [::cell_masters]
+    lassign [::rebalance_clock $clock_entries $clock_choices $clock_tolerance $clock_clone_limit] \
+        resized clock_entries
+    utl::info ECO 938 "Clock round $round on the extracted route: $resized cells resized."
+    if {!$resized} {
+        global_route -end_incremental
+        break
+    }
+    ::legalize [::changed_cells $round_masters]
+    ::route_changes $round_nets clock$round
+    ::extract_corners clock$round
+}
+
+# ---- Early macro clock pins --------------------------------------------------
+# A macro clock pin that the rebuilt tree leaves earlier than its own
+# registers by more than the tolerance gets a clock buffer, as the flow's
+# global-route hook gives one (flow/port_clock.tcl), here on the extracted
+# route.
+global_route -start_incremental
+set round_nets    [::net_signatures]
+set round_masters [::cell_masters]
+set delayed [::delay_early_macro_pins $::env(ECO_CLOCK_TOLERANCE) {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8}]
+utl::info ECO 942 "Gave $delayed macro clock pins a clock buffer."
+if {$delayed} {
+    ::legalize [::changed_cells $round_masters]
+    ::route_changes $round_nets macro_clock
+    ::extract_corners macro_clock
+} else {
+    global_route -end_incremental
+}
+
+# ---- Repairs on the extracted route -----------------------------------------
+# The routed clock nets move some branches from the estimates that the first
+# repairs saw, and a net that a repair makes or changes has no extracted
+# parasitics until it is routed, so those repairs saw it without wire: in
+# r19a a strength 16 inverter stepped down to strength 12 gave its loads
+# 0.92 ns at ss_100C_1v60 once extracted, and in r19b a buf_1 drove a hold
+# buffer that the hold repair placed 155 um away, at 0.763 ns (limit
+# 0.75 ns). Each round repairs the limits, setup and hold on the extracted
+# route, routes the changed nets again and extracts them, until a round
+# changes nothing. The sign-off extraction gave single nets up to 37% more
+# capacitance than this one (net599 of r19b 38.8 fF against 29.6 fF; median
+# 9% less), so the limits keep a wider margin here (ECO_LIMIT_MARGIN,
+# percent).
+for {set round 1} {$round <= 4} {incr round} {
+    if {$round > 1} {
+        ::extract_corners repair$round
+    }
+    global_route -start_incremental
+    set round_nets    [::net_signatures]
+    set round_masters [::cell_masters]
+    repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
+    repair_timing -setup -skip_pin_swap
+    repair_timing -hold -skip_pin_swap -hold_margin $::env(ECO_HOLD_MARGIN)
+    set changed [::changed_cells $round_masters]
+    set nets    [::changed_nets $round_nets]
+    utl::info ECO 937 "Repair round $round on the extracted route: [dict size $changed] cells new or\
+        resized, $nets nets changed."
+    if {!$nets} {
+        global_route -end_incremental
+        break
+    }
+    ::legalize $changed
+    ::route_changes $round_nets repair$round
+}
 
 # ---- Fill -------------------------------------------------------------------
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

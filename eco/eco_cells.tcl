@@ -83,37 +83,6 @@ proc ::output_pin {inst} {
     return NULL
 }
 
-# Mean late arrivals, rising and falling, at the loads of a cell: the
-# measure by which a cell of the clock tree is matched. Both edges count,
-# since behind an inverter the falling one carries the clock's rising edge.
-proc ::load_arrivals {inst} {
-    set rise {}
-    set fall {}
-    foreach iterm [[[::output_pin $inst] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            set pin [get_pins [::pin_name $iterm]]
-            lappend rise [get_property $pin arrival_max_rise]
-            lappend fall [get_property $pin arrival_max_fall]
-        }
-    }
-    # An edge that no path carries to these pins reads as infinite
-    lmap times [list $rise $fall] {
-        set times [lmap time $times {expr {abs($time) < 1e6 ? $time : [continue]}}]
-        expr {[llength $times] ? [::mean $times] : 0.0}
-    }
-}
-
-# The largest shift of the edges, with its sign
-proc ::arrival_shift {arrivals reference} {
-    set shift 0.0
-    foreach value $arrivals target $reference {
-        if {abs($value - $target) > abs($shift)} {
-            set shift [expr {$value - $target}]
-        }
-    }
-    return $shift
-}
-
 proc ::master {name} {
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__$name]
     if {$master eq "NULL"} {
@@ -143,6 +112,23 @@ proc ::net_signatures {} {
         dict set signatures [$net getName] [lsort $pins]
     }
     return $signatures
+}
+
+# Nets made, removed or changed since a reference signature
+proc ::changed_nets {reference} {
+    set now   [::net_signatures]
+    set count 0
+    dict for {name pins} $now {
+        if {![dict exists $reference $name] || [dict get $reference $name] ne $pins} {
+            incr count
+        }
+    }
+    dict for {name pins} $reference {
+        if {![dict exists $now $name]} {
+            incr count
+        }
+    }
+    return $count
 }
 
 # ---- Four-input multiplexers ------------------------------------------------
@@ -251,13 +237,229 @@ proc ::split_loads {inst master} {
         $iterm disconnect
         $iterm connect $clone_net
     }
-    # The clone stands halfway to its loads
-    set x [::mean [lmap entry $moved {lindex $entry 0}]]
-    set y [::mean [lmap entry $moved {lindex $entry 1}]]
+    # The clone stands beside the cell, so that the net that drives both
+    # keeps its wire, and each of the pair reaches its loads from where the
+    # frozen cell did; the legalization finds its site.
     lassign [$inst getLocation] inst_x inst_y
-    $clone setLocation [expr {round(($x + $inst_x) / 2)}] [expr {round(($y + $inst_y) / 2)}]
+    $clone setLocation [expr {$inst_x + [[$inst getMaster] getWidth]}] $inst_y
     $clone setPlacementStatus PLACED
     return $clone
+}
+
+# Late arrivals, rising and falling, where a cell's loads hand the clock on:
+# at the output of a buffer, inverter or clock gate that it drives, since a
+# weaker driver slows that stage through its input slew, and at the clock pin
+# of a register or macro. Each entry also holds the slew at the load pin.
+proc ::pin_arrivals {inst} {
+    set arrivals [dict create]
+    foreach iterm [[[::output_pin $inst] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        set point $iterm
+        if {![::is_register $load] && ![[$load getMaster] isBlock]} {
+            set output [::output_pin $load]
+            if {$output ne "NULL"} {
+                set point $output
+            }
+        }
+        set pin  [get_pins [::pin_name $point]]
+        set slew [get_pins [::pin_name $iterm]]
+        dict set arrivals [::pin_name $point] [list [get_property $pin arrival_max_rise] \
+            [get_property $pin arrival_max_fall] \
+            [expr {max([get_property $slew slew_max_rise], [get_property $slew slew_max_fall])}]]
+    }
+    return $arrivals
+}
+
+# The shift of a cell's loads from their target arrivals: the mean shift of
+# each edge over the loads, the larger of the two with its sign. An edge
+# that no path carries to a pin reads as infinite and is left out.
+proc ::load_shift {inst targets} {
+    set now [::pin_arrivals $inst]
+    set shifts {}
+    foreach edge {0 1} {
+        set gaps {}
+        dict for {pin times} $now {
+            if {![dict exists $targets $pin]} {
+                continue
+            }
+            set after  [lindex $times $edge]
+            set before [lindex [dict get $targets $pin] $edge]
+            if {abs($after) < 1e6 && abs($before) < 1e6} {
+                lappend gaps [expr {$after - $before}]
+            }
+        }
+        lappend shifts [expr {[llength $gaps] ? [::mean $gaps] : 0.0}]
+    }
+    lassign $shifts rise fall
+    expr {abs($rise) >= abs($fall) ? $rise : $fall}
+}
+
+# The largest slew at a cell's load pins, over the largest that the frozen
+# tree gave them
+proc ::slew_ratio {inst targets} {
+    set after  0.0
+    set before 0.0
+    dict for {pin times} [::pin_arrivals $inst] {
+        if {[dict exists $targets $pin]} {
+            set after  [expr {max($after, [lindex $times 2])}]
+            set before [expr {max($before, [lindex [dict get $targets $pin] 2])}]
+        }
+    }
+    expr {$before > 0 ? $after / $before : 1.0}
+}
+
+# The allowed master that brings a cell's loads closest to their targets,
+# and that shift; the cell is left with its master as it was. A master that
+# raises the slew at the loads more than the clock slew tolerance over the
+# frozen tree's is taken only where none keeps within it.
+proc ::best_master {inst choices targets} {
+    set old   [$inst getMaster]
+    set best  $old
+    set shift inf
+    set fits  0
+    if {![dict exists $::banned [$old getName]]} {
+        set shift [::load_shift $inst $targets]
+        set fits  [expr {[::slew_ratio $inst $targets] <= $::clock_slew_tolerance}]
+    }
+    foreach choice $choices {
+        $inst swapMaster [::master $choice]
+        set gap [::load_shift $inst $targets]
+        set fit [expr {[::slew_ratio $inst $targets] <= $::clock_slew_tolerance}]
+        if {($fit && !$fits) || ($fit == $fits && abs($gap) < abs($shift))} {
+            set best  [::master $choice]
+            set shift $gap
+            set fits  $fit
+        }
+    }
+    $inst swapMaster $old
+    list $best $shift
+}
+
+# Each entry names a replaced cell of the tree, its clone or nothing, its
+# kind and the arrivals that the frozen tree gave its loads. Each cell of an
+# entry whose loads lie more than the tolerance off them takes the allowed
+# master that brings them closest. A single cell whose loads stay later than
+# the clone limit is cloned beside itself, and the pair is kept if its worse
+# half comes closer. The count of changed cells and the entries are
+# returned.
+proc ::rebalance_clock {entries choices tolerance clone_limit} {
+    set block   [ord::get_db_block]
+    set changed 0
+    set updated {}
+    foreach entry $entries {
+        lassign $entry name clone_name kind targets
+        foreach cell_name [concat $name $clone_name] {
+            set cell  [$block findInst $cell_name]
+            set shift [::load_shift $cell $targets]
+            if {abs($shift) <= $tolerance} {
+                continue
+            }
+            set old [$cell getMaster]
+            lassign [::best_master $cell [dict get $choices $kind] $targets] best best_shift
+            $cell swapMaster $best
+            if {$best ne $old} {
+                incr changed
+            }
+            utl::info ECO 939 [format "%-40s %-28s -> %-28s %+.3f -> %+.3f ns" $cell_name \
+                [$old getName] [$best getName] $shift $best_shift]
+            if {$clone_name ne "" || $best_shift <= $clone_limit} {
+                continue
+            }
+            set single $best
+            set clone [::split_loads $cell $single]
+            lassign [::best_master $cell  [dict get $choices $kind] $targets] own_best own_shift
+            $cell swapMaster $own_best
+            lassign [::best_master $clone [dict get $choices $kind] $targets] clone_best clone_shift
+            $clone swapMaster $clone_best
+            set pair_shift [expr {abs($own_shift) > abs($clone_shift) ? $own_shift : $clone_shift}]
+            if {abs($pair_shift) < abs($best_shift)} {
+                set clone_name [$clone getName]
+                incr changed
+                utl::info ECO 940 [format "%-40s cloned: %s + %s, %+.3f ns" $cell_name \
+                    [$own_best getName] [$clone_best getName] $pair_shift]
+            } else {
+                ::join_loads $cell $clone
+                $cell swapMaster $single
+            }
+        }
+        lappend updated [list $name $clone_name $kind $targets]
+    }
+    list $changed $updated
+}
+
+# Puts one clock buffer in front of the given clock pins, at their centre,
+# and keeps the cell of the list that brings their mean arrival closest to
+# the target, or none if none comes closer. Returns the cell kept and the
+# arrival after.
+proc ::delay_clock_pins {pins target cells} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set before [::mean [lmap pin $pins {::late_arrival $pin}]]
+    set x 0
+    set y 0
+    foreach pin $pins {
+        set box [$pin getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {$x / double([llength $pins] * $dbu)}]
+    set y [expr {$y / double([llength $pins] * $dbu)}]
+    insert_buffer -buffer_cell [[::master [lindex $cells 0]] getName] \
+        -load_pins [lmap pin $pins {::pin_name $pin}] -location [list $x $y] \
+        -buffer_name eco_clock -net_name eco_clock
+    set buffer [[::driver_pin [[lindex $pins 0] getNet]] getInst]
+    set best     ""
+    set best_gap [expr {abs($before - $target)}]
+    foreach cell $cells {
+        $buffer swapMaster [::master $cell]
+        set gap [expr {abs([::mean [lmap pin $pins {::late_arrival $pin}]] - $target)}]
+        if {$gap < $best_gap} {
+            set best     $cell
+            set best_gap $gap
+        }
+    }
+    if {$best eq ""} {
+        remove_buffers [list [$buffer getName]]
+        return [list "" $before]
+    }
+    $buffer swapMaster [::master $best]
+    set_dont_touch [get_cells [$buffer getName]]
+    return [list $best [::mean [lmap pin $pins {::late_arrival $pin}]]]
+}
+
+# Macro clock pins that come earlier than the mean of their own registers by
+# more than the tolerance each get a clock buffer. Returns their count.
+proc ::delay_early_macro_pins {tolerance cells} {
+    set block [ord::get_db_block]
+    set delayed 0
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} {
+            continue
+        }
+        foreach port {0 1} {
+            set clock_pin [$macro findITerm clk$port]
+            set related [::macro_registers $macro $port]
+            if {![llength $related]} {
+                continue
+            }
+            set target [::mean [lmap inst $related {::late_arrival [$inst findITerm CLK]}]]
+            set before [::late_arrival $clock_pin]
+            if {$target - $before <= $tolerance} {
+                continue
+            }
+            lassign [::delay_clock_pins [list $clock_pin] $target $cells] cell after
+            utl::info ECO 941 [format "%s at %6.3f ns against %6.3f ns of %d registers: %s, %6.3f ns" \
+                [::pin_name $clock_pin] $before $target [llength $related] \
+                [expr {$cell eq "" ? "kept" : $cell}] $after]
+            if {$cell ne ""} {
+                incr delayed
+            }
+        }
+    }
+    return $delayed
 }
 
 proc ::join_loads {inst clone} {
@@ -271,10 +473,6 @@ proc ::join_loads {inst clone} {
     }
     odb::dbInst_destroy $clone
     odb::dbNet_destroy $clone_net
-}
-
-proc ::pair_arrivals {inst clone} {
-    lmap own [::load_arrivals $inst] other [::load_arrivals $clone] {expr {($own + $other) / 2.0}}
 }
 
 # ---- Cell changes -----------------------------------------------------------
