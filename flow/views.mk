@@ -107,3 +107,12 @@ $(eval $(call view_set,eco,$(VIEWS_ECO_DB),$(VIEWS_ECO_RCX_FILE)))
 views: views-frozen views-eco
 
 .PHONY: views views-frozen views-eco
+
+# ---- Port timing --------------------------------------------------------------
+# The port timing and clock insertion delay that doc/integration.rst lists,
+# read from the Liberty views of both sets (flow/port_timing.py).
+port-timing:
+	python3 flow/port_timing.py $(VIEWS_OUT)/frozen
+	python3 flow/port_timing.py $(VIEWS_OUT)/eco
+
+.PHONY: port-timing
