@@ -49,3 +49,11 @@ r17_make_signoff,2026-12-23,63f95e7,signoff,,,,,0,,
 r18_make_signoff,2026-12-24,0836e84,signoff,1.003,0.000,0.114,,0,3477643,57.4
 r19a_eco,2026-12-24,73564f3,signoff,,,,,,,
 r19b_eco,2026-12-24,6cf7ebe,signoff,0.340,0.000,0.124,,0,,
+r20a_eco_limit_rounds,2026-12-24,,signoff,0.340,0.000,0.124,,,,
+r20c_eco_margin25,2026-12-24,,signoff,-0.336,,,,,,
+r20e_eco_repair_rounds,2026-12-24,,signoff,0.235,0.000,0.113,,,,
+r20f_eco_clock_next_stage,2026-12-24,,signoff,0.279,0.000,0.124,,,,
+r20g_eco_clock_clone,2026-12-24,,signoff,0.269,0.000,0.112,,,,
+r20h_eco_macro_clock,2026-12-24,56560f5,signoff,0.269,0.000,0.112,16,,,
+r21_make_signoff_frozen,2026-12-24,56560f5,signoff,1.003,0.000,0.114,,0,3477643,57.4
+r21_make_signoff_eco,2026-12-24,56560f5,signoff,0.269,0.000,0.112,16,0,3479212,57.4

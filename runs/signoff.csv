@@ -16,16 +16,16 @@ evp,timed_endpoints,34041
 evp,wire_length_um,2.76588e+06
 evp-eco,bench_cycles,44469
 evp-eco,bench_pixels_per_cycle,8
-evp-eco,cell_area_um2,439878
+evp-eco,cell_area_um2,440055
 evp-eco,core_area_um2,6.1394e+06
 evp-eco,die_area_um2,6.25165e+06
 evp-eco,excepted_endpoints,3564
 evp-eco,exceptions,16
-evp-eco,hold_slack_ns,0.123773
+evp-eco,hold_slack_ns,0.112316
 evp-eco,max_delays_ns,9.76562
 evp-eco,period_ns,9.76562
-evp-eco,power_mw,128.937
-evp-eco,setup_slack_ns,0.340151
+evp-eco,power_mw,129.114
+evp-eco,setup_slack_ns,0.268797
 evp-eco,synth_cells,27489
 evp-eco,timed_endpoints,34041
-evp-eco,wire_length_um,2.77047e+06
+evp-eco,wire_length_um,2.76891e+06
