@@ -128,8 +128,8 @@ The findings are listed below, the most serious first.
      - medium
      - Each capture register stands within 100 um of route of its pin, or
        the pin gets a buffer that the read budget counts.
-     - electrical check of sign-off on the frozen database (r06 and r18,
-       pass) and on the ECO database at the scaled rules (r19)
+     - electrical check of sign-off on the frozen database (r06, r18 and
+       r21, pass) and on the ECO database at the scaled rules (r21, pass)
    * - DR-11
      - SHARE_THRESHOLD = -32,768 with padded neighbours at -32,768. All
        border peaks are shared, so rejecting mode drops them all, and summing

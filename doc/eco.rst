@@ -57,8 +57,12 @@ Step   Action
        allowed clock buffer, or none, that brings the pin closest to the mean
        of its registers
 4      Replace each banned cell of the clock trees, root first, by the allowed
-       cell whose loads see the arrivals they had, or by two such cells that
-       take half of the loads each
+       cell that brings the arrivals where its loads hand the clock on (the
+       next stage's output, or a register or macro clock pin) closest to
+       those of the frozen tree at the new capacitance, edge by edge, without
+       raising the slew at its loads by more than 10%; or by two cells beside
+       each other that take one side of the loads each, each sized for its
+       own half
 5      Step the strength 16 buffers and inverters of signal nets down to
        strength 12
 6      Remove the delay cells of the hold repair, and turn the other delay
@@ -72,18 +76,33 @@ Step   Action
 9      Legalize with every unchanged cell locked, destroy the wires of every
        net whose pins changed or moved, close the incremental route, repair
        antennas on the global routes and route in detail
-10     Extract the route, repair hold once more, and route the nets that
-       this changed in the same way
-11     Place fillers, add metal fill, connect supplies, and write the
+10     Extract the route and match the replaced clock cells again on it, in
+       up to four rounds (resize; clone a single cell whose loads stay more
+       than 30 ps late; route the changed nets; extract)
+11     Give each macro clock pin that comes more than 0.08 ns before its own
+       registers the clock buffer (clkbuf_1 to clkbuf_8) that brings it
+       closest, route and extract
+12     Repair in rounds on the extracted route until a round changes no net
+       (at most four): slew and load with a 25% margin, setup, hold; route
+       the changed nets and extract them
+13     Place fillers, add metal fill, connect supplies, and write the
        database, its DEF, the netlist and the reports
 =====  ========================================================================
 
-The clock cells are matched on the rising and the falling arrival at their
-loads, because behind an inverter the falling edge carries the clock. A
-single strength 8 inverter in place of clkinv_16 left its loads up to 0.06 ns
+The clock cells are matched on the rising and the falling arrival,
+because behind an inverter the falling edge carries the clock, and where
+the loads hand the clock on, because a weaker driver slows the next stage
+through its input slew while its own load pins stay on time. A single
+strength 8 inverter in place of clkinv_16 left its loads up to 0.06 ns
 late, so the cell is cloned wherever no single allowed cell comes within
-10 ps. The frozen tree of r12 holds no delay cell before a macro clock pin
-and no mux4, so steps 3 and 7 found nothing there. ``make eco-mux4-test``,
+10 ps. The estimate before routing sees neither the wires of the new nets
+nor the stubs to the clones, so the match is made again on the extracted
+route (step 10), as are the repairs (step 12): a net that a repair makes
+has no extracted parasitics until it is routed. The 25% margin of step 12
+covers the difference between the ECO's extraction and sign-off's, which
+read single nets up to 37% apart (runs/r20_eco_rounds.rst). The frozen
+trees of r12 and r18 hold no delay cell before a macro clock pin and no
+mux4, so steps 3 and 7 found nothing there. ``make eco-mux4-test``,
 which ``make eco-checks`` runs too, places two mux4 in memory on the frozen
 database and passes only if the query finds both, both are rebuilt and the
 proof fails for a cone with the selects exchanged.
@@ -91,44 +110,49 @@ proof fails for a cone with the selects exchanged.
 3 Results
 =========
 
-The figures below come from the first ECO run, made on a copy of the
-frozen layout of r12 with the kit files of ``make kit-update``. Both
-columns were timed by ``signoff run signoff/evp_eco.toml --only timing``,
-so the frozen layout is also read at the new capacitance. The ECO of the
-closure layout that followed r12 is recorded in runs/r19_eco.rst.
+The figures below come from run r21 (runs/r21_eco_signoff.rst), in which
+``make signoff`` at commit 56560f5 rebuilt the frozen layout of r18 from an
+empty build folder, signed it off, took the ECO on it and signed the ECO
+off at the scaled rules: ``SIGNOFF PASS evp`` (29 passed) and
+``SIGNOFF PASS evp-eco`` (30 passed), and all 16 parts of ``make signoff``
+passed. The frozen column is sign-off at the kit's rules, the ECO column
+sign-off at the scaled rules. The development runs that led to the present
+steps are recorded in runs/r19_eco.rst and runs/r20_eco_rounds.rst, and the
+first ECO, on the frozen layout of r12, in the history of this file.
 
 The banned instances of the frozen layout are listed below by kind. None is
-left after the ECO, in the netlist or in the DEF.
+left after the ECO, in the netlist or in the DEF (``eco/check_banned.py``).
 
 ==================  ======  =====
 Cell                Frozen  ECO
 ==================  ======  =====
-buf_16                   6      0
-clkbuf_16                4      0
-clkinv_16               43      0
-inv_16                  25      0
-clkdlybuf4s25_1         24      0
-clkdlybuf4s50_1         97      0
-dlygate4sd1_1           30      0
-dlygate4sd2_1           12      0
-dlygate4sd3_1           12      0
-mux4_*                   0      0
-Total                  253      0
+buf_16                   3      0
+clkbuf_16               10      0
+clkinv_16               32      0
+inv_16                  41      0
+clkdlybuf4s25_1          1      0
+clkdlybuf4s25_2          5      0
+clkdlybuf4s50_1         19      0
+dlygate4sd1_1           12      0
+dlygate4sd2_1            4      0
+dlygate4sd3_1           23      0
+dlymetal6s*, mux4_*      0      0
+Total                  150      0
 ==================  ======  =====
 
-The cell changes are counted by sign-off's frozen check. The 540 cells
-added hold 38 clones in the clock trees, 15 antenna diodes and the new hold
-buffers. The 62 cells removed are the delay cells of the hold repair. The
-39 cells moved are resized cells that legalization moved.
+The 57 banned clock cells became 32 pairs and 25 single cells before
+routing; the rounds on the extracted route resized 66 cells in all and
+cloned nine more, and two macro clock pins got a clock buffer. The cell
+changes below are counted by sign-off's frozen check.
 
 ======================  ==========
 Figure                  ECO
 ======================  ==========
-Cells added             540
-Cells removed           62
-Cells resized           206
-Cells moved             39
-Nets rerouted           1,546
+Cells added             511
+Cells removed           21
+Cells resized           158
+Cells moved             41
+Nets rerouted           1,582
 ======================  ==========
 
 The timing, clock and layout figures are compared below.
@@ -136,46 +160,49 @@ The timing, clock and layout figures are compared below.
 ===============================  ==========  ==========
 Figure                           Frozen      ECO
 ===============================  ==========  ==========
-Setup, func, ss_100C_1v60 (ns)   0.588       0.569
-Setup, func, tt_025C_1v80 (ns)   3.042       2.963
-Setup, func, ff_n40C_1v95 (ns)   3.455       3.463
-Setup, shift, ss_100C_1v60 (ns)  0.831       0.836
-Hold, func, ff_n40C_1v95 (ns)    0.108       0.074
-Hold, func, tt_025C_1v80 (ns)    0.210       0.126
-Hold, func, ss_100C_1v60 (ns)    0.426       0.303
+Setup, func, ss_100C_1v60 (ns)   +1.003      +0.269
+Setup, func, tt_025C_1v80 (ns)   +3.048      +2.993
+Setup, func, ff_n40C_1v95 (ns)   +3.484      +3.459
+Setup, shift, ss_100C_1v60 (ns)  +1.206      +1.026
+Hold, ff_n40C_1v95 (ns)          +0.114      +0.112
+Hold, tt_025C_1v80 (ns)          +0.200      +0.196
+Hold, ss_100C_1v60 (ns)          +0.376      +0.433
 Hold, shift (ns)                 as func     as func
-Clock skew (ns)                  0.421       0.506
-Port register skew (ns)          0.258       0.253
-Clock slew at typical (ps)       113.5       113.5
-Hold buffers                     443         841
-Hold buffer share of cell area   0.49 %      0.79 %
+Clock latency at ss (ns)         3.223       3.359
+Clock skew (ns)                  0.361       0.455
+Port register skew (ns)          0.203       0.194
+Clock slew (ps)                  97.7        100.9
+Hold buffers                     270         611
+Hold buffer share of cell area   0.27 %      0.59 %
 Router violations                0           0
-DRC and LVS (sign-off decks)     not run     pass
-Power (mW)                       not run     128.6
-Static IR drop                   not run     0.043 %
-Filler cells                     309,607     309,759
-Metal fill shapes                808,745     807,290
+DRC with density, LVS            0, pass     0, pass
+Power (mW)                       128.3       129.1
+Static IR drop, worst rail       0.23 %      0.23 %
+Current density, worst           65.7 %      66.0 %
 ===============================  ==========  ==========
 
-The incremental global route ended with 6 gcell edges over their adjusted
-capacity, all with free tracks, and detailed routing with no violation.
-In the project's clock report at ss_100C_1v60 the pixel registers lie
-0.204 ns off the mean (0.206 ns frozen, against a bound of 0.195 ns), and
-the readout registers 0.179 ns (0.047 ns frozen).
+The first incremental global route of the ECO ended with 13 gcell edges
+over their adjusted capacity by 16 tracks, all with free tracks, the later
+ones with at most one, and every detailed route with no violation. In the
+project's clock report at ss_100C_1v60, read at the kit's RC and scaled
+rules, the pixel registers lie 0.175 ns off the mean, the readout
+registers 0.167 ns and the worst macro clock pin 0.143 ns off its
+registers, all within the bound of 0.195 ns; typical and fast pass too.
 
 4 Open Items
 ============
 
-The clock skew rose by 85 ps. The clones and swaps match each stage before
-routing, and once routed single branches moved further than those matches
-foretold: the leaves of the gated table clock ``_00777_`` arrive 0.26 ns
-later than in the frozen layout, and some core_clk leaves 0.16 ns earlier,
-against a mean shift of 0.06 ns. A trim round that resized the replaced cells
-on the extracted route, so that each branch came back to its frozen arrival
-less the mean move, took the skew to 0.494 ns but the port register skew
-to 0.284 ns and the pixel registers to 0.234 ns off the mean, so it was
-left out.
-
-The project's clock report extracts with the platform's rules and RC, not
-the kit's, so its figures for the ECO are at the old capacitance. Sign-off's
-clock checks are at the new one.
+The setup slack at ss fell from +1.003 to +0.269 ns. Part of it is the
+new capacitance alone: the ECO's own timing report (``reports/``, its own
+extraction, not sign-off's) gives core_clk +0.60 ns on the
+frozen layout at the scaled rules and +0.13 ns after the ECO. The worst
+path runs from a correction lane to the common-mode adder, and the repair
+rounds repaired it on the extracted route. The clock skew rose by 94 ps and the mean
+latency by 136 ps: the allowed cells are weaker than the banned strength 16
+ones, and the match holds each branch to the frozen arrivals only within
+the limits of sizes and clones (runs/r20_eco_rounds.rst). The clock and
+repair rounds stop after four rounds each; in r21 the last round of each
+still changed one cell, which the final extraction and sign-off then
+judged. The ECO's own extraction and sign-off's differ net by net (up to
+37% on single nets), and the 25% margin of the repairs on the limits is
+set from that one comparison.

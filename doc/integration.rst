@@ -19,10 +19,13 @@ shift for scan. Ports and protocols are given in the interface description
 (doc/interface.rst) and the design in the specification
 (doc/specification.rst).
 
-The frozen layout is that of run r18 (runs/r16_closure.rst), rebuilt and
-signed off by ``make signoff``. A late ECO for the kit update follows it
-(doc/eco.rst, run r19), and the chip integration team receives the same set
-of views for each of the two layouts.
+The frozen layout is that of run r18 (runs/r16_closure.rst). A late ECO
+for the kit update follows it (doc/eco.rst). Both were rebuilt from an empty
+build folder and signed off by ``make signoff`` in run r21
+(runs/r21_eco_signoff.rst, commit 56560f5), the ECO at the scaled
+extraction rules, and the chip integration team receives the same set of
+views for each of the two layouts. The figures of this note come from r21
+and from the views that it built.
 
 2 Views
 =======
@@ -168,9 +171,12 @@ section 7). The chip grid must join every strap at both of its ends on
 met5, since met5 is the top metal and no chip wire can cross the block
 above it. The static drop analysis of sign-off feeds each rail at exactly
 those points, 128 a rail, half a strap width inside each end
-(``[power]`` of signoff/evp.toml). With them the drop of r18 is 0.21% (3.75 mV) on vccd1 and 0.23% (4.16 mV) on vssd1,
-against a budget of 2% (36 mV) on each rail that covers the block alone,
-so the drop of the chip grid up to the strap ends comes on top.
+(``[power]`` of signoff/evp.toml and signoff/evp_eco.toml). With them the
+drop of the frozen layout in r21 (as in r18) is 0.21% (3.75 mV) on vccd1
+and 0.23% (4.16 mV) on vssd1, and that of the ECO 0.21% (3.77 mV) and
+0.23% (4.18 mV), against a budget of 2% (36 mV) on each rail that covers
+the block alone, so the drop of the chip grid up to the strap ends comes
+on top.
 
 5 Clocks
 ========
@@ -194,16 +200,17 @@ at a sharp clock edge.
 Corner          core_clk,       core_clk,       pclk,           pclk,
                 frozen (ns)     ECO (ns)        frozen (ns)     ECO (ns)
 ==============  ==============  ==============  ==============  ==============
-ss_100C_1v60    3.175           3.397           0.529           0.631
-tt_025C_1v80    1.734           1.824           0.298           0.348
-ff_n40C_1v95    1.163           1.199           0.207           0.233
+ss_100C_1v60    3.175           3.463           0.529           0.548
+tt_025C_1v80    1.734           1.873           0.298           0.303
+ff_n40C_1v95    1.163           1.244           0.207           0.208
 ==============  ==============  ==============  ==============  ==============
 
-Sign-off of r18 gave a core_clk latency of 3.223 ns and a skew of 0.361 ns
-at ss_100C_1v60. The chip clock tree must allow for these delays, because
-every port budget of section 6 counts from the mean clock arrival at the
-block's registers, not from the clock port, and the ECO moves the latency
-by up to 0.22 ns at ss.
+Sign-off of r21 gave a core_clk latency of 3.223 ns and a skew of 0.361 ns
+at ss_100C_1v60 for the frozen layout, and 3.359 ns and 0.455 ns for the
+ECO. The chip clock tree must allow for these delays, because every port
+budget of section 6 counts from the mean clock arrival at the block's
+registers, not from the clock port, and the ECO moves the late insertion
+delay of core_clk by 0.29 ns at ss.
 
 6 Port budgets
 ==============
@@ -228,20 +235,25 @@ scan_in[15], scan_out[15]                 pclk      25% of the    0.0
                                                     period
 ========================================  ========  ============  ============
 
-The timing models of the r12 layout gave the figures below at the port's clock pin, with a
-sharp edge and the smallest load of their tables (14 fF). A negative setup
+The timing models of r21 gave the figures below at the port's clock pin,
+with a sharp edge and the smallest load of their tables (14 fF), as
+``make port-timing`` reads them (flow/port_timing.py). A negative setup
 time means that the data may arrive after the clock edge at the port.
 
-========================  =================  =================  ======================
-Ports                     Setup, ss (ns)     Hold, ff (ns)      Clock to output (ns)
-========================  =================  =================  ======================
-Pixel inputs              -2.153 to -1.142   0.674 to 0.943
-ro_ready                  -0.441 to -0.408   0.830 to 0.885
-APB inputs                0.291 to 4.023     -0.180 to 0.022
-ro_valid, ro_last,                                              1.500 (ff) to 4.425 (ss)
-ro_data
-APB outputs, irq                                                0.576 (ff) to 1.953 (ss)
-========================  =================  =================  ======================
+========================  ======  =================  =================  ======================
+Ports                     Set     Setup, ss (ns)     Hold, ff (ns)      Clock to output (ns)
+========================  ======  =================  =================  ======================
+Pixel inputs              frozen  -1.982 to -0.905   0.640 to 0.972
+                          ECO     -2.117 to -1.285   0.761 to 0.999
+ro_ready                  frozen  -0.502             0.879
+                          ECO     -0.568             0.892
+APB inputs                frozen  0.561 to 4.137     -0.163 to -0.001
+                          ECO     0.569 to 4.251     -0.171 to -0.005
+ro_valid, ro_last,        frozen                                        1.399 (ff) to 4.371 (ss)
+ro_data                   ECO                                           1.452 (ff) to 4.494 (ss)
+APB outputs, irq          frozen                                        0.521 (ff) to 2.106 (ss)
+                          ECO                                           0.530 (ff) to 2.163 (ss)
+========================  ======  =================  =================  ======================
 
 The models are written from the SDC without its driving cells, so the top's
 own drivers and wires time the inputs.
@@ -271,8 +283,8 @@ interface description.
 ======
 
 The block has full scan in 16 chains. Chains 0 to 14 hold core_clk flops
-and chain 15 the pclk flops. The shift simulation of r18 passed all
-16 chains with 7,718 flops in 1,026 shift cycles. The modes are set by two
+and chain 15 the pclk flops. The shift simulation of r21 passed all
+16 chains, on the frozen and on the ECO netlist, with 7,718 flops in 1,026 shift cycles. The modes are set by two
 static inputs as listed below.
 
 ==========  =======  =========  =============================================
@@ -329,21 +341,21 @@ capacitance per unit length by 10% on met1 and met2 and by 6% on met3 to
 met5 (doc/kit_update.rst). Its views are extracted with the ECO's scaled
 copies of the kit's rules, and it is signed off by its own configuration,
 signoff/evp_eco.toml, which adds a [frozen] table to the same limits. The
-changes and figures of the ECO (run r19, runs/r19_eco.rst) are listed below
-against those of the frozen layout (r18).
+changes and figures of the ECO are listed below against those of the
+frozen layout, both from run r21.
 
 ==================================  ===================  =====================
-Item                                r18 (frozen)         r19 (ECO)
+Item                                Frozen               ECO
 ==================================  ===================  =====================
 Banned instances                    150                  0
-Cells added, removed, resized       none                 494, 21, 146
+Cells added, removed, resized       none                 511, 21, 158
 RC of the extraction rules          kit                  scaled
-Setup slack, func, ss_100C_1v60     +1.003 ns            +0.340 ns
-Hold slack, ff_n40C_1v95            +0.114 ns            +0.124 ns
-core_clk insertion, ss (late)       3.175 ns             3.397 ns
+Setup slack, func, ss_100C_1v60     +1.003 ns            +0.269 ns
+Hold slack, ff_n40C_1v95            +0.114 ns            +0.112 ns
+core_clk insertion, ss (late)       3.175 ns             3.463 ns
 Static IR drop, worst rail          0.23%                0.23%
-Hold buffer share                   0.27%                0.63%
-Sign-off run                        r18, SIGNOFF PASS    r19b, FAIL (slew)
+Hold buffer share                   0.27%                0.59%
+Sign-off                            SIGNOFF PASS         SIGNOFF PASS
 ==================================  ===================  =====================
 
 The pins, the outline and the supply straps of the ECO set equal those of
@@ -356,15 +368,11 @@ interface.
 
 The following items stay open for the integration:
 
-* The project's clock report of the ECO at ss_100C_1v60 leaves the pixel
-  registers 0.217 ns off the core_clk mean and three macro clock pins up
-  to 0.273 ns off their registers, against 0.195 ns (signoff/pending,
-  eco-clock-report). The port budgets of the ECO set therefore count from
-  a mean that the pixel registers miss by more than in the frozen set.
 * SRAM timing is typical only at every corner (section 9).
 * The timing models cover func mode only, and the netlist has no supply
   connections, so it does not serve LVS.
 * The GDS is checked for its header only, and its pins are not compared
   with the other views.
-* The port timing figures of section 6 come from the views of r12 and were
-  not read again from the r18 and r19 views.
+* The ECO moves the core_clk insertion delay and the port timing of the
+  models (sections 5 and 6): a chip that was balanced against the frozen
+  views must be balanced again against the ECO views.

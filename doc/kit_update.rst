@@ -199,7 +199,10 @@ max      met4         161.40         171.22          6.09      6.02
 =======  ===========  =============  ==============  ========  ==========
 
 Each extraction of the whole design (40,750 nets) took 3.5 to 4.8 s at 4
-threads, and the whole test 23 to 28 s.
+threads, and the whole test 23 to 28 s. In run r21 ``make signoff`` ran the
+test on its own frozen layout (the layout of r18) with other nets (net4324,
+net1207, net1454 and clknet_11_14__f_core_clk): all 12 lines passed, with
+rises of 6.10 to 9.53 % against 6.01 to 9.57 % expected.
 
 The test was seen to fail on the bad inputs below.
 
