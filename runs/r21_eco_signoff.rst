@@ -20,7 +20,16 @@ holds the figures of both configurations from this run. A run an hour
 earlier of the same commit with ``--record --release`` stopped both
 sign-off runs at once (``SIGNOFF ERROR: CI and releases compare figures
 with the record; write it in a run of your own``); every other part of it
-passed, and the release runs followed this one on its build.
+passed.
+
+After r21, ``signoff run --release`` ran on its build, one configuration
+after the other on eight threads (about 23 and 27 minutes)::
+
+    SIGNOFF PASS evp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS evp-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Both compared their figures with runs/signoff.csv as written by r21
+(record: pass).
 
 1 ECO
 -----
