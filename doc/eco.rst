@@ -71,8 +71,9 @@ Step   Action
 7      Rebuild each mux4 from two mux2_1 and a mux2 of its own drive, after
        proving the cone equal over all 64 input values from the Liberty
        functions
-8      Repair slew and load, setup at ss_100C_1v60 and hold at ff_n40C_1v95
-       with a hold margin of 0.05 ns on top of the SDC's 0.05 ns uncertainty
+8      Repair slew and load, size the drivers of long nets for their loads,
+       repair setup at ss_100C_1v60 and hold at ff_n40C_1v95 with a hold
+       margin of 0.05 ns on top of the SDC's 0.05 ns uncertainty
 9      Legalize with every unchanged cell locked, destroy the wires of every
        net whose pins changed or moved, close the incremental route, repair
        antennas on the global routes and route in detail
@@ -83,8 +84,8 @@ Step   Action
        registers the clock buffer (clkbuf_1 to clkbuf_8) that brings it
        closest, route and extract
 12     Repair in rounds on the extracted route until a round changes no net
-       (at most four): slew and load with a 25% margin, setup, hold; route
-       the changed nets and extract them
+       (at most four): slew and load with a 25% margin, the drivers of long
+       nets, setup, hold; route the changed nets and extract them
 13     Place fillers, add metal fill, connect supplies, and write the
        database, its DEF, the netlist and the reports
 =====  ========================================================================
@@ -107,6 +108,29 @@ which ``make eco-checks`` runs too, places two mux4 in memory on the frozen
 database and passes only if the query finds both, both are rebuilt and the
 proof fails for a cone with the selects exchanged.
 
+The repair of slew and load sizes its buffers, and the driver in front of
+them, for the slew limit alone, and the setup repair stops at zero slack.
+In r21 this left a lane driver stepped down from inv_16 as clkinv_8 behind
+a buf_2 and a buf_4 on its 1.6 mm net, and the worst path at +0.269 ns
+(runs/r22_eco_margin.rst). Steps 8 and 12 therefore size each buffer and
+inverter that the ECO added or resized again for its net, with the limits
+below. It takes the allowed master of its function that brings the latest
+arrival at its loads earliest, counting the load of its input on the net
+before it, and the narrowest master within the tolerance of that one. A
+master is refused where it lowers the setup slack of the other loads of its
+input net or takes the hold slack at its own loads under the hold margin.
+Clock cells and hold buffers are never sized by this step.
+
+========================  ============  ======================================
+Limit                     Value         Reason
+========================  ============  ======================================
+Span of the net's pins    150 um        Takes in the net of load_slew18961
+                                        of r21, which spans 184 um
+Setup slack of the cell   under 1.0 ns  Cells with more gain nothing, and the
+                                        port buffers among them delay for hold
+Tolerance                 10 ps         As in the match of the clock cells
+========================  ============  ======================================
+
 3 Results
 =========
 
@@ -119,6 +143,26 @@ passed. The frozen column is sign-off at the kit's rules, the ECO column
 sign-off at the scaled rules. The development runs that led to the present
 steps are recorded in runs/r19_eco.rst and runs/r20_eco_rounds.rst, and the
 first ECO, on the frozen layout of r12, in the history of this file.
+
+Steps 8 and 12 have since taken the sizing of long-net drivers. Run r22
+(runs/r22_eco_margin.rst) took the present steps on the same frozen
+database and was judged by sign-off's slack, electrical and clocks groups
+alone, which passed. Its figures are compared with r21's below, and the
+rest of this section is r21's.
+
+===============================  ==============  ==============
+Figure                           ECO r21         ECO r22
+===============================  ==============  ==============
+Setup, func, ss_100C_1v60 (ns)   +0.269          +0.745
+Setup, shift, ss_100C_1v60 (ns)  +1.026          +1.013
+Hold, ff_n40C_1v95 (ns)          +0.112          +0.101
+Clock skew (ns)                  0.455           0.453
+Cells added, removed, resized    518, 21, 158    496, 21, 154
+Hold buffer share of cell area   0.59 %          0.55 %
+===============================  ==============  ==============
+
+The cell counts of this table are those of the ECO's own report
+(``reports/cells.rpt``), and the others are sign-off's.
 
 The banned instances of the frozen layout are listed below by kind. None is
 left after the ECO, in the netlist or in the DEF (``eco/check_banned.py``).
@@ -192,17 +236,22 @@ registers, all within the bound of 0.195 ns; typical and fast pass too.
 4 Open Items
 ============
 
-The setup slack at ss fell from +1.003 to +0.269 ns. Part of it is the
-new capacitance alone: the ECO's own timing report (``reports/``, its own
-extraction, not sign-off's) gives core_clk +0.60 ns on the
-frozen layout at the scaled rules and +0.13 ns after the ECO. The worst
-path runs from a correction lane to the common-mode adder, and the repair
-rounds repaired it on the extracted route. The clock skew rose by 94 ps and the mean
-latency by 136 ps: the allowed cells are weaker than the banned strength 16
-ones, and the match holds each branch to the frozen arrivals only within
-the limits of sizes and clones (runs/r20_eco_rounds.rst). The clock and
-repair rounds stop after four rounds each; in r21 the last round of each
-still changed one cell, which the final extraction and sign-off then
-judged. The ECO's own extraction and sign-off's differ net by net (up to
-37% on single nets), and the 25% margin of the repairs on the limits is
-set from that one comparison.
+The setup slack at ss fell from +1.003 to +0.269 ns in r21. Part of it is
+the new capacitance alone: the ECO's own timing report (``reports/``, its
+own extraction, not sign-off's) gives core_clk +0.60 ns on the frozen
+layout at the scaled rules and +0.13 ns after the ECO of r21. The rest was
+the repair's weak buffers on the nets from the correction lanes to the
+common-mode adder, which the sizing of steps 8 and 12 replaces. With it,
+r22 gives +0.63 ns in the ECO's own report, where the worst path is the
+frozen layout's own, and +0.745 ns at sign-off. The lane 6 net of r22's
+worst path still runs through three buf_12 in series where the frozen
+layout has one inv_16, since the sizing removes no buffer, and the present
+steps have not been through the whole sign-off. The clock skew rose by
+94 ps and the mean latency by 136 ps: the allowed cells are weaker than the
+banned strength 16 ones, and the match holds each branch to the frozen
+arrivals only within the limits of sizes and clones
+(runs/r20_eco_rounds.rst). The clock and repair rounds stop after four
+rounds each; in r21 the last round of each still changed one cell, which
+the final extraction and sign-off then judged. The ECO's own extraction and
+sign-off's differ net by net (up to 37% on single nets), and the 25% margin
+of the repairs on the limits is set from that one comparison.

@@ -235,7 +235,26 @@ foreach inst [::banned_insts] {
 utl::info ECO 933 "Rebuilt $rebuilt mux4 cells from mux2 cells, each proved equal."
 
 # ---- Repair at the new capacitance ------------------------------------------
+# repair_design sizes its buffers, and the drivers in front of them, for the
+# slew limit alone, so a long net can end up behind a buf_2. Each buffer and
+# inverter that the ECO added or resized, on a net whose pins span more than
+# drive_span (um), is sized again for its net before setup is repaired (r21:
+# a strength 12 inverter of a lane's 1.6 mm net, stepped down from strength
+# 16, became clkinv_8, buf_2 and buf_4, and its path lost 1.0 ns). Cells on
+# paths with more than drive_slack (ns, a tenth of the period) are left as
+# they are, because they gain nothing and the port buffers among them are
+# the frozen hold repair's delay cells.
+set drive_choices {
+    buffer   {buf_1 buf_2 buf_4 buf_6 buf_8 buf_12 clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8}
+    inverter {inv_1 inv_2 inv_4 inv_6 inv_8 inv_12 clkinv_1 clkinv_2 clkinv_4 clkinv_8}
+}
+set drive_span      150
+set drive_slack     1.0
+set drive_tolerance 0.010
 repair_design
+set sized [::size_long_drivers $frozen_masters $drive_choices $drive_span $drive_slack $drive_tolerance \
+    $::env(ECO_HOLD_MARGIN)]
+utl::info ECO 944 "Sized $sized drivers of long nets for their loads."
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -skip_pin_swap -hold_margin $::env(ECO_HOLD_MARGIN)
 ::report_round repaired
@@ -297,12 +316,12 @@ if {$delayed} {
 # r19a a strength 16 inverter stepped down to strength 12 gave its loads
 # 0.92 ns at ss_100C_1v60 once extracted, and in r19b a buf_1 drove a hold
 # buffer that the hold repair placed 155 um away, at 0.763 ns (limit
-# 0.75 ns). Each round repairs the limits, setup and hold on the extracted
-# route, routes the changed nets again and extracts them, until a round
-# changes nothing. The sign-off extraction gave single nets up to 37% more
-# capacitance than this one (net599 of r19b 38.8 fF against 29.6 fF; median
-# 9% less), so the limits keep a wider margin here (ECO_LIMIT_MARGIN,
-# percent).
+# 0.75 ns). Each round repairs the limits, sizes the drivers of long nets
+# again, repairs setup and hold on the extracted route, routes the changed
+# nets again and extracts them, until a round changes nothing. The sign-off
+# extraction gave single nets up to 37% more capacitance than this one
+# (net599 of r19b 38.8 fF against 29.6 fF; median 9% less), so the limits
+# keep a wider margin here (ECO_LIMIT_MARGIN, percent).
 for {set round 1} {$round <= 4} {incr round} {
     if {$round > 1} {
         ::extract_corners repair$round
@@ -311,12 +330,14 @@ for {set round 1} {$round <= 4} {incr round} {
     set round_nets    [::net_signatures]
     set round_masters [::cell_masters]
     repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
+    set sized [::size_long_drivers $frozen_masters $drive_choices $drive_span $drive_slack \
+        $drive_tolerance $::env(ECO_HOLD_MARGIN)]
     repair_timing -setup -skip_pin_swap
     repair_timing -hold -skip_pin_swap -hold_margin $::env(ECO_HOLD_MARGIN)
     set changed [::changed_cells $round_masters]
     set nets    [::changed_nets $round_nets]
     utl::info ECO 937 "Repair round $round on the extracted route: [dict size $changed] cells new or\
-        resized, $nets nets changed."
+        resized, $sized drivers sized for their nets, $nets nets changed."
     if {!$nets} {
         global_route -end_incremental
         break

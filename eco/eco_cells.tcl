@@ -475,6 +475,122 @@ proc ::join_loads {inst clone} {
     odb::dbNet_destroy $clone_net
 }
 
+# ---- Drive of long nets -----------------------------------------------------
+proc ::net_loads {net} {
+    lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set iterm
+    }
+}
+
+# The latest arrival, of either edge, at the loads of a cell's output net
+proc ::load_arrival {inst} {
+    set latest -1e30
+    foreach iterm [::net_loads [[::output_pin $inst] getNet]] {
+        set pin [get_pins [::pin_name $iterm]]
+        foreach edge {rise fall} {
+            set arrival [get_property $pin arrival_max_$edge]
+            if {abs($arrival) < 1e6} {
+                set latest [expr {max($latest, $arrival)}]
+            }
+        }
+    }
+    return $latest
+}
+
+# The worst setup (max) or hold (min) slack over the loads of a net
+proc ::net_slack {net check} {
+    set worst 1e30
+    foreach iterm [::net_loads $net] {
+        set worst [expr {min($worst, [get_property [get_pins [::pin_name $iterm]] slack_$check])}]
+    }
+    return $worst
+}
+
+# A buffer or inverter takes the allowed master of its function that brings
+# the latest arrival at its loads earliest, counting the load that its input
+# puts on the net before it. Of the masters within the tolerance of that
+# one, the narrowest is kept, and the present master stays if it is among
+# them. A master is refused where it lowers the worst setup slack of the
+# other loads of the input net, or takes the hold slack at its own loads
+# below the hold margin. Returns the master kept and the arrivals before and
+# after.
+proc ::size_drive {inst choices tolerance hold_margin} {
+    set old      [$inst getMaster]
+    set feeder   [[$inst findITerm A] getNet]
+    set output   [[::output_pin $inst] getNet]
+    set setup    [::net_slack $feeder max]
+    set hold     [expr {min([::net_slack $output min], $hold_margin)}]
+    set arrivals [dict create $old [::load_arrival $inst]]
+    foreach choice $choices {
+        set master [::master $choice]
+        if {$master eq $old} {
+            continue
+        }
+        $inst swapMaster $master
+        if {[::net_slack $feeder max] >= $setup - 0.001 && [::net_slack $output min] >= $hold - 0.001} {
+            dict set arrivals $master [::load_arrival $inst]
+        }
+    }
+    set best [tcl::mathfunc::min {*}[dict values $arrivals]]
+    set kept $old
+    if {[dict get $arrivals $old] > $best + $tolerance} {
+        set width inf
+        dict for {master arrival} $arrivals {
+            if {$arrival <= $best + $tolerance && [$master getWidth] < $width} {
+                set kept  $master
+                set width [$master getWidth]
+            }
+        }
+    }
+    $inst swapMaster $kept
+    list $kept [dict get $arrivals $old] [dict get $arrivals $kept]
+}
+
+# Each buffer and inverter that the ECO added or resized, off the clock
+# trees and the hold repair, whose output pins span more than the given
+# length (um) and whose paths keep less than the given setup slack, is sized
+# for its net, nearest the launch first. Returns the count of cells that
+# changed.
+proc ::size_long_drivers {reference choices span slack tolerance hold_margin} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set cells {}
+    foreach name [dict keys [::changed_cells $reference]] {
+        set inst   [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {![regexp {__(clk)?(buf|inv)_\d+$} $master -> clock kind] || [regexp {^hold\d+$} $name]
+            || [$inst isDoNotTouch] || [::on_clock_tree $inst]} {
+            continue
+        }
+        set net [[::output_pin $inst] getNet]
+        if {$net eq "NULL" || ![llength [::net_loads $net]]} {
+            continue
+        }
+        set box [$net getTermBBox]
+        if {[$box dx] + [$box dy] < $span * $dbu
+            || [get_property [get_pins [::pin_name [::output_pin $inst]]] slack_max] >= $slack} {
+            continue
+        }
+        set start [::late_arrival [$inst findITerm A]]
+        lappend cells [list $start $inst [expr {$kind eq "inv" ? "inverter" : "buffer"}]]
+    }
+    set changed 0
+    foreach entry [lsort -real -index 0 $cells] {
+        lassign $entry start inst kind
+        set old [$inst getMaster]
+        lassign [::size_drive $inst [dict get $choices $kind] $tolerance $hold_margin] kept before after
+        if {$kept ne $old} {
+            incr changed
+            utl::info ECO 943 [format "%-34s %-28s -> %-28s loads at %.3f -> %.3f ns" [$inst getName] \
+                [$old getName] [$kept getName] $before $after]
+        }
+    }
+    return $changed
+}
+
 # ---- Cell changes -----------------------------------------------------------
 proc ::cell_masters {} {
     set masters [dict create]

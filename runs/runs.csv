@@ -57,3 +57,4 @@ r20g_eco_clock_clone,2026-12-24,,signoff,0.269,0.000,0.112,,,,
 r20h_eco_macro_clock,2026-12-24,56560f5,signoff,0.269,0.000,0.112,16,,,
 r21_make_signoff_frozen,2026-12-24,56560f5,signoff,1.003,0.000,0.114,,0,3477643,57.4
 r21_make_signoff_eco,2026-12-24,56560f5,signoff,0.269,0.000,0.112,16,0,3479212,57.4
+r22_eco_drive_sizing,2026-12-24,,signoff,0.745,0.000,0.101,16,,,
