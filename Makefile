@@ -5,8 +5,25 @@
 
 SHELL         := /bin/bash
 THREADS       := 8
-BUILD         := build/evp
 .DEFAULT_GOAL := ci-flow
+
+# ---- Layout -----------------------------------------------------------------
+# LAYOUT picks the outline: release (build/evp, signoff/evp.toml) or
+# compact (build/compact, signoff/evp_compact.toml). Its settings stand in
+# flow/layouts/, which the flow's configuration reads too.
+LAYOUT         ?= release
+LAYOUT_FILES   := flow/layouts/$(LAYOUT).mk
+ifeq ($(wildcard $(LAYOUT_FILES)),)
+$(error No layout settings $(LAYOUT_FILES))
+endif
+include $(LAYOUT_FILES)
+LAYOUT_FILES   += $(PIN_ORDER_FILE)
+BUILD          ?= build/$(if $(filter release,$(LAYOUT)),evp,$(LAYOUT))
+SIGNOFF_CONFIG := signoff/$(if $(filter release,$(LAYOUT)),evp,evp_$(LAYOUT)).toml
+SIGNOFF_OUT    ?= build/signoff$(if $(filter release,$(LAYOUT)),,_$(LAYOUT))
+ifneq ($(LAYOUT),release)
+NETCHECK       ?= $(BUILD)/netcheck
+endif
 
 include tools/tools.mk
 
@@ -30,8 +47,25 @@ DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* \
             sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edfxtp_* \
             sky130_fd_sc_hd__edfxbp_*
 
+# ---- Kit update --------------------------------------------------------------
+# A layout built under the kit update leaves the banned cells out of
+# synthesis as well, and its stages read the wire RC and extraction rules
+# that make kit-update writes to its own build folder.
+ifeq ($(KIT_UPDATE),1)
+DONT_USE      += $(KIT_BANNED)
+KIT_OUT       := $(BUILD)/kit
+LAYOUT_KIT    := $(KIT_OUT)/kit_update.json
+LAYOUT_SET_RC := $(KIT_OUT)/set_rc.tcl
+LAYOUT_RCX_DIR := $(KIT_OUT)
+else
+LAYOUT_KIT    :=
+LAYOUT_SET_RC := $(PLATFORM_DIR)/setRC.tcl
+LAYOUT_RCX_DIR :=
+endif
+LAYOUT_KIT_FILES := $(if $(LAYOUT_KIT),$(LAYOUT_SET_RC) $(foreach corner,min nom max,$(LAYOUT_RCX_DIR)/rcx_$(corner).rules))
+
 export PLATFORM_DIR CELL_DIR SRAM_DIR TECH_LEF CELL_LEF SLOW_LIB FAST_LIB \
-       SRAM_LEFS DONT_USE THREADS
+       SRAM_LEFS DONT_USE THREADS LAYOUT_SET_RC LAYOUT_RCX_DIR
 
 # ---- Design -----------------------------------------------------------------
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -102,9 +136,10 @@ kit-views: $(SRAM_VIEW_LIBS) $(SRAM_VIEW_LEFS) $(STREAM_TECH) $(TECH_VIEW_LEF)
 SYNTH_NETLIST := $(BUILD)/synth/evp.v
 
 $(STAMPS)/synth.sum: always
-	$(call stamp,$(wildcard design.json) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES) $(SRAM_LIBS))
+	$(call stamp,$(wildcard design.json) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES) $(SRAM_LIBS) \
+	    $(if $(LAYOUT_KIT),eco/banned_patterns.txt))
 
-$(SYNTH_NETLIST): $(STAMPS)/synth.sum $(SRAM_VIEW_LIBS)
+$(SYNTH_NETLIST): $(STAMPS)/synth.sum $(SRAM_VIEW_LIBS) $(LAYOUT_KIT)
 	@mkdir -p $(dir $@)
 	$(call run_synthesis,$@,$(FLOW_SDC),$(RTL_FILES))
 
@@ -127,7 +162,8 @@ FLOW_CONFIG  := flow/config.mk
 FLOW_WORK    := $(CURDIR)/$(BUILD)/orfs
 FLOW_RESULTS := $(BUILD)/orfs/results/sky130hd/evp/base
 FLOW         := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) $(FLOW_TOOL_VARS)
+                DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) $(FLOW_TOOL_VARS) \
+                EVP_LAYOUT=$(LAYOUT) EVP_BUILD=$(CURDIR)/$(BUILD)
 KIT_VIEWS    := $(SRAM_LIBS) $(SRAM_LEFS) $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(FAST_LIB)
 
 FLOORPLAN_ODB := $(FLOW_RESULTS)/2_floorplan.odb
@@ -137,8 +173,9 @@ GROUTE_ODB    := $(BUILD)/groute/evp_groute.odb
 GROUTE_DEF    := $(BUILD)/groute/evp_groute.def
 
 # ---- Floorplan --------------------------------------------------------------
-$(STAMPS)/floorplan.sum: always | $(SYNTH_NETLIST) $(SRAM_VIEW_LEFS) $(TECH_VIEW_LEF)
+$(STAMPS)/floorplan.sum: always | $(SYNTH_NETLIST) $(SRAM_VIEW_LEFS) $(TECH_VIEW_LEF) $(LAYOUT_KIT)
 	$(call stamp,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_CONFIG) flow/floorplan.mk tools/tools.mk $(KIT_VIEWS) \
+	    $(LAYOUT_FILES) $(LAYOUT_KIT_FILES) \
 	    $(SRAM_VIEW_LEFS) $(TECH_VIEW_LEF) flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl flow/scan_replace.tcl \
 	    flow/route_layers.tcl)
 
@@ -152,14 +189,14 @@ floorplan: $(FLOORPLAN_ODB)
 
 # ---- Placement --------------------------------------------------------------
 $(STAMPS)/place.sum: always | $(FLOORPLAN_ODB)
-	$(call stamp,$(FLOORPLAN_ODB) $(FLOW_CONFIG) flow/place.mk flow/regions.tcl flow/scan_stitch.tcl \
-	    flow/capture_place.tcl flow/tie_padding.tcl)
+	$(call stamp,$(FLOORPLAN_ODB) $(FLOW_CONFIG) flow/place.mk $(LAYOUT_FILES) flow/regions.tcl flow/scan_stitch.tcl \
+	    flow/capture_place.tcl flow/tie_padding.tcl flow/repair_setup.tcl)
 
 $(PLACE_ODB): $(STAMPS)/place.sum
 	$(FLOW) do-place do-3_6_place_repair_timing
 
 $(STAMPS)/place_report.sum: always | $(PLACE_ODB)
-	$(call stamp,$(PLACE_ODB) $(SDC_FILES) flow/placed_report.tcl flow/slack_by_unit.py)
+	$(call stamp,$(PLACE_ODB) $(SDC_FILES) flow/placed_report.tcl flow/slack_by_unit.py $(LAYOUT_KIT_FILES))
 
 $(PLACE_DEF): $(STAMPS)/place_report.sum
 	@mkdir -p $(dir $@)
@@ -171,7 +208,7 @@ place: $(PLACE_DEF)
 
 # ---- Global route -----------------------------------------------------------
 $(STAMPS)/groute.sum: always | $(PLACE_ODB)
-	$(call stamp,$(PLACE_ODB) $(SDC_FILES) flow/global_route.tcl flow/slack_by_unit.py)
+	$(call stamp,$(PLACE_ODB) $(SDC_FILES) flow/global_route.tcl flow/slack_by_unit.py $(LAYOUT_KIT_FILES))
 
 $(GROUTE_DEF): $(STAMPS)/groute.sum
 	@mkdir -p $(dir $@)
@@ -188,15 +225,15 @@ CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
 CTS_DEF := $(BUILD)/cts/evp_cts.def
 
 $(STAMPS)/cts.sum: always | $(PLACE_ODB)
-	$(call stamp,$(PLACE_ODB) $(SDC_FILES) $(FLOW_CONFIG) flow/cts.mk tools/tools.mk \
-	    flow/clock_tree.tcl flow/clock_sinks.tcl flow/tie_padding.tcl)
+	$(call stamp,$(PLACE_ODB) $(SDC_FILES) $(FLOW_CONFIG) flow/cts.mk $(LAYOUT_FILES) tools/tools.mk \
+	    flow/clock_tree.tcl flow/clock_sinks.tcl flow/tie_padding.tcl flow/free_regions.tcl)
 
 $(CTS_ODB): $(STAMPS)/cts.sum
 	cp $(PLACE_ODB) $(FLOW_RESULTS)/3_place.odb
 	$(FLOW) do-cts
 
 $(STAMPS)/cts_report.sum: always | $(CTS_ODB)
-	$(call stamp,$(CTS_ODB) $(SDC_FILES) flow/stage_report.tcl)
+	$(call stamp,$(CTS_ODB) $(SDC_FILES) flow/stage_report.tcl $(LAYOUT_KIT_FILES))
 
 $(CTS_DEF): $(STAMPS)/cts_report.sum
 	@mkdir -p $(dir $@)
@@ -217,13 +254,13 @@ ROUTE_SCRIPTS := flow/route.mk flow/route_setup.tcl flow/route_layers.tcl flow/p
                  flow/port_clock.tcl flow/clock_sinks.tcl flow/antenna_repair.tcl flow/tie_padding.tcl
 
 $(STAMPS)/grt.sum: always | $(CTS_ODB)
-	$(call stamp,$(CTS_ODB) $(ROUTE_SCRIPTS))
+	$(call stamp,$(CTS_ODB) $(ROUTE_SCRIPTS) $(LAYOUT_FILES))
 
 $(GRT_ODB): $(STAMPS)/grt.sum
 	$(FLOW) do-5_1_grt
 
 $(STAMPS)/grt_report.sum: always | $(GRT_ODB)
-	$(call stamp,$(GRT_ODB) $(SDC_FILES) flow/stage_report.tcl)
+	$(call stamp,$(GRT_ODB) $(SDC_FILES) flow/stage_report.tcl $(LAYOUT_KIT_FILES))
 
 $(GRT_DEF): $(STAMPS)/grt_report.sum
 	@mkdir -p $(dir $@)
@@ -232,13 +269,13 @@ $(GRT_DEF): $(STAMPS)/grt_report.sum
 	cp $(FLOW_REPORTS)/congestion.rpt $(dir $@)congestion.rpt
 
 $(STAMPS)/route.sum: always | $(GRT_ODB)
-	$(call stamp,$(GRT_ODB) $(ROUTE_SCRIPTS))
+	$(call stamp,$(GRT_ODB) $(ROUTE_SCRIPTS) $(LAYOUT_FILES))
 
 $(ROUTE_ODB): $(STAMPS)/route.sum
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(STAMPS)/route_report.sum: always | $(ROUTE_ODB)
-	$(call stamp,$(ROUTE_ODB) $(SDC_FILES) flow/stage_report.tcl)
+	$(call stamp,$(ROUTE_ODB) $(SDC_FILES) flow/stage_report.tcl $(LAYOUT_KIT_FILES))
 
 $(ROUTE_DEF): $(STAMPS)/route_report.sum
 	@mkdir -p $(dir $@)
@@ -268,7 +305,7 @@ $(FILL_ODB): $(STAMPS)/fill.sum
 	$(FLOW) do-6_1_fill do-6_1_fill.sdc
 
 $(STAMPS)/final.sum: always | $(FILL_ODB)
-	$(call stamp,$(FILL_ODB) $(SDC_FILES) flow/final.tcl flow/stage_report.tcl)
+	$(call stamp,$(FILL_ODB) $(SDC_FILES) flow/final.tcl flow/stage_report.tcl $(LAYOUT_KIT_FILES))
 
 $(FINAL_DEF): $(STAMPS)/final.sum
 	@mkdir -p $(FINAL)
@@ -295,10 +332,10 @@ gds: final $(FINAL_GDS)
 CLOCK_ODB ?= $(FINAL_ODB)
 CLOCK_DIR := $(BUILD)/clock
 # The wire RC of the estimate and the extraction rules of each corner: the
-# platform's by default; a kit update gives its scaled set_rc.tcl and its
+# layout's by default; a kit update gives its scaled set_rc.tcl and its
 # rcx_max, rcx_nom and rcx_min rules for the slow, typical and fast corners.
-CLOCK_SET_RC   ?= $(PLATFORM_DIR)/setRC.tcl
-CLOCK_RCX_DIR  ?=
+CLOCK_SET_RC   ?= $(LAYOUT_SET_RC)
+CLOCK_RCX_DIR  ?= $(LAYOUT_RCX_DIR)
 
 clock-report: $(if $(filter $(FINAL_ODB),$(CLOCK_ODB)),final)
 	@mkdir -p $(CLOCK_DIR)
@@ -373,10 +410,14 @@ ci-route:
 
 # ---- Checks -----------------------------------------------------------------
 early: $(PLACE_DEF)
-	signoff run signoff/evp.toml --early $(PLACE_DEF) --out build/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff_early
 
 check-floorplan: $(PLACE_DEF)
-	python3 tests/check_floorplan.py --def $(PLACE_DEF) --config $(FLOW_CONFIG)
+	python3 tests/check_floorplan.py --def $(PLACE_DEF) --config $(FLOW_CONFIG) --layout $(LAYOUT)
+
+# The banned cells of the kit update, in the final netlist and DEF
+check-banned: final
+	python3 eco/check_banned.py --patterns eco/banned_patterns.txt --netlist $(SYNTH_NETLIST) --def $(FINAL_DEF)
 
 # ---- Pictures ---------------------------------------------------------------
 PICTURES := $(BUILD)/pictures
@@ -428,8 +469,19 @@ xcheck:
 bench:
 	signoff run signoff/evp.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
+# The compact layout through detailed route and fill, with its early
+# sign-off, floorplan check, route check and banned cells.
+COMPACT_CI_PARTS := ci-flow final route-check check-banned
+
+ci-compact:
+	@status=0; \
+	for part in $(COMPACT_CI_PARTS); do \
+	    echo "== compact $$part"; \
+	    $(MAKE) --no-print-directory LAYOUT=compact $$part || { status=1; echo "== compact $$part failed"; }; \
+	done; exit $$status
+
 # Every part runs even when an earlier one fails; the last line counts them.
-CI_PARTS := lint model-test unit xcheck bench ci-flow ci-route scan-sim equiv
+CI_PARTS := lint model-test unit xcheck bench ci-flow ci-route scan-sim equiv ci-compact
 
 ci:
 	@mkdir -p $(BUILD); passed=0; failed=0; \
@@ -441,32 +493,36 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: lint model-test unit xcheck bench ci
+.PHONY: lint model-test unit xcheck bench ci ci-compact
 
 # ---- Sign-off ---------------------------------------------------------------
 # A clean rebuild of evp to GDS, the sign-off command on it, and the
 # project's own checks of what sign-off does not trace; then the kit update,
 # the ECO on that frozen database, its own sign-off configuration and
-# checks, and the hand-off views of both. It runs outside CI, takes about
-# an hour and needs about 30 GB under build/. Every part runs even when an
-# earlier one fails, and the last line counts them. SIGNOFF_ARGS adds
-# options, such as --record after a change of figures.
-SIGNOFF_OUT       := build/signoff
-ECO_SIGNOFF_OUT   := build/signoff_eco
-SIGNOFF_ARGS      ?=
-SIGNOFF_PARTS     := xcheck check-floorplan scan-sim equiv route-check clock-report hold-share current-density
-ECO_SIGNOFF_PARTS := kit-test eco-checks eco-current-density views
+# checks; then the compact layout, its sign-off and checks; and the hand-off
+# views of all three. It runs outside CI, takes about two hours and needs
+# about 30 GB under build/. Every part runs even when an earlier one fails,
+# and the last line counts them. SIGNOFF_ARGS adds options, such as --record
+# after a change of figures.
+ECO_SIGNOFF_OUT       := build/signoff_eco
+COMPACT_SIGNOFF_OUT   := build/signoff_compact
+SIGNOFF_ARGS          ?=
+SIGNOFF_PARTS         := xcheck check-floorplan scan-sim equiv route-check clock-report hold-share current-density
+ECO_SIGNOFF_PARTS     := kit-test eco-checks eco-current-density
+COMPACT_SIGNOFF_PARTS := check-floorplan scan-sim equiv route-check clock-report hold-share current-density \
+                         check-banned
 
 signoff:
-	@rm -rf $(BUILD) build/eco build/netcheck build/handoff $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT)
+	@rm -rf build/evp build/eco build/compact build/netcheck build/handoff \
+	    build/signoff $(ECO_SIGNOFF_OUT) $(COMPACT_SIGNOFF_OUT)
 	@passed=0; failed=0; \
 	echo "==== gds"; \
 	if $(MAKE) --no-print-directory gds; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "==== gds failed"; fi; \
 	echo "==== signoff run"; \
-	if signoff run signoff/evp.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1; \
+	if signoff run signoff/evp.toml -j $(THREADS) --out build/signoff $(SIGNOFF_ARGS) > build/signoff.log 2>&1; \
 	then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "==== signoff run failed"; fi; \
-	tail -n 3 $(SIGNOFF_OUT).log; \
+	tail -n 3 build/signoff.log; \
 	for part in $(SIGNOFF_PARTS); do \
 	    echo "==== $$part"; \
 	    if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
@@ -485,6 +541,22 @@ signoff:
 	    if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "==== $$part failed"; fi; \
 	done; \
+	echo "==== compact gds"; \
+	if $(MAKE) --no-print-directory LAYOUT=compact gds; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "==== compact gds failed"; fi; \
+	echo "==== compact signoff run"; \
+	if signoff run signoff/evp_compact.toml -j $(THREADS) --out $(COMPACT_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+	    > $(COMPACT_SIGNOFF_OUT).log 2>&1; \
+	then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "==== compact signoff run failed"; fi; \
+	tail -n 3 $(COMPACT_SIGNOFF_OUT).log; \
+	for part in $(COMPACT_SIGNOFF_PARTS); do \
+	    echo "==== compact $$part"; \
+	    if $(MAKE) --no-print-directory LAYOUT=compact $$part; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "==== compact $$part failed"; fi; \
+	done; \
+	echo "==== views"; \
+	if $(MAKE) --no-print-directory views; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "==== views failed"; fi; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

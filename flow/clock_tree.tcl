@@ -105,9 +105,9 @@ proc ::stage_outputs {net} {
 # stays on whichever net, its own included, gives the smallest offset without
 # delaying that net's own loads by more than the limit above.
 # A pin that stays early by more than the tolerance gets a clock delay cell
-# of its own, the one of the list below that brings it closest to its
+# of its own, the one of the layout's list that brings it closest to its
 # registers. It is kept only where that beats the pin's own net.
-set ::delay_cells {clkbuf_1 clkbuf_2 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1}
+set ::delay_cells $::env(SRAM_CLOCK_DELAY_CELLS)
 
 proc ::delay_pin {clock_pin target} {
     set own_net [$clock_pin getNet]

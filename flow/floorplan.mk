@@ -2,10 +2,8 @@
 # floorplan.mk
 # Floorplan settings of the evp block
 # -----------------------------------------------------------------------------
-# The outline fixed at RTL freeze: a 2:1 die of 3,536 x 1,768 um with a
-# 10 um core margin (doc/specification.rst, section 8.1).
-export DIE_AREA            = 0 0 3536 1768
-export CORE_AREA           = 10 10 3526 1758
+# The outline and the macro rows and columns are settings of each layout
+# (flow/layouts).
 export MACRO_PLACEMENT_TCL = $(EVP_ROOT)/flow/macro_place.tcl
 
 # The stock macro step adds no halos of its own, since the row cuts of

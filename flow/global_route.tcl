@@ -10,7 +10,7 @@ foreach lib $::env(SRAM_VIEW_LIBS) {
 }
 read_db $::env(LAYOUT_ODB)
 read_sdc constraints/evp_func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYOUT_SET_RC)
 
 # ---- Route ------------------------------------------------------------------
 # Signals on met1 to met4. The lower layers lose more capacity to pin access

@@ -5,25 +5,19 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# ---- Bands ------------------------------------------------------------------
-# Bottom edges of the three macro rows. Each top edge lies 0.8 um above a
-# multiple of 6.9 um, an offset at which the pins of these macros route on
-# sky130hd, where 2.5 and 3.6 um overflowed.
-set row_a_y 101.76
-set row_b_y 619.26
-set table_y 1273.10
-
-# ---- Columns ----------------------------------------------------------------
-# Left edges of the four bank columns, 60 um in from the core's sides.
-# Columns 0 and 2 are mirrored, so that the port 0 edges of columns 0 and 1
-# (and 2 and 3) face each other across one gap. The port 0 gaps are held to
-# 80 um so that the centre gap widens to 503.6 um, because the window and
-# common mode placed outside it overflowed the logic band with their buses.
-set column_x     {70.00 833.10 2019.80 2782.90}
-set column_orient {MY R0 MY R0}
-set bank_width   683.10
-set table_width  479.78
-set halo         10.0
+# ---- Bands and columns ------------------------------------------------------
+# Bottom edges of bank row A, bank row B and the table row, the left edges of
+# the four bank columns, their orientations and where each table stands in
+# its column, from the layout's settings. Mirrored columns put the port 0
+# edges of columns 0 and 1 (and 2 and 3) face to face across one gap.
+lassign $::env(MACRO_ROW_Y) row_a_y row_b_y table_y
+set column_x      $::env(MACRO_COLUMN_X)
+set column_orient $::env(MACRO_COLUMN_ORIENT)
+set table_align   $::env(MACRO_TABLE_ALIGN)
+set bank_width    683.10
+set bank_height   416.54
+set table_width   479.78
+set halo          10.0
 
 
 # ---- Find the macros --------------------------------------------------------
@@ -57,7 +51,11 @@ if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5 6 7}} {
 for {set column 0} {$column < 4} {incr column} {
     set x      [lindex $column_x $column]
     set orient [lindex $column_orient $column]
-    set table_x [expr {$x + ($bank_width - $table_width) / 2.0}]
+    switch [lindex $table_align $column] {
+        left    { set table_x $x }
+        right   { set table_x [expr {$x + $bank_width - $table_width}] }
+        default { set table_x [expr {$x + ($bank_width - $table_width) / 2.0}] }
+    }
     set table_x [format %.2f [expr {round($table_x / 0.46) * 0.46}]]
     place_macro -macro_name [dict get $tables $column] -location [list $table_x $table_y] \
         -orientation $orient -exact
@@ -79,7 +77,7 @@ foreach inst [$block getInsts] {
 # Capture registers of the read pins lie further in, since those pins start
 # 141 um from the bank edges.
 set mouth      40.0
-set channel_lo [expr {$row_a_y + 416.54 + $halo}]
+set channel_lo [expr {$row_a_y + $bank_height + $halo}]
 set channel_hi [expr {$row_b_y - $halo}]
 foreach x $column_x {
     foreach {lo hi} [list $x [expr {$x + $mouth}] [expr {$x + $bank_width - $mouth}] [expr {$x + $bank_width}]] {

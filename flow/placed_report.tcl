@@ -14,7 +14,7 @@ write_def $::env(LAYOUT_DEF)
 # ---- Timing -----------------------------------------------------------------
 # Functional mode at ss_100C_1v60, ideal clocks, wires from the placement.
 read_sdc constraints/evp_func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYOUT_SET_RC)
 estimate_parasitics -placement
 
 report_wns -digits 3                                      > $report_dir/placed_wns.rpt

@@ -206,13 +206,23 @@ if {$mode eq "func"} {
 # ---- Slack ------------------------------------------------------------------
 # Extraction refuses a layout with opens or shorts, and the check then fails
 # on that rather than stopping before its verdict.
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYOUT_SET_RC)
 define_process_corner -ext_model_index 0 X
 set slacks {}
 if {[catch {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $::env(CHECK_SPEF)
-    read_spef $::env(CHECK_SPEF)
+    if {$::env(LAYOUT_RCX_DIR) eq ""} {
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        write_spef $::env(CHECK_SPEF)
+        read_spef $::env(CHECK_SPEF)
+    } else {
+        foreach {corner rules} {slow rcx_max fast rcx_min} {
+            extract_parasitics -ext_model_file $::env(LAYOUT_RCX_DIR)/$rules.rules
+            write_spef [file rootname $::env(CHECK_SPEF)]_$corner.spef
+        }
+        foreach corner {slow fast} {
+            read_spef -corner $corner [file rootname $::env(CHECK_SPEF)]_$corner.spef
+        }
+    }
 } message]} {
     lappend failures "$mode: extraction failed, so slack is unchecked: $message"
 } else {

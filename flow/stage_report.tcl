@@ -19,11 +19,12 @@ write_def $::env(LAYOUT_DEF)
 set ::clock_tree_built 1
 read_sdc constraints/evp_func.sdc
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYOUT_SET_RC)
 
 # ---- Parasitics -------------------------------------------------------------
 # Placed and tree stages take placement estimates, the global route its
-# guides, and a routed layout the platform's extraction rules.
+# guides, and a routed layout the platform's extraction rules, or the
+# kit update's rules of each corner.
 switch $::env(REPORT_PARASITICS) {
     placement {
         estimate_parasitics -placement
@@ -33,9 +34,19 @@ switch $::env(REPORT_PARASITICS) {
     }
     extracted {
         define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-        write_spef $report_dir/${stage}.spef
-        read_spef $report_dir/${stage}.spef
+        if {$::env(LAYOUT_RCX_DIR) eq ""} {
+            extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+            write_spef $report_dir/${stage}.spef
+            read_spef $report_dir/${stage}.spef
+        } else {
+            foreach {corner rules} {slow rcx_max fast rcx_min} {
+                extract_parasitics -ext_model_file $::env(LAYOUT_RCX_DIR)/$rules.rules
+                write_spef $report_dir/${stage}_$corner.spef
+            }
+            foreach corner {slow fast} {
+                read_spef -corner $corner $report_dir/${stage}_$corner.spef
+            }
+        }
     }
 }
 

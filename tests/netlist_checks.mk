@@ -13,7 +13,7 @@ SYNTH_NETLIST ?= $(BUILD)/synth/evp.v
 SYNTH_STAGES  ?= $(dir $(SYNTH_NETLIST))stages
 STITCH_LOG    ?= $(BUILD)/orfs/logs/sky130hd/evp/base/3_1_place_gp_skip_io.log
 
-NETCHECK       := build/netcheck
+NETCHECK       ?= build/netcheck
 CHECK_DEF      ?= $(firstword $(wildcard $(FINAL_DEF)) $(PLACE_DEF))
 LAYOUT_NETLIST := $(NETCHECK)/layout/evp.v
 CHECK_NETLIST  ?= $(LAYOUT_NETLIST)

@@ -6,8 +6,8 @@
 # ---- Inputs -----------------------------------------------------------------
 # IR_DIR is the ir folder of a sign-off run, which holds each rail's
 # segment currents.
-IR_DIR      ?= build/signoff/ir
-DENSITY_DEF ?= build/evp/final/evp.def
+IR_DIR      ?= $(SIGNOFF_OUT)/ir
+DENSITY_DEF ?= $(FINAL_DEF)
 TECH_LEF    ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 
 # ---- Current density --------------------------------------------------------
