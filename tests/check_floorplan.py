@@ -10,10 +10,9 @@ import sys
 from collections import defaultdict
 
 # ---- Targets ----------------------------------------------------------------
-DIE            = (3536.0, 1768.0)
-CORE_MARGIN    = 10.0
+# The outline, core and utilization band of each layout come from its
+# settings in flow/layouts/.
 SNAP           = 3.0
-UTILIZATION    = (55.0, 61.0)
 HALO           = 10.0
 ROW_HEIGHT     = 2.72
 MOUTH          = 40.0
@@ -26,6 +25,7 @@ SCAN_FANOUT    = 40
 READ_REACH     = 100.0
 CAPTURE_STRIP  = 24.0
 LANES          = 8
+CENTRE_AREA    = 0.385
 PCLK_CHAIN     = 15
 SIGNAL_LAYERS  = ("met1", "met2", "met3", "met4")
 SUPPLY_LAYERS  = ("met1", "met4", "met5")
@@ -38,6 +38,8 @@ SCAN_FLOP      = re.compile(r"__s(e?df)\w*_\d+$")
 PLAIN_FLOP     = re.compile(r"__(e?df)\w*_\d+$")
 TIE            = re.compile(r"__conb_")
 LANE_CELL      = re.compile(r"^g_correct\[(\d+)\]\.u_correct\.")
+CENTRE_CELL    = re.compile(r"^(u_common_mode|u_window|g_bin\[\d+\])\.")
+MAKEFILE_DIR   = re.compile(r"\$\(abspath \$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)\)")
 
 
 class Failures:
@@ -95,20 +97,38 @@ def read_lef(paths):
     return sizes, outputs, pins
 
 
-def read_config(path, settings=None):
-    # Reads the flow's export lines, and those of the stage files that it
-    # includes from the project's root.
+def read_config(path, root, layout, settings=None, files=None):
+    # Reads the flow's export lines and those of the files that it includes
+    # from the project's root, with EVP_LAYOUT set to the layout checked.
     settings = {} if settings is None else settings
-    root = os.path.dirname(os.path.dirname(os.path.abspath(path)))
+    files = [] if files is None else files
+    files.append(os.path.abspath(path))
     with open(path) as config:
         for line in config:
             found = re.match(r"^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
             if found:
-                settings[found.group(1)] = found.group(2)
+                value = found.group(2).replace("$(EVP_ROOT)", root)
+                value = MAKEFILE_DIR.sub(os.path.dirname(os.path.abspath(path)), value)
+                settings[found.group(1)] = value
             found = re.match(r"^\s*include\s+\$\(EVP_ROOT\)/(\S+)", line)
             if found:
-                read_config(os.path.join(root, found.group(1)), settings)
-    return settings
+                included = os.path.join(root, found.group(1).replace("$(EVP_LAYOUT)", layout))
+                read_config(included, root, layout, settings, files)
+    return settings, files
+
+
+def numbers(settings, key, count, failures):
+    text = settings.get(key)
+    if not failures.check(text is not None, f"setting {key} is missing"):
+        return None
+    try:
+        values = [float(value) for value in text.split()]
+    except ValueError:
+        values = []
+    if len(values) != count:
+        values = []
+    failures.check(values, f"setting {key} = '{text}' is not {count} numbers")
+    return values or None
 
 
 def read_def(path):
@@ -131,6 +151,7 @@ def read_def(path):
                     x, y, count, step = float(words[3]), float(words[4]), int(words[7]), float(words[11])
                     dbu = design["dbu"]
                     design["rows"].append((x / dbu, y / dbu, (x + count * step) / dbu, y / dbu + ROW_HEIGHT))
+                    design["site"] = step / dbu
                 elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "REGIONS", "GROUPS"):
                     section = words[0]
                 continue
@@ -220,15 +241,24 @@ def macro_box(location, orient, size):
 def check_outline(design, settings, failures):
     die = [value / design["dbu"] for value in design["die"]]
     width, height = die[2] - die[0], die[3] - die[1]
-    failures.check((width, height) == DIE, f"die is {width} x {height} um, not {DIE[0]} x {DIE[1]}")
+    wanted = numbers(settings, "DIE_AREA", 4, failures)
+    if wanted:
+        failures.check(all(abs(value - target) < 0.001 for value, target in zip(die, wanted)),
+                       f"die is ({die[0]:g}, {die[1]:g}) to ({die[2]:g}, {die[3]:g}) um, "
+                       f"not DIE_AREA {settings['DIE_AREA']}")
     failures.check(abs(width / height - 2.0) < 0.01, f"outline ratio is {width / height:.3f}, not 2:1")
-    core = [float(value) for value in settings.get("CORE_AREA", "").split()]
-    failures.check(core == [CORE_MARGIN, CORE_MARGIN, DIE[0] - CORE_MARGIN, DIE[1] - CORE_MARGIN],
-                   f"CORE_AREA is {core}, not a {CORE_MARGIN} um margin")
-    return die
+
+    core = numbers(settings, "CORE_AREA", 4, failures)
+    if not (core and wanted):
+        return die, None, None
+    margins = (core[0] - wanted[0], core[1] - wanted[1], wanted[2] - core[2], wanted[3] - core[3])
+    failures.check(min(margins) > 0 and max(margins) - min(margins) < 0.001,
+                   f"CORE_AREA {settings['CORE_AREA']} is not an even margin inside DIE_AREA")
+    print(f"outline: die {width:g} x {height:g} um, core margin {margins[0]:g} um")
+    return die, core, margins[0]
 
 
-def check_utilization(design, sizes, die, failures):
+def check_utilization(design, sizes, die, margin, settings, failures):
     area = 0.0
     for master, _, _ in design["components"].values():
         if master not in sizes:
@@ -237,11 +267,17 @@ def check_utilization(design, sizes, die, failures):
         if re.search(r"__(fill|decap)", master):
             continue
         area += sizes[master][0] * sizes[master][1]
-    core = (die[2] - die[0] - 2 * CORE_MARGIN) * (die[3] - die[1] - 2 * CORE_MARGIN)
-    utilization = 100.0 * area / core
-    failures.check(UTILIZATION[0] <= utilization <= UTILIZATION[1],
-                   f"utilization is {utilization:.1f}%, outside {UTILIZATION[0]} to {UTILIZATION[1]}%",
+    target = numbers(settings, "UTILIZATION_TARGET", 1, failures)
+    band = numbers(settings, "UTILIZATION_BAND", 2, failures)
+    if margin is None or not (target and band):
+        return None
+    utilization = 100.0 * area / ((die[2] - die[0] - 2 * margin) * (die[3] - die[1] - 2 * margin))
+    failures.check(band[0] <= target[0] <= band[1], f"utilization target {target[0]:g}% lies outside its band "
+                                                     f"of {band[0]:g} to {band[1]:g}%")
+    failures.check(band[0] <= utilization <= band[1],
+                   f"utilization is {utilization:.1f}%, outside {band[0]:g} to {band[1]:g}%",
                    key="floorplan-utilization")
+    print(f"utilization: {utilization:.1f}%, target {target[0]:g}% in a band of {band[0]:g} to {band[1]:g}%")
     return utilization
 
 
@@ -339,29 +375,109 @@ def check_read_pins(design, sizes, pins, failures):
     print(f"read data pins: longest reach {longest:.1f} um")
 
 
-def check_regions(design, sizes, macros, failures):
+def union_area(boxes):
+    edges = sorted({x for box in boxes for x in (box[0], box[2])})
+    area = 0.0
+    for left, right in zip(edges, edges[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and right <= box[2])
+        covered, top = 0.0, None
+        for low, high in spans:
+            if top is None or low > top:
+                covered, top = covered + high - low, high
+            elif high > top:
+                covered, top = covered + high - top, high
+        area += covered * (right - left)
+    return area
+
+
+def covered(boxes, location, size):
+    # A cell may stand across the join of two boxes of one region.
+    if location is None:
+        return False
+    cell = (location[0], location[1], location[0] + size[0], location[1] + size[1])
+    parts = [(max(box[0], cell[0]), max(box[1], cell[1]), min(box[2], cell[2]), min(box[3], cell[3]))
+             for box in boxes]
+    parts = [part for part in parts if part[0] < part[2] and part[1] < part[3]]
+    return union_area(parts) >= size[0] * size[1] - 1e-4
+
+
+def within(boxes, location, size):
+    if len(boxes) == 1:
+        return inside(boxes[0], location, size)
+    return covered(boxes, location, size)
+
+
+def check_regions(design, sizes, macros, settings, core, failures):
     # Lane i is held in one region under table i / 2, which leaves a strip
     # free for the read capture under the table and over the bank below it.
     tables = {value[1]: value[2] for value in macros.values() if value[0] == TABLE_MASTER}
     banks = {value[1]: value[2] for value in macros.values() if value[0] == BANK_MASTER}
     if not failures.check(len(tables) == 4 and len(banks) == 8, "regions: tables or banks missing"):
         return
+    spread = settings.get("CORRECTION_REGION_SPREAD")
+    centre = settings.get("CENTRE_REGION")
+    for key, value in (("CORRECTION_REGION_SPREAD", spread), ("CENTRE_REGION", centre)):
+        failures.check(value in ("0", "1"), f"setting {key} is '{value}', not 0 or 1")
+    if spread not in ("0", "1") or centre not in ("0", "1") or not core:
+        return
+    spread, centre = spread == "1", centre == "1"
+
+    # Limits of each correction region across the band
+    opening = len(tables) // 2
+    last = max(tables)
+    limits = {}
+    for table, box in tables.items():
+        low, high = box[0], box[2]
+        if spread:
+            if table == 0:
+                low = core[0]
+            elif table != opening:
+                low = (tables[table - 1][2] + box[0]) / 2
+            if table == last:
+                high = core[2]
+            elif table != opening - 1:
+                high = (box[2] + tables[table + 1][0]) / 2
+        limits[table] = (low, high)
+
+    # A widened region may add boxes beside its table, clear of every macro
+    # by the halo and the capture strip.
     region_of = {}
+    clearance = HALO + CAPTURE_STRIP - 0.01
+    keep_out = [(box[0] - clearance, box[1] - clearance, box[2] + clearance, box[3] + clearance)
+                for box in list(tables.values()) + list(banks.values())]
     for table, box in sorted(tables.items()):
         bank_top = banks[2 * table][3]
-        under = [name for name, boxes in design["regions"].items()
-                 if len(boxes) == 1 and box[0] - 0.01 <= boxes[0][0] and boxes[0][2] <= box[2] + 0.01
-                 and bank_top < boxes[0][1] and boxes[0][3] < box[1]]
+        low, high = limits[table]
+        under = []
+        for name, boxes in design["regions"].items():
+            if len(boxes) != 1 and not spread:
+                continue
+            main = [one for one in boxes if bank_top < one[1] and one[3] < box[1]]
+            if len(main) == 1 and all(low - 0.01 <= one[0] and one[2] <= high + 0.01 for one in boxes):
+                under.append((name, main[0], boxes))
         if not failures.check(len(under) == 1, f"table {table}: {len(under)} placement regions under it, not 1"):
             continue
-        region = design["regions"][under[0]][0]
+        name, region, boxes = under[0]
         failures.check(region[1] >= bank_top + HALO + CAPTURE_STRIP - 0.01,
-                       f"region {under[0]} starts {region[1] - bank_top:.1f} um over bank {2 * table}, "
+                       f"region {name} starts {region[1] - bank_top:.1f} um over bank {2 * table}, "
                        f"under {HALO + CAPTURE_STRIP}")
         failures.check(region[3] <= box[1] - HALO - CAPTURE_STRIP + 0.01,
-                       f"region {under[0]} ends {box[1] - region[3]:.1f} um under table {table}, "
+                       f"region {name} ends {box[1] - region[3]:.1f} um under table {table}, "
                        f"under {HALO + CAPTURE_STRIP}")
-        region_of[table] = (under[0], region)
+        if spread:
+            failures.check(region[0] <= box[0] + 0.01 and box[2] - 0.01 <= region[2],
+                           f"region {name} ({region[0]:.2f} to {region[2]:.2f} um) does not span "
+                           f"table {table} ({box[0]:.2f} to {box[2]:.2f} um)")
+            for side in boxes:
+                if side is region:
+                    continue
+                failures.check(region[1] <= side[1] and side[3] <= box[3] - HALO + 0.01,
+                               f"region {name}: box {[round(value, 2) for value in side]} reaches beyond "
+                               f"the band and table row")
+                failures.check(not any(overlap(side, other) for other in keep_out),
+                               f"region {name}: box {[round(value, 2) for value in side]} comes within "
+                               f"{HALO + CAPTURE_STRIP} um of a macro")
+        region_of[table] = (name, boxes)
 
     groups = {region: members for region, members in design["groups"].values()}
     components = design["components"]
@@ -375,25 +491,122 @@ def check_regions(design, sizes, macros, failures):
         lanes[lane] += 1
         if lane // 2 not in region_of:
             continue
-        region_name, region = region_of[lane // 2]
-        if not inside(region, location, sizes.get(master, (0.0, 0.0))) or name not in groups.get(region_name, ()):
+        region_name, boxes = region_of[lane // 2]
+        if not within(boxes, location, sizes.get(master, (0.0, 0.0))) or name not in groups.get(region_name, ()):
             outside.append(name)
     failures.check(sorted(lanes) == list(range(LANES)), f"correction lanes found: {sorted(lanes)}")
     failures.check(not outside, f"{len(outside)} correction lane cells stand outside the region of their table "
                                 f"or its group, such as {sorted(outside)[:3]}")
 
     strays = []
-    for region_name, region in region_of.values():
+    for region_name, boxes in region_of.values():
         for member in groups.get(region_name, ()):
             master, location, _ = components.get(member, (None, None, None))
-            if not inside(region, location, sizes.get(master, (0.0, 0.0))):
+            if not within(boxes, location, sizes.get(master, (0.0, 0.0))):
                 strays.append(member)
     failures.check(not strays, f"{len(strays)} group members stand outside their region, such as {strays[:3]}")
     print(f"regions: {len(region_of)} under the tables, {sum(lanes.values())} named lane cells in {len(lanes)} lanes")
 
+    if centre:
+        check_centre(design, sizes, tables, banks, [name for name, _ in region_of.values()], settings, failures)
+    check_fill(design, sizes, settings, failures)
+
+
+def check_centre(design, sizes, tables, banks, correction, settings, failures):
+    # Common mode, window and binning share the region centre, made of the
+    # opening between the two middle tables and the centre gap between the
+    # two middle bank columns. Units that the layout adds in CENTRE_UNITS
+    # are held to the same region.
+    units = [CENTRE_CELL]
+    if settings.get("CENTRE_UNITS"):
+        try:
+            units.append(re.compile(f"^({settings['CENTRE_UNITS']})"))
+        except re.error:
+            failures.check(False, f"CENTRE_UNITS '{settings['CENTRE_UNITS']}' is not a regular expression")
+    boxes = design["regions"].get("centre")
+    if not failures.check(boxes, "no placement region centre"):
+        return
+    opening = len(tables) // 2
+    left, right = tables[opening - 1], tables[opening]
+    middle = (left[2] + right[0]) / 2
+    row_b_top = max(box[3] for box in banks.values())
+    foot = min(box[1] for box in banks.values())
+    gap_low = max((box[2] for box in banks.values() if box[2] <= middle), default=None)
+    gap_high = min((box[0] for box in banks.values() if box[0] >= middle), default=None)
+    if not failures.check(gap_low is not None and gap_high is not None, "no centre gap between the bank columns"):
+        return
+    table_top = min(left[3], right[3])
+    zones = {"opening": (left[2] + HALO, row_b_top + HALO + CAPTURE_STRIP, right[0] - HALO, table_top),
+             "centre gap": (gap_low + HALO, foot, gap_high - HALO, table_top)}
+    for box in boxes:
+        failures.check(any(zone[0] - 0.01 <= box[0] and box[2] <= zone[2] + 0.01 and
+                           zone[1] - 0.01 <= box[1] and box[3] <= zone[3] + 0.01 for zone in zones.values()),
+                       f"centre box {[round(value, 2) for value in box]} lies outside the opening "
+                       f"{[round(value, 2) for value in zones['opening']]} and the centre gap "
+                       f"{[round(value, 2) for value in zones['centre gap']]}")
+    for name in correction:
+        crossed = [box for box in boxes for other in design["regions"][name] if overlap(box, other)]
+        failures.check(not crossed, f"region {name} overlaps the centre region")
+    area = union_area(boxes) / 1e6
+    failures.check(area >= CENTRE_AREA - 1e-6, f"centre region holds {area:.3f} mm2, under {CENTRE_AREA}")
+
+    region, members = design["groups"].get("centre", (None, set()))
+    failures.check(region == "centre", f"group centre is on region {region}, not centre")
+    components = design["components"]
+    registers, others, outside = defaultdict(int), 0, []
+    for name, (master, location, _) in components.items():
+        if not any(unit.match(name) for unit in units):
+            continue
+        found = CENTRE_CELL.match(name)
+        if found and (SCAN_FLOP.search(master) or PLAIN_FLOP.search(master)):
+            registers[re.sub(r"\[\d+\]", "", found.group(1))] += 1
+        elif not found:
+            others += 1
+        if name not in members or not covered(boxes, location, sizes.get(master, (0.0, 0.0))):
+            outside.append(name)
+    for unit in ("u_common_mode", "u_window", "g_bin"):
+        failures.check(registers[unit], f"no registers of {unit} found")
+    failures.check(not outside, f"{len(outside)} named cells of the centre units stand outside the centre "
+                                f"region or its group, such as {sorted(outside)[:3]}")
+    strays = [member for member in members
+              if not covered(boxes, components.get(member, (None, None))[1],
+                             sizes.get(components.get(member, ("",))[0], (0.0, 0.0)))]
+    failures.check(not strays, f"{len(strays)} members of group centre stand outside it, such as {sorted(strays)[:3]}")
+    print(f"centre region: {len(boxes)} boxes, {area:.3f} mm2, registers of u_common_mode "
+          f"{registers['u_common_mode']}, u_window {registers['u_window']}, g_bin {registers['g_bin']}, "
+          f"{others} cells of further units, {len(members)} group members")
+
+
+def check_fill(design, sizes, settings, failures):
+    # The placer pads every cell by CELL_PAD_IN_SITES_GLOBAL_PLACEMENT sites
+    # on each side, so the padded fill is given beside the plain one.
+    density = numbers(settings, "PLACE_DENSITY", 1, failures)
+    padding = numbers(settings, "CELL_PAD_IN_SITES_GLOBAL_PLACEMENT", 1, failures)
+    if not failures.check("site" in design, "no rows in the DEF, so no site width for the padding"):
+        return
+    pad = 2 * (padding[0] if padding else 0.0) * design["site"]
+    groups = {region: members for region, members in design["groups"].values()}
+    for name, boxes in sorted(design["regions"].items()):
+        area = union_area(boxes)
+        members = groups.get(name)
+        if not failures.check(members is not None, f"region {name} has no group"):
+            continue
+        cells = [sizes.get(design["components"].get(member, ("",))[0]) for member in members]
+        failures.check(all(cells), f"region {name}: members without a size or component")
+        cells = [size for size in cells if size]
+        plain = sum(width * height for width, height in cells)
+        padded = sum((width + pad) * height for width, height in cells)
+        fill = plain / area if area else float("inf")
+        print(f"region {name:20s} {area / 1e6:6.3f} mm2  {len(cells):6d} cells  {plain:9.0f} um2  "
+              f"fill {100 * fill:5.1f}%, {100 * padded / area if area else float('inf'):5.1f}% padded")
+        if density:
+            failures.check(fill <= density[0], f"region {name} is filled to {100 * fill:.1f}%, "
+                                               f"over the placement density of {100 * density[0]:g}%")
+
 
 def check_pins(design, die, failures):
     centre = (die[0] + die[2]) / 2.0
+    edges = defaultdict(list)
     for name, (layer, location, _) in design["pins"].items():
         if name in ("vccd1", "vssd1"):
             continue
@@ -403,9 +616,42 @@ def check_pins(design, die, failures):
         side = "top" if abs(location[1] - die[3]) < SNAP else "bottom" if abs(location[1] - die[1]) < SNAP else "side"
         wanted = "top" if TOP_PINS.match(name) else "bottom"
         failures.check(side == wanted, f"pin {name} is on the {side} edge, not the {wanted}")
-    if "core_clk" in design["pins"] and design["pins"]["core_clk"][1]:
-        offset = abs(design["pins"]["core_clk"][1][0] - centre)
+        edges[side].append((location[0], name))
+    clock = design["pins"].get("core_clk", (None, None, None))[1]
+    if failures.check(clock is not None, "core_clk is not a placed pin"):
+        offset = abs(clock[0] - centre)
         failures.check(offset <= CLOCK_CENTRE, f"core_clk is {offset:.1f} um from the centre of the top edge")
+    return {side: [name for _, name in sorted(pins)] for side, pins in edges.items()}
+
+
+def check_pin_order(edges, settings, failures):
+    path = settings.get("PIN_ORDER_FILE", "")
+    if not path:
+        return
+    if not failures.check("$(" not in path and os.path.isfile(path), f"pin order file {path} is missing"):
+        return
+    wanted = defaultdict(list)
+    with open(path) as order:
+        for number, line in enumerate(order, 1):
+            text = line.split("#", 1)[0].split()
+            if not text or text[0] == "die_width":
+                continue
+            if not failures.check(len(text) == 3 and text[0] in ("top", "bottom"),
+                                  f"{os.path.basename(path)} line {number} is not read: {line.strip()}"):
+                continue
+            wanted[text[0]].append(text[2])
+    for side in ("top", "bottom"):
+        placed = edges.get(side, [])
+        if placed == wanted[side]:
+            continue
+        first = next((index for index, (one, other) in enumerate(zip(placed, wanted[side])) if one != other),
+                     min(len(placed), len(wanted[side])))
+        failures.check(False, f"{side} edge: {len(placed)} pins against {len(wanted[side])} in "
+                              f"{os.path.basename(path)}, first differing at position {first} "
+                              f"({placed[first] if first < len(placed) else '-'} against "
+                              f"{wanted[side][first] if first < len(wanted[side]) else '-'})")
+    print(f"pin order: {len(edges.get('top', []))} top and {len(edges.get('bottom', []))} bottom pins "
+          f"against {os.path.basename(path)}")
 
 
 def check_layers(design, settings, failures):
@@ -566,32 +812,48 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--layout", required=True)
     arguments = parser.parse_args()
 
     platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ["FLOW_HOME"], "platforms", "sky130hd"))
     sram = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref", "sky130_sram_macros", "lef")
     lefs = [os.path.join(platform, "lef", "sky130_fd_sc_hd_merged.lef"),
             os.path.join(sram, TABLE_MASTER + ".lef"), os.path.join(sram, BANK_MASTER + ".lef")]
-    for path in lefs + [arguments.def_file, arguments.config]:
+    root = os.path.dirname(os.path.dirname(os.path.abspath(arguments.config)))
+    layout = os.path.join(root, "flow", "layouts", arguments.layout + ".mk")
+    for path in lefs + [arguments.def_file, arguments.config, layout]:
         if not os.path.isfile(path):
             print(f"FAIL: missing {path}")
             return 1
 
     sizes, outputs, pins = read_lef(lefs)
-    settings = read_config(arguments.config)
+    try:
+        settings, files = read_config(arguments.config, root, arguments.layout)
+    except OSError as error:
+        print(f"FAIL: {arguments.config} includes a file that cannot be read: {error}")
+        return 1
+    if layout not in files:
+        print(f"FAIL: {arguments.config} does not include {layout}")
+        return 1
     design = read_def(arguments.def_file)
+    if "die" not in design or "dbu" not in design:
+        print(f"FAIL: no UNITS or DIEAREA in {arguments.def_file}")
+        return 1
     failures = Failures()
+    print(f"layout {arguments.layout}: {os.path.relpath(layout, root)}")
 
-    die = check_outline(design, settings, failures)
-    utilization = check_utilization(design, sizes, die, failures)
+    die, core, margin = check_outline(design, settings, failures)
+    utilization = check_utilization(design, sizes, die, margin, settings, failures)
     macros = check_macros(design, sizes, failures)
-    check_regions(design, sizes, macros, failures)
-    check_pins(design, die, failures)
+    check_regions(design, sizes, macros, settings, core, failures)
+    edges = check_pins(design, die, failures)
+    check_pin_order(edges, settings, failures)
     check_read_pins(design, sizes, pins, failures)
     check_layers(design, settings, failures)
     flops = check_scan(design, outputs, failures)
 
-    print(f"utilization {utilization:.1f}%, {len(design['components'])} components, {flops} scan flops")
+    shown = "no" if utilization is None else f"{utilization:.1f}%"
+    print(f"utilization {shown}, {len(design['components'])} components, {flops} scan flops")
     for item in failures.open:
         print(f"OPEN: {item}")
     for item in failures.items:
