@@ -33,10 +33,12 @@ and from the views that it built.
 2.1 Contents
 ------------
 
-``make views`` writes both sets, ``make views-frozen`` and
+``make views`` writes the sets of both layouts, ``make views-frozen`` and
 ``make views-eco`` one each, into ``build/handoff/frozen`` and
-``build/handoff/eco``. Each set holds the files below, with a
-``SHA256SUMS`` of them. None of them is committed.
+``build/handoff/eco``. It writes a third set, ``build/handoff/compact``
+(``make views-compact``), which is built from build/compact/final by the
+same rules. Each set holds the files below, with a ``SHA256SUMS`` of them.
+None of them is committed.
 
 ==========================  ==================================================
 File                        Content
@@ -44,7 +46,10 @@ File                        Content
 ``evp.gds``                 Layout of the final database, with the cells and
                             macros merged and the pin shapes on drawing (20)
                             as well as on pin (16)
-``evp.lef``                 Abstract: pins, supply straps and obstructions
+``evp.lef``                 Abstract: signal pins with their antenna
+                            figures, the met5 supply straps as pins, and an
+                            obstruction over each layer that leaves the pins
+                            open (section 3)
 ``evp.v``                   Flat netlist without supply connections, fill
                             and tap cells
 ``evp_func.sdc``            Constraints of func mode, written out resolved
@@ -68,12 +73,15 @@ the port table of the interface description as listed below.
 ==========================  ==================================================
 View                        Checked
 ==========================  ==================================================
-LEF                         Size of the die, each port present with its
-                            direction, each pin on a signal layer and on the
-                            edge that the interface gives (core_clk at the
-                            centre of the top edge, within 1 um), vccd1 and
-                            vssd1 on met5 alone, every strap reaching to
-                            within 10.5 um of the left and right edges
+LEF                         Every line read, a size under 0.5 MB, MACRO evp
+                            of CLASS BLOCK at ORIGIN 0 0, a SIZE equal to the
+                            die of the layout's DEF, each port present with
+                            its direction and a shape, each pin on a signal
+                            layer and on the edge that the interface gives
+                            (core_clk at the centre of the top edge, within
+                            1 um), vccd1 and vssd1 on met5 alone, every strap
+                            reaching to within 10.5 um of the left and right
+                            edges, and the obstructions as given below
 Liberty                     Cell evp alone, its ports and directions, the
                             supply pins, the temperature and voltage of the
                             corner in its name, and an insertion delay of
@@ -88,6 +96,40 @@ SDC                         Ports and directions (inputs from their driving
 GDS                         A readable GDSII header
 ==========================  ==================================================
 
+The obstructions are checked at sample points, which are a grid of
+701 x 353 points over the die and lines of points 0.1 um apart at 0.25 um
+and 1.0 um inside each edge. On each of met1 to met4, a point must lie in
+an obstruction unless it is within 0.3 um of a pin shape on that layer, and
+the centre of every pin must lie outside them. On met5, a point over the
+extent of the straps must lie in an obstruction unless it is within 1.6 um
+of a strap, and met5 must be open from each strap end to the die edge.
+
+The check was seen to fail on doctored copies of the frozen abstract of
+r21, each beside the other views of that set, with the messages below.
+
+==================================  ==========================================
+Input                               Failure reported
+==================================  ==========================================
+Obstruction of met3 removed         459621 of 459621 points on met3 are
+                                    neither obstructed nor within 0.3 um of a
+                                    met3 pin
+PIN pix_data[5] removed             1 ports missing, such as ['pix_data[5]'],
+                                    and 7 points on met2 open
+Shape-traced abstract (17.0 MB)     17.03 MB, over the limit of 0.50 MB, and
+                                    seven obstruction failures
+A met1 box repeated 20,000 times    0.70 MB, over the limit of 0.50 MB
+met2 closed over the pins           271 of the 271 pins on met2 lie under its
+                                    obstruction
+met2 open to 1.5 um at the bottom   35389 of 459621 points on met2 are neither
+                                    obstructed nor within 0.3 um of a met2 pin
+A POLYGON on met4                   line 4748: 'POLYGON' is not read, so the
+                                    shape cannot be checked
+No ``evp.lef``                      cannot read .../evp.lef: No such file or
+                                    directory
+A DEF with a 3,250 x 1,625 um die   SIZE 3536.0 BY 1768.0, the DEF's die is
+                                    3250 x 1625 um
+==================================  ==========================================
+
 2.3 Frozen set
 --------------
 
@@ -99,7 +141,7 @@ below.
 File                        Size (MB)
 ==========================  ==========
 ``evp.gds``                 159.1
-``evp.lef``                 17.1
+``evp.lef``                 0.16
 ``evp.v``                   5.7
 ``evp_func.sdc``            0.13
 ``evp_shift.sdc``           0.13
@@ -143,11 +185,31 @@ Left        none
 Right       none
 ==========  =====  =======  ===================  ===============================
 
-The obstructions of the abstract follow the block's own shapes, most of
-them the wells of the cell rows. On met5 they cover the core alone, so the
-10 um margin is open there and the top can reach into it to meet the ends
-of the supply straps. On met1 to met4 the wires to the signal pins cross the
-margin.
+The abstract obstructs each layer in a few boxes, as listed below for the
+frozen set. The pins are cut out of their own layer only, each grown by the
+spacing of that layer to wide metal, because the router takes an
+obstruction as wide metal. With the minimum spacing of met2 (0.14 um)
+alone, it found no access point to the pins.
+
+==========  ==========  =============================  =======
+Layer       Covered     Left open                      Boxes
+==========  ==========  =============================  =======
+li1, met1   die         nothing                        1 each
+met2        die         each pin, grown by 0.28 um     276
+met3, met4  die         nothing                        1 each
+met5        core        each strap, grown by 1.6 um    129
+Via layers  none
+==========  ==========  =============================  =======
+
+The layers below met5 are closed over the margin as well, because the wires
+to the signal pins cross it, and some of them run on met3 along the edge
+over other pins (paddr[11] runs on met3 0.34 um from the bottom edge past six
+pins). A chip wire therefore reaches a signal pin on met2 from outside the
+die edge. Wires of the block can stand 0.25 um beside a pin inside its
+cut-out (a via of test_mode beside irq), so a chip wire must land on a pin
+at the pin's own width. On met5 the margin is open, so that the chip grid
+can meet the ends of the supply straps there. The abstract reads in about
+10 ms, against 0.4 s for the 17 MB abstract that traced the block's shapes.
 
 4 Supply
 ========
@@ -373,6 +435,9 @@ The following items stay open for the integration:
   connections, so it does not serve LVS.
 * The GDS is checked for its header only, and its pins are not compared
   with the other views.
+* Access through the abstract has been tried with OpenROAD's router alone,
+  on two pins (pclk and core_clk) in a test top, and not with the chip's
+  own router.
 * The ECO moves the core_clk insertion delay and the port timing of the
   models (sections 5 and 6): a chip that was balanced against the frozen
   views must be balanced again against the ECO views.

@@ -1,23 +1,26 @@
 # -----------------------------------------------------------------------------
 # views.mk
-# Hand-off views of the frozen and the ECO layout
+# Hand-off views of the frozen, ECO and compact layouts
 # -----------------------------------------------------------------------------
 # Included by the Makefile after its final stage, whose kit paths, memory
 # views and layout call it uses.
 
 # ---- Databases --------------------------------------------------------------
 # Each folder holds evp.odb, evp.def and evp.gds.
-VIEWS_FROZEN_DB ?= $(FINAL)
-VIEWS_ECO_DB    ?= build/eco/final
-VIEWS_OUT       ?= build/handoff
+VIEWS_FROZEN_DB  ?= $(FINAL)
+VIEWS_ECO_DB     ?= build/eco/final
+VIEWS_COMPACT_DB ?= build/compact/final
+VIEWS_OUT        ?= build/handoff
 
 # ---- Extraction rules -------------------------------------------------------
-# The ECO extracts with scaled copies of the kit's rules, named rcx_max.rules
-# and so on. % stands for min, nom or max.
-VIEWS_FROZEN_RCX_DIR  = $(PDK_ROOT)/sky130A/libs.tech/openlane
-VIEWS_FROZEN_RCX_FILE = $(VIEWS_FROZEN_RCX_DIR)/rules.openrcx.sky130A.%.calibre
-VIEWS_ECO_RCX_DIR    ?= build/eco/kit
-VIEWS_ECO_RCX_FILE    = $(VIEWS_ECO_RCX_DIR)/rcx_%.rules
+# The ECO and the compact layout extract with scaled copies of the kit's
+# rules, named rcx_max.rules and so on. % stands for min, nom or max.
+VIEWS_FROZEN_RCX_DIR    = $(PDK_ROOT)/sky130A/libs.tech/openlane
+VIEWS_FROZEN_RCX_FILE   = $(VIEWS_FROZEN_RCX_DIR)/rules.openrcx.sky130A.%.calibre
+VIEWS_ECO_RCX_DIR      ?= build/eco/kit
+VIEWS_ECO_RCX_FILE      = $(VIEWS_ECO_RCX_DIR)/rcx_%.rules
+VIEWS_COMPACT_RCX_DIR  ?= build/compact/kit
+VIEWS_COMPACT_RCX_FILE  = $(VIEWS_COMPACT_RCX_DIR)/rcx_%.rules
 
 # ---- Corners and modes ------------------------------------------------------
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -54,7 +57,7 @@ $(VIEWS_OUT)/$(1)/evp.gds: $(2)/evp.gds
 $(VIEWS_OUT)/$(1)/evp.lef $(VIEWS_OUT)/$(1)/evp.v: private VIEW_LOG = abstract
 $(VIEWS_OUT)/$(1)/evp.lef $(VIEWS_OUT)/$(1)/evp.v: private VIEW_OUTPUTS = $(VIEWS_OUT)/$(1)/evp.lef $(VIEWS_OUT)/$(1)/evp.v
 $(VIEWS_OUT)/$(1)/evp.lef $(VIEWS_OUT)/$(1)/evp.v: private VIEW_SETTINGS = LAYOUT_ODB=$(2)/evp.odb \
-    VIEW_LEF=$(VIEWS_OUT)/$(1)/evp.lef VIEW_NETLIST=$(VIEWS_OUT)/$(1)/evp.v
+    VIEW_LEF=$(VIEWS_OUT)/$(1)/evp.lef VIEW_NETLIST=$(VIEWS_OUT)/$(1)/evp.v VIEW_WORK=$(VIEWS_OUT)/$(1)/logs
 $(VIEWS_OUT)/$(1)/evp.lef $(VIEWS_OUT)/$(1)/evp.v &: $(2)/evp.def $(2)/evp.odb flow/write_views.tcl
 	$$(call view_session,abstract)
 
@@ -95,24 +98,26 @@ $(VIEWS_OUT)/$(1)/evp_$(corner).lib: $(VIEWS_OUT)/$(1)/evp_func.sdc $(VIEWS_OUT)
 
 # ---- Check ------------------------------------------------------------------
 views-$(1): $(call view_files,$(VIEWS_OUT)/$(1))
-	python3 tests/check_views.py --interface doc/interface.rst --dir $(VIEWS_OUT)/$(1) \
+	python3 tests/check_views.py --interface doc/interface.rst --dir $(VIEWS_OUT)/$(1) --def $(2)/evp.def \
 	    --corners $(VIEW_CORNERS) --modes $(VIEW_MODES)
 	cd $(VIEWS_OUT)/$(1) && sha256sum $(notdir $(call view_files,$(VIEWS_OUT)/$(1))) > SHA256SUMS
 endef
 
 $(eval $(call view_set,frozen,$(VIEWS_FROZEN_DB),$(VIEWS_FROZEN_RCX_FILE)))
 $(eval $(call view_set,eco,$(VIEWS_ECO_DB),$(VIEWS_ECO_RCX_FILE)))
+$(eval $(call view_set,compact,$(VIEWS_COMPACT_DB),$(VIEWS_COMPACT_RCX_FILE)))
 
 # ---- Targets ----------------------------------------------------------------
-views: views-frozen views-eco
+views: views-frozen views-eco views-compact
 
-.PHONY: views views-frozen views-eco
+.PHONY: views views-frozen views-eco views-compact
 
 # ---- Port timing --------------------------------------------------------------
 # The port timing and clock insertion delay that doc/integration.rst lists,
-# read from the Liberty views of both sets (flow/port_timing.py).
+# read from the Liberty views of each set (flow/port_timing.py).
 port-timing:
 	python3 flow/port_timing.py $(VIEWS_OUT)/frozen
 	python3 flow/port_timing.py $(VIEWS_OUT)/eco
+	python3 flow/port_timing.py $(VIEWS_OUT)/compact
 
 .PHONY: port-timing

@@ -1,15 +1,15 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
 # check_views.py
-# Ports, directions and pin edges of the hand-off views
+# Ports, pins and obstructions of the hand-off views
 # -----------------------------------------------------------------------------
 import argparse
+import bisect
 import os
 import re
 import sys
 
 # ---- Targets ----------------------------------------------------------------
-DIE             = (3536.0, 1768.0)
 EDGE_TOLERANCE  = 0.001
 CENTRE_REACH    = 1.0
 SIGNAL_LAYERS   = ("met1", "met2", "met3", "met4")
@@ -17,6 +17,16 @@ SUPPLY_LAYER    = "met5"
 SUPPLIES        = {"vccd1": "POWER", "vssd1": "GROUND"}
 PG_TYPES        = {"vccd1": "primary_power", "vssd1": "primary_ground"}
 STRAP_END_REACH = 10.5
+PIN_CLEARANCE   = 0.3
+STRAP_CLEARANCE = 1.6
+SAMPLE_GRID     = (701, 353)
+SAMPLE_STEP     = 0.1
+SAMPLE_DEPTHS   = (0.25, 1.0)
+# The pins with their antenna figures take about 0.6 kB each and the
+# obstructions a few hundred boxes, about 0.17 MB for 273 pins. The limit
+# leaves room for three times that, while an abstract that traces the block's
+# own shapes again runs to megabytes.
+LEF_SIZE_LIMIT  = 500_000
 MODE_PERIODS    = {"func": {"core_clk": 9.765625, "pclk": 40.0}, "shift": {"core_clk": 40.0, "pclk": 40.0}}
 DIRECTIONS      = {"in": "input", "out": "output"}
 SDC_INPUT_USES  = ("set_input_delay", "set_driving_cell", "create_clock", "set_case_analysis")
@@ -37,6 +47,10 @@ def read_text(path):
 
 def expand(name, width):
     return [name] if width == 1 else [f"{name}[{bit}]" for bit in range(width)]
+
+
+def grow(rect, reach):
+    return (rect[0] - reach, rect[1] - reach, rect[2] + reach, rect[3] + reach)
 
 
 # ---- Interface description --------------------------------------------------
@@ -74,39 +88,177 @@ def read_interface(path):
 
 
 # ---- LEF --------------------------------------------------------------------
+LEF_HEADER = ("VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE")
+LEF_MACRO  = ("CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY", "SITE", "PROPERTY")
+LEF_PIN    = ("DIRECTION", "USE", "SHAPE", "MUSTJOIN", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY",
+              "PROPERTY")
+
+
+# Every line of the one macro must be understood, so that no shape escapes
+# the checks below.
 def read_lef(path):
-    size = None
-    pins = {}
+    lef = {"macro": None, "class": None, "foreign": None, "origin": None, "size": None,
+           "pins": {}, "obstructions": {}}
+    state = "top"
     pin = layer = None
-    in_obstruction = False
     for number, line in enumerate(read_text(path).splitlines(), 1):
-        words = line.replace(";", " ").split()
+        words = line.split("#", 1)[0].replace(";", " ").split()
         if not words:
             continue
-        if words[0] == "SIZE" and len(words) >= 4:
-            size = (float(words[1]), float(words[3]))
-        elif words[0] == "OBS":
-            in_obstruction = True
-        elif words[0] == "PIN" and len(words) == 2:
-            pin = pins.setdefault(words[1], {"direction": None, "use": "SIGNAL", "shapes": []})
-        elif words[0] == "END" and pin is not None and len(words) == 2 and words[1] in pins:
-            pin = None
-        elif in_obstruction and words[0] == "END":
-            in_obstruction = False
-        elif pin is not None and words[0] == "DIRECTION":
-            pin["direction"] = words[1].lower()
-        elif pin is not None and words[0] == "USE":
-            pin["use"] = words[1]
-        elif pin is not None and words[0] == "LAYER":
-            layer = words[1]
-        elif pin is not None and words[0] == "RECT":
+        keyword = words[0]
+        where = f"line {number}"
+        if keyword == "RECT" and state in ("port", "obs"):
+            values = words[3:] if len(words) > 1 and words[1] == "MASK" else words[1:]
             try:
-                pin["shapes"].append((layer, tuple(float(value) for value in words[1:5])))
+                x1, y1, x2, y2 = (float(value) for value in values)
             except ValueError:
-                raise ViewError(f"line {number}: unreadable RECT")
-    if size is None or not pins:
+                raise ViewError(f"{where}: unreadable RECT")
+            if layer is None:
+                raise ViewError(f"{where}: RECT before any LAYER")
+            rect = (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+            if state == "port":
+                pin["shapes"].append((layer, rect))
+            else:
+                lef["obstructions"].setdefault(layer, []).append(rect)
+        elif keyword == "LAYER" and state in ("port", "obs") and len(words) >= 2:
+            layer = words[1]
+        elif state == "top":
+            if keyword == "UNITS":
+                state = "units"
+            elif keyword == "MACRO" and len(words) == 2:
+                if lef["macro"] is not None:
+                    raise ViewError(f"{where}: a second MACRO {words[1]}")
+                lef["macro"] = words[1]
+                state = "macro"
+            elif words == ["END", "LIBRARY"]:
+                state = "end"
+            elif keyword not in LEF_HEADER:
+                raise ViewError(f"{where}: '{keyword}' is not read")
+        elif state == "units":
+            if words == ["END", "UNITS"]:
+                state = "top"
+        elif state == "macro":
+            if keyword == "PIN" and len(words) == 2:
+                pin = lef["pins"].setdefault(words[1], {"direction": None, "use": "SIGNAL", "shapes": []})
+                pin["name"] = words[1]
+                state = "pin"
+            elif keyword == "OBS":
+                state, layer = "obs", None
+            elif keyword == "END" and words[1:] == [lef["macro"]]:
+                state = "top"
+            elif keyword in ("CLASS", "FOREIGN"):
+                lef[keyword.lower()] = words[1:]
+            elif keyword in ("ORIGIN", "SIZE"):
+                numbers = [word for word in words[1:] if word != "BY"]
+                lef[keyword.lower()] = (float(numbers[0]), float(numbers[1]))
+            elif keyword not in LEF_MACRO:
+                raise ViewError(f"{where}: '{keyword}' is not read in MACRO")
+        elif state == "pin":
+            if keyword == "PORT":
+                state, layer = "port", None
+            elif keyword == "END" and words[1:] == [pin["name"]]:
+                state, pin = "macro", None
+            elif keyword == "DIRECTION":
+                pin["direction"] = words[1].lower()
+            elif keyword == "USE":
+                pin["use"] = words[1]
+            elif not keyword.startswith("ANTENNA") and keyword not in LEF_PIN:
+                raise ViewError(f"{where}: '{keyword}' is not read in PIN {pin['name']}")
+        elif state in ("port", "obs"):
+            if words == ["END"]:
+                state = "pin" if state == "port" else "macro"
+            elif state == "port" and keyword == "CLASS":
+                continue
+            else:
+                raise ViewError(f"{where}: '{keyword}' is not read, so the shape cannot be checked")
+        else:
+            raise ViewError(f"{where}: '{keyword}' after END LIBRARY")
+    if state not in ("top", "end") or lef["macro"] is None:
+        raise ViewError(f"ends inside {state}, not after the MACRO")
+    if lef["size"] is None or not lef["pins"]:
         raise ViewError("no SIZE or no PIN")
-    return size, pins
+    return lef
+
+
+# ---- DEF --------------------------------------------------------------------
+def read_die(path):
+    units = die = None
+    try:
+        with open(path, errors="replace") as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "UNITS" and len(words) >= 4:
+                    units = float(words[3])
+                elif words[0] == "DIEAREA":
+                    points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)]
+                    if len(points) < 2:
+                        raise ViewError("unreadable DIEAREA")
+                    die = [min(x for x, _ in points), min(y for _, y in points),
+                           max(x for x, _ in points), max(y for _, y in points)]
+                elif words[0] in ("COMPONENTS", "PINS", "NETS"):
+                    break
+    except OSError as error:
+        raise ViewError(f"cannot read {path}: {error.strerror}")
+    if units is None or die is None:
+        raise ViewError("no UNITS or no DIEAREA before the COMPONENTS")
+    return tuple(value / units for value in die)
+
+
+# ---- Coverage ---------------------------------------------------------------
+# A grid over the area, and dense lines along each edge at the given depths,
+# which fall between the pins and behind them
+def sample_lines(area, columns, rows, edge_step, depths):
+    x1, y1, x2, y2 = area
+    width, height = x2 - x1, y2 - y1
+    xs = [x1 + width * (index + 0.5) / columns for index in range(columns)]
+    lines = [("y", y1 + height * (index + 0.5) / rows, xs) for index in range(rows)]
+    along_x = [x1 + edge_step * index for index in range(int(width / edge_step) + 1)]
+    along_y = [y1 + edge_step * index for index in range(int(height / edge_step) + 1)]
+    for depth in depths:
+        lines += [("y", y1 + depth, along_x), ("y", y2 - depth, along_x),
+                  ("x", x1 + depth, along_y), ("x", x2 - depth, along_y)]
+    return lines
+
+
+# Sample points that no rectangle covers, an edge counting as covered
+def open_points(rects, lines):
+    found = []
+    for axis, position, coordinates in lines:
+        if axis == "y":
+            spans = sorted((x1, x2) for x1, y1, x2, y2 in rects if y1 <= position <= y2)
+        else:
+            spans = sorted((y1, y2) for x1, y1, x2, y2 in rects if x1 <= position <= x2)
+        merged = []
+        for low, high in spans:
+            if merged and low <= merged[-1][1]:
+                merged[-1][1] = max(merged[-1][1], high)
+            else:
+                merged.append([low, high])
+        starts = [low for low, _ in merged]
+        for value in coordinates:
+            index = bisect.bisect_right(starts, value) - 1
+            if index < 0 or value > merged[index][1]:
+                found.append((value, position) if axis == "y" else (position, value))
+    return found
+
+
+# Rectangles grown by a reach, looked up by point in 10 um cells
+class Reach:
+    CELL = 10.0
+
+    def __init__(self, rects, reach):
+        self.cells = {}
+        for rect in (grow(rect, reach) for rect in rects):
+            for column in range(int(rect[0] // self.CELL), int(rect[2] // self.CELL) + 1):
+                for row in range(int(rect[1] // self.CELL), int(rect[3] // self.CELL) + 1):
+                    self.cells.setdefault((column, row), []).append(rect)
+
+    def __contains__(self, point):
+        x, y = point
+        cell = self.cells.get((int(x // self.CELL), int(y // self.CELL)), ())
+        return any(x1 <= x <= x2 and y1 <= y <= y2 for x1, y1, x2, y2 in cell)
 
 
 def pin_edge(rect, size):
@@ -280,6 +432,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--interface", required=True)
     parser.add_argument("--dir", required=True)
+    parser.add_argument("--def", dest="layout_def", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     args = parser.parse_args()
@@ -325,9 +478,24 @@ def main():
 
     # ---- LEF ------------------------------------------------------------
     def check_lef():
-        size, pins = read_lef(path("evp.lef"))
-        if abs(size[0] - DIE[0]) > EDGE_TOLERANCE or abs(size[1] - DIE[1]) > EDGE_TOLERANCE:
-            failures.append(f"evp.lef: SIZE {size[0]} BY {size[1]}, the die is {DIE[0]} x {DIE[1]} um")
+        lef = read_lef(path("evp.lef"))
+        lef_size = os.path.getsize(path("evp.lef"))
+        die = read_die(args.layout_def)
+        size = lef["size"]
+        if lef_size > LEF_SIZE_LIMIT:
+            failures.append(f"evp.lef: {lef_size / 1e6:.2f} MB, over the limit of {LEF_SIZE_LIMIT / 1e6:.2f} MB")
+        lines.append(f"evp.lef: {lef_size / 1e6:.3f} MB")
+        if lef["macro"] != "evp" or lef["class"] != ["BLOCK"] or not lef["foreign"] or lef["foreign"][0] != "evp":
+            failures.append(f"evp.lef: MACRO {lef['macro']} CLASS {lef['class']} FOREIGN {lef['foreign']}, "
+                            f"not a BLOCK evp")
+        if lef["origin"] != (0.0, 0.0):
+            failures.append(f"evp.lef: ORIGIN {lef['origin'] or 'missing'}, not 0 0")
+        width, height = die[2] - die[0], die[3] - die[1]
+        if abs(size[0] - width) > EDGE_TOLERANCE or abs(size[1] - height) > EDGE_TOLERANCE:
+            failures.append(f"evp.lef: SIZE {size[0]} BY {size[1]}, the DEF's die is {width:g} x {height:g} um")
+        lines.append(f"evp.lef: SIZE {size[0]:g} BY {size[1]:g} um, the DEF's die")
+
+        pins = lef["pins"]
         signals = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
         compare("evp.lef", {name: pin["direction"] for name, pin in signals.items()}, directions, failures)
 
@@ -353,20 +521,68 @@ def main():
         lines.append("evp.lef: " + ", ".join(f"{count} pins on the {edge} edge on {layer}"
                                              for (edge, layer), count in sorted(counts.items())))
 
+        straps = []
         for supply, use in SUPPLIES.items():
             pin = pins.get(supply)
             if pin is None or pin["use"] != use:
                 failures.append(f"evp.lef: no {use} pin {supply}")
                 continue
-            straps = [rect for layer, rect in pin["shapes"] if layer == SUPPLY_LAYER]
+            own = [rect for layer, rect in pin["shapes"] if layer == SUPPLY_LAYER]
             others = sorted({layer for layer, _ in pin["shapes"] if layer != SUPPLY_LAYER})
-            if others or not straps:
+            if others or not own:
                 failures.append(f"evp.lef: {supply} has shapes on {others or 'no layer'} beside {SUPPLY_LAYER}")
-            short = [rect for rect in straps if rect[0] > STRAP_END_REACH or rect[2] < size[0] - STRAP_END_REACH]
+            short = [rect for rect in own if rect[0] > STRAP_END_REACH or rect[2] < size[0] - STRAP_END_REACH]
             if short:
                 failures.append(f"evp.lef: {len(short)} {supply} straps end more than {STRAP_END_REACH} um inside "
                                 f"the left or right edge, such as {short[0]}")
-            lines.append(f"evp.lef: {supply} {len(straps)} straps on {SUPPLY_LAYER}")
+            lines.append(f"evp.lef: {supply} {len(own)} straps on {SUPPLY_LAYER}")
+            straps += own
+
+        # Signal layers: closed over the die but within reach of a pin on the
+        # same layer, and open on each pin
+        obstructions = lef["obstructions"]
+        outline = (0.0, 0.0, size[0], size[1])
+        grid = sample_lines(outline, *SAMPLE_GRID, SAMPLE_STEP, SAMPLE_DEPTHS)
+        samples = sum(len(coordinates) for _, _, coordinates in grid)
+        for layer in SIGNAL_LAYERS:
+            shapes = [rect for pin in signals.values() for shape_layer, rect in pin["shapes"] if shape_layer == layer]
+            access = Reach(shapes, PIN_CLEARANCE)
+            rects = obstructions.get(layer, [])
+            exposed = [point for point in open_points(rects, grid) if point not in access]
+            if exposed:
+                failures.append(f"evp.lef: {len(exposed)} of {samples} points on {layer} are neither obstructed "
+                                f"nor within {PIN_CLEARANCE} um of a {layer} pin, such as "
+                                f"({exposed[0][0]:.2f}, {exposed[0][1]:.2f})")
+            centres = [("y", (rect[1] + rect[3]) / 2, [(rect[0] + rect[2]) / 2]) for rect in shapes]
+            covered = len(shapes) - len(open_points(rects, centres))
+            if covered:
+                failures.append(f"evp.lef: {covered} of the {len(shapes)} pins on {layer} lie under its obstruction")
+            lines.append(f"evp.lef: {layer} obstructed by {len(rects)} boxes over {samples} points" +
+                         (f", {len(shapes) - covered} pins open" if shapes else ""))
+
+        # Supply layer: closed over the straps' extent but beside the straps,
+        # and open from each strap end to the die edge
+        if straps:
+            extent = (min(rect[0] for rect in straps), min(rect[1] for rect in straps),
+                      max(rect[2] for rect in straps), max(rect[3] for rect in straps))
+            rects = obstructions.get(SUPPLY_LAYER, [])
+            access = Reach(straps, STRAP_CLEARANCE)
+            band = sample_lines(extent, *SAMPLE_GRID, SAMPLE_STEP, ())
+            exposed = [point for point in open_points(rects, band) if point not in access]
+            if exposed:
+                failures.append(f"evp.lef: {len(exposed)} points on {SUPPLY_LAYER} over the straps' extent are "
+                                f"neither obstructed nor within {STRAP_CLEARANCE} um of a strap, such as "
+                                f"({exposed[0][0]:.2f}, {exposed[0][1]:.2f})")
+            ends = []
+            for rect in straps:
+                middle = (rect[1] + rect[3]) / 2
+                ends.append(("y", middle, [rect[0] * share for share in (0.0, 0.5, 1.0)]))
+                ends.append(("y", middle, [rect[2] + (size[0] - rect[2]) * share for share in (0.0, 0.5, 1.0)]))
+            closed = 3 * len(ends) - len(open_points(rects, ends))
+            if closed:
+                failures.append(f"evp.lef: {closed} points between a strap end and the die edge are obstructed "
+                                f"on {SUPPLY_LAYER}")
+            lines.append(f"evp.lef: {SUPPLY_LAYER} obstructed by {len(rects)} boxes, strap ends open to the edges")
 
     run("evp.lef", check_lef)
 
