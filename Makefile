@@ -251,7 +251,8 @@ ROUTE_ODB     := $(FLOW_RESULTS)/5_route.odb
 ROUTE_DEF     := $(BUILD)/route/evp_route.def
 FLOW_REPORTS  := $(BUILD)/orfs/reports/sky130hd/evp/base
 ROUTE_SCRIPTS := flow/route.mk flow/route_setup.tcl flow/route_layers.tcl flow/post_global_route.tcl \
-                 flow/port_clock.tcl flow/clock_sinks.tcl flow/antenna_repair.tcl flow/tie_padding.tcl
+                 flow/port_clock.tcl flow/clock_sinks.tcl flow/antenna_repair.tcl flow/tie_padding.tcl \
+                 flow/clock_balance.tcl
 
 $(STAMPS)/grt.sum: always | $(CTS_ODB)
 	$(call stamp,$(CTS_ODB) $(ROUTE_SCRIPTS) $(LAYOUT_FILES))

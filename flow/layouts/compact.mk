@@ -58,10 +58,22 @@ export DONT_USE_CELLS += $(KIT_BANNED)
 # narrower edges.
 export PIN_ORDER_FILE := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/pin_order.txt
 
-
 # ---- Clock tree -------------------------------------------------------------
 # The placement regions are freed ahead of the tree (flow/free_regions.tcl).
 export PRE_CTS_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)/free_regions.tcl
+
+# Every clock net keeps double spacing. Extracted with the kit's rules, the
+# tree's branches through the dense centre came 0.3 ns after the rest, where
+# the estimates had them balanced. With the rule, the skew at ss_100C_1v60
+# fell from 0.587 to 0.518 ns and the overflow after the tree from 1,943 to
+# 996 tracks.
+export CTS_ARGS += -apply_ndr full
+
+# The routed layout is balanced once more on its extraction, where the
+# estimates left the left half early (flow/clock_balance.tcl). Tolerance in
+# ns, as that of the global-route hook.
+export POST_DETAIL_ROUTE_TCL  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)/clock_balance.tcl
+export ROUTED_CLOCK_TOLERANCE  = 0.08
 
 # ---- Repair -----------------------------------------------------------------
 # The timing repair after placement reads the banned cells as well
