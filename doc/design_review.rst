@@ -222,3 +222,92 @@ stream rules found five more cases. Their disposition is listed below.
        them. The rule is stated in the interface description.
      - none, because the macro model cannot show a write cut by a reset in
        RTL simulation
+
+3 Compact derivative
+====================
+
+The compact derivative (specification, section 13) places the same block
+on a 3,250 x 1,625 um die, with the late kit update in force from the first
+step. Its outline was reviewed from the requirements and the layout plan
+before the first placement, by working the areas, track counts and path
+lengths of the release 1.0 layouts (runs r11, r15 and r21) through the
+compact bands and columns. Each finding below has a failing case, and
+section 13 of the specification carries its fix. The last column names the
+project check or the flow run that covers it, and
+runs/r23_compact_floorplan.rst holds the results of those runs.
+
+The findings are listed below, the most serious first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-14
+     - The window and common mode are placed in the table-row opening
+       between tables 1 and 2, which is 684.6 um wide, or
+       664.6 x 397.5 um = 0.264 mm2 inside the halos. The window (about
+       0.129 mm2, r11) and common mode (about 0.074 mm2) take 0.203 mm2 of
+       cells, 0.338 mm2 at the placement density of 0.60 and about
+       0.44 mm2 with padding. The excess of 0.07 to 0.18 mm2 spills into
+       the 148 um logic band and the bus channels.
+     - high
+     - Common mode, the window and binning share one placement region of
+       at least 0.385 mm2, made of the opening and the upper part of the
+       centre gap.
+     - global route of the compact floorplans against r15
+       (runs/r23_compact_floorplan.rst: 755 tracks of trial overflow
+       against 62, detailed route clean), floorplan check of region
+       membership (make check-floorplan LAYOUT=compact)
+   * - DR-15
+     - Binning is placed in the port 0 gaps. Every binning lane reads the
+       same 144-bit window output and 24 event nets of its own, so columns
+       1 and 2 are each crossed by about 240 nets that stayed in the centre
+       gap in release 1.0. They take 44% of the 551 met3 tracks left across
+       a column (761 in release 1.0) and add about 410 mm of wire.
+     - high
+     - Binning stays with the window in the centre region, and only the
+       bank requests, 11 nets a lane, leave it.
+     - global route of the compact floorplans against r15
+       (runs/r23_compact_floorplan.rst), floorplan check of region
+       membership (make check-floorplan LAYOUT=compact)
+   * - DR-16
+     - The logic band of 147.6 um, less the halos and capture strips,
+       leaves 79.6 um. A correction region under its table is then
+       479.78 x 79.6 um = 0.038 mm2 for about 0.022 mm2 of lane cells. That
+       is 57% before padding and about 80% with it, twice the density of
+       release 1.0 and above the target of 0.60.
+     - medium
+     - Each region widens sideways into the logic band beside its table
+       until its lanes fit at the placement density, and the capture
+       strips are kept.
+     - floorplan check of the fill of each region (25 to 26%, 37 to 38%
+       padded) and of the reach of the read data pins (74.6 um, at most
+       100 um)
+   * - DR-17
+     - In the release 1.0 ECO the path from the correction output of
+       lane 7 to u_common_mode.group_carry_q[8] has +0.269 ns of slack,
+       with about 2.0 ns of wire and buffers. With common mode in the upper
+       part of the opening, about 400 um above lane 7, the route grows by
+       about 260 um and the slack falls to about -0.04 ns at the updated
+       capacitance. The path from lane 0 mirrors it.
+     - medium
+     - The lane inputs of common mode stand at the bottom of the centre
+       region, next to the logic band. The path is judged by its slack at
+       ss_100C_1v60 at placement and at global route.
+     - placed and routed timing of the lane 0 and lane 7 paths into common
+       mode (runs/r23_compact_floorplan.rst: +1.012 and +1.277 ns routed)
+   * - DR-18
+     - 3.479 mm2 placed in a 5.184 mm2 core is 67.1%. The floorplan check
+       allows 55 to 61%, and CI fails at the first placement of the
+       derivative.
+     - medium
+     - The check takes the target of each layout, 58% for the released
+       outline with its band of 55 to 61%, and 67% with a band of 64 to
+       70% for the compact one.
+     - floorplan check of both layouts in CI (tests/check_floorplan.py),
+       seen failing on doctored DEFs of each layout

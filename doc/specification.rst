@@ -963,8 +963,59 @@ read budget counts (DR-10).
 Setup is timed at ss_100C_1v60 with maximum RC and hold at ff_n40C_1v95 with
 minimum RC. tt_025C_1v80 is the typical corner. The derate is 5% early and
 late on cells and nets, and the uncertainty is 0.3 ns for setup and 0.05 ns
-for hold. The macros are derated by 10% because their Liberty is typical
-only. Hold buffers must stay below 2% of the cell area.
+for hold. Hold buffers must stay below 2% of the cell area.
+
+The macros have a typical Liberty view only (1.8 V, 25 C), and their cell
+delays are derated by 10% early and late at every corner. This is the
+derate that the sdc item of sign-off's timing checks requires of an
+instance with only a typical view. It is also the process spread of
+sram_1rw1r_32_256_8_sky130, the one SRAM family of the PDK with process
+views. The ratios of that family's clock-to-output delays to those of its
+TT_1p8V_25C file are listed below. They are read from the clk0 to dout0
+cell_rise and cell_fall tables at the second load index (6.89 fF). The
+rows of these tables are equal and do not depend on the input slew, and the
+other two loads give the same ratios within 0.003 (0.02 at 100 C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Liberty file
+     - Process, voltage, temperature
+     - Ratio to typical
+   * - SS_1p8V_25C
+     - slow, 1.8 V, 25 C
+     - 1.100
+   * - FF_1p8V_25C
+     - fast, 1.8 V, 25 C
+     - 0.900
+   * - TT_1p7V_25C
+     - typical, 1.7 V, 25 C
+     - 1.059
+   * - TT_1p9V_25C
+     - typical, 1.9 V, 25 C
+     - 0.948
+   * - TT_1p8V_0C
+     - typical, 1.8 V, 0 C
+     - 0.766
+   * - TT_1p8V_100C
+     - typical, 1.8 V, 100 C
+     - 13.18
+
+The ratios are taken to hold for the project's macros, whose typical
+delays differ from this family's. The derate covers process alone, while
+the slow corner of the cells is also at 1.60 V and 100 C and the fast
+corner at 1.95 V and -40 C. The
+delay moves 5 to 6% for 0.1 V, which gives about 12% more at 1.60 V and
+about 8% less at 1.95 V. Before temperature, the slow macro is then about
+1.10 x 1.12 = 1.23 times typical against the 1.10 of the derate. The family
+does not bound temperature. Its 0 C file is 23% faster than 25 C, and its
+100 C file is 13.2 times slower than typical, which no temperature effect
+of that size explains, and that file is not used. The setup and hold
+constraints are the same in all seven files, and only the cell delays are
+derated. The project's macros have 0.34 to 0.53 ns of clock-to-output in
+their typical views, and each further 10% costs at most about 0.05 ns of
+the read budget of section 9.3.
 
 9.2 Stage budget
 ----------------
@@ -1097,3 +1148,358 @@ reason from a sign-off report, a review finding or a failing test, and its
 commit names that reason. The outline is fixed at the same point, as
 section 8.1 gives it. From freeze on, CI also holds the testbench to the
 coverage bar of 90% of lines and branches (r06 reached 99.5% and 98.8%).
+
+13 Compact derivative
+=====================
+
+13.1 Scope
+----------
+
+The compact derivative is evp on a smaller die of 3,250 x 1,625 um. It has
+the RTL, constraints, modes, clocks, ports and pin order of release 1.0, and
+only its layout differs. The late kit update (doc/kit_update.rst) is in
+force from synthesis on. The banned cells are excluded from synthesis and
+from every repair, and the router's RC and the extraction rules of every
+corner are the scaled ones. The layout needs no ECO. Its floorplan
+answers the findings DR-14 to DR-18 of the design review (section 3).
+Every figure of this section that is not a dimension is derived from
+release 1.0 and is an estimate until the derivative's own runs replace it.
+
+13.2 Outline
+------------
+
+The die is 3,250 x 1,625 um (5.281 mm2), and the core lies 10 um inside
+each edge, 3,230 x 1,605 um (5.184 mm2). The placed area is taken from the
+release 1.0 ECO layout, 3.039 mm2 of macros and 0.440 mm2 of cells and taps,
+3.479 mm2 in all. The utilization is therefore 3.479 / 5.184 = 67.1%. The
+floorplan check holds the compact layout to 67% with a band of 64 to 70%,
+and the released outline keeps 58% with its band of 55 to 61% (DR-18). The
+released layout was placed at 57.1% and ended at 57.4% (section 8.1), 0.5
+to 0.8 points above 3.479 / 6.146 = 56.6%, and the same ratio gives about
+67.7 to 68.1% on the compact core, inside its band. The two outlines are
+compared below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.0
+     - Compact
+   * - Die (um)
+     - 3,536 x 1,768
+     - 3,250 x 1,625
+   * - Core (um)
+     - 3,516 x 1,748
+     - 3,230 x 1,605
+   * - Core area (mm2)
+     - 6.146
+     - 5.184
+   * - Placed area (mm2)
+     - 3.479
+     - about 3.479
+   * - Utilization target, check band
+     - 58%, 55 to 61%
+     - 67%, 64 to 70%
+
+13.3 Bands
+----------
+
+The three macro rows take 2 x 416.54 + 397.50 = 1,230.58 um of the
+1,605 um core height, and 374.42 um remain for the channels (517.42 um in
+release 1.0). The top edge of each macro row stays 0.8 um above a multiple
+of the 6.9 um gcell pitch. The bands are listed below from the bottom, with
+the core starting at y = 10 um. Each band holds what section 8.2 gives it,
+except that common mode, the window and binning move to the centre region
+of section 13.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 30 30
+
+   * - Band
+     - Height (um)
+     - y (um)
+     - Top edge
+   * - Bottom channel
+     - 77.96
+     - 10.00 to 87.96
+     -
+   * - Bank row A
+     - 416.54
+     - 87.96 to 504.50
+     - 6.9 x 73 + 0.8
+   * - Channel C1
+     - 87.16
+     - 504.50 to 591.66
+     -
+   * - Bank row B
+     - 416.54
+     - 591.66 to 1,008.20
+     - 6.9 x 146 + 0.8
+   * - Logic band
+     - 147.60
+     - 1,008.20 to 1,155.80
+     -
+   * - Table row
+     - 397.50
+     - 1,155.80 to 1,553.30
+     - 6.9 x 225 + 0.8
+   * - Top channel
+     - 61.70
+     - 1,553.30 to 1,615.00
+     -
+
+The logic band is 89.7 um lower than in release 1.0, and the bottom
+channel, channel C1 and the top channel lose 13.8, 13.8 and 25.7 um.
+
+13.4 Columns and tables
+-----------------------
+
+The four bank columns take 4 x 683.10 = 2,732.40 um of the 3,230 um core
+width, and 497.60 um remain for the sides and gaps (783.60 um in
+release 1.0). The columns and gaps are listed below from the left, with the
+core starting at x = 10 um. Columns 0 and 2 are mirrored (MY) as in
+release 1.0, so the port 0 edges of columns 0 and 1, and of columns 2 and
+3, face each other across a port 0 gap. Column j holds bank 2j in row B and
+bank 2j + 1 in row A.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 30 20
+
+   * - Item
+     - Width (um)
+     - x (um)
+     - Orientation
+   * - Left side
+     - 40.00
+     - 10.00 to 50.00
+     -
+   * - Column 0
+     - 683.10
+     - 50.00 to 733.10
+     - MY
+   * - Port 0 gap
+     - 70.00
+     - 733.10 to 803.10
+     -
+   * - Column 1
+     - 683.10
+     - 803.10 to 1,486.20
+     - R0
+   * - Centre gap
+     - 278.00
+     - 1,486.20 to 1,764.20
+     -
+   * - Column 2
+     - 683.10
+     - 1,764.20 to 2,447.30
+     - MY
+   * - Port 0 gap
+     - 70.00
+     - 2,447.30 to 2,517.30
+     -
+   * - Column 3
+     - 683.10
+     - 2,517.30 to 3,200.40
+     - R0
+   * - Right side
+     - 39.60
+     - 3,200.40 to 3,240.00
+     -
+
+Note that the port 0 gaps are 10 um narrower than in release 1.0. At the
+released outline, gaps of 70 um cost about 0.25 ns of setup against 80 um
+(runs/r11_centre_gap.rst), with the window and common mode in the centre
+gap.
+
+In release 1.0 each table was centred over its column. In the derivative
+each table stands at the edge of its column away from the centre, so that
+the opening between tables 1 and 2 is as wide as the columns allow. The
+table places are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Table
+     - Column
+     - x (um)
+     - Edge
+   * - 0
+     - 0
+     - 50.14 to 529.92
+     - left edge of column 0, on the 0.46 um site grid
+   * - 1
+     - 1
+     - 803.16 to 1,282.94
+     - left edge of column 1, on the 0.46 um site grid
+   * - 2
+     - 2
+     - 1,967.42 to 2,447.20
+     - right edge of column 2, on the 0.46 um site grid
+   * - 3
+     - 3
+     - 2,720.44 to 3,200.22
+     - right edge of column 3, on the 0.46 um site grid
+
+The opening between tables 1 and 2 is 1,967.42 - 1,282.94 = 684.48 um wide.
+
+13.5 Placement regions
+----------------------
+
+Common mode, the window and binning share one placement region at the
+centre (DR-14, DR-15). The region must hold at least 0.385 mm2, which at the
+placement density of 0.60 gives room for 0.385 x 0.60 = 0.231 mm2 of cells:
+the window (about 0.129 mm2, run r11), common mode (about 0.074 mm2) and
+about 0.028 mm2 for binning. The register file and the pixel input's
+position and format logic join them. The register file's thresholds and
+bin edges (about 400 nets) end in the centre, and from the APB pins they
+filled the foot of the centre gap. The position logic addresses every
+table and tags every group, while the pixel sample registers stay at their
+pins (runs/r23_compact_floorplan.rst). Only the bank requests, 11 nets a
+lane, and the APB request and acknowledge words leave the region. Common
+mode stands at the foot of the opening, next to the logic band, and the
+paths from the correction outputs of lanes 0 and 7 to the row sum are
+judged at ss_100C_1v60 (DR-17).
+
+The boxes of the centre region are listed below. The flow finds the tables
+and banks by query and builds the boxes from their edges (flow/regions.tcl).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 22 16
+
+   * - Box
+     - x (um)
+     - y (um)
+     - Area (mm2)
+   * - Opening, from the capture strip over bank row B to the tables' tops
+     - 1,292.94 to 1,957.42
+     - 1,042.20 to 1,543.30
+     - 0.333
+   * - Centre gap, inside the halos of columns 1 and 2
+     - 1,496.20 to 1,754.20
+     - 591.66 to 1,042.20
+     - 0.116
+   * - Centre region
+     -
+     -
+     - 0.449
+
+The correction lanes of table j keep a region in the logic band between
+the table and bank 2j (DR-16). Less the 10 um halos and the 24 um capture
+strips of section 8.3, the band leaves 147.60 - 2 x (10 + 24) = 79.60 um.
+Across the width of the table alone, 479.78 x 79.60 um = 0.038 mm2 would
+hold about 0.022 mm2 of lane cells (r15: 21,900 um2 a table), 57% before
+padding and about 80% with it. Each region therefore widens sideways along
+the band to the middle of the gap to the next table, or to the core's
+edge, but not under the opening. It also takes its half of the table row
+beside the table, clear of the table's halo and capture strip, where the
+port 1 read data of the odd lane comes round the table. The regions are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 14 14
+
+   * - Table
+     - Band box, x (um)
+     - Table-row box, x (um)
+     - Area (mm2)
+     - Fill (padded)
+   * - 0
+     - 10.00 to 666.54
+     - 563.92 to 666.54
+     - 0.096
+     - 25.4% (36.8%)
+   * - 1
+     - 666.54 to 1,282.94
+     - 666.54 to 769.16
+     - 0.092
+     - 26.2% (38.0%)
+   * - 2
+     - 1,967.42 to 2,583.82
+     - 2,481.20 to 2,583.82
+     - 0.092
+     - 26.1% (37.9%)
+   * - 3
+     - 2,583.82 to 3,240.00
+     - 2,583.82 to 2,686.44
+     - 0.095
+     - 25.9% (37.4%)
+
+The band boxes span y 1,042.20 to 1,121.80 um and the table-row boxes
+1,121.80 to 1,543.30 um. The centre region holds 0.232 mm2 of cells, a fill
+of 51.6%, or 73.0% with the two sites of padding a side that global
+placement adds, so it is filled above the placement density. A larger
+centre region was tried and overflowed (r23b, r23i). The regions guide
+global placement only, and they are freed ahead of the clock tree,
+because they kept every tree buffer out of the centre region.
+
+The floorplan check (make check-floorplan LAYOUT=compact) reads the die,
+core and utilization band of each layout from its settings in
+flow/layouts/. In the compact layout each correction region must keep the
+capture strips, span its table within the limits of flow/regions.tcl and
+keep every box beside its table 34 um clear of the macros. The centre
+region must lie in the opening and the centre gap, hold at least
+0.385 mm2 and overlap no correction region. Every named cell of common
+mode, the window, binning and the further units of CENTRE_UNITS must be a
+member of group centre and stand inside it. A region fails when its cells
+fill it above the placement density of 0.60 without padding, and the fill
+with padding is reported as well. The pins of each edge must follow the
+order of flow/layouts/pin_order.txt.
+
+13.6 Pins
+---------
+
+The pins keep the edges, layer and order of release 1.0 (doc/integration.rst,
+section 3). core_clk enters at the centre of the top edge (x = 1,625.0 um)
+beside the pixel pins, and all other signal pins lie on the bottom edge.
+The pins take the positions that the 286 um shorter edges allow. The
+155 pins of the bottom edge need only 155 x 0.92 = 142.6 um at the
+minimum pitch, and the shorter edges do not constrain the order.
+
+13.7 Supply grid
+----------------
+
+The grid keeps the straps of section 7: met4 straps of 1.60 um at a pitch
+of 27.14 um and met5 straps of 3.20 um at a pitch of 27.20 um, fed at both
+ends. With 1,605 / 27.2 = 59.0, each rail has about 59 met5 straps of about
+3,230 um (64 of 3,515.8 um in release 1.0) and about 118 feed points a
+rail.
+
+The drop and current density are estimated by scaling the release 1.0 ECO
+figures of run r21 at the same power of about 129 mW, which is about
+71.7 mA a rail. The drop of a strap fed at both ends scales with the
+current per strap times the strap length. The met5 drop changes by
+(64 / 59) x (3,230 / 3,515.8) = 1.085 x 0.919 = 0.997 against
+release 1.0. The drop below met5
+is taken as unchanged, since the met4 pitch and the macros are the same.
+The worst via4 carries a share of its macro's current that the met5 pitch
+and the macro height set. Both are kept, and its current density is taken
+as unchanged. If every via instead carried 1.085 times its current,
+as the current per strap does, it would reach about 72%. The estimates are
+listed below and are to be replaced by the sign-off run of the compact
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 ECO (r21)
+     - Compact, estimate
+   * - met5 straps a rail, length
+     - 64, 3,515.8 um
+     - about 59, about 3,230 um
+   * - Current per strap
+     - 71.7 / 64 = 1.12 mA
+     - 71.7 / 59 = about 1.22 mA
+   * - Static IR drop, worst rail
+     - 0.23% (4.18 mV, vssd1)
+     - about 0.23%
+   * - Current density, worst via
+     - 66.0% of the limit
+     - about 66%, at most about 72%

@@ -58,3 +58,17 @@ r20h_eco_macro_clock,2026-12-24,56560f5,signoff,0.269,0.000,0.112,16,,,
 r21_make_signoff_frozen,2026-12-24,56560f5,signoff,1.003,0.000,0.114,,0,3477643,57.4
 r21_make_signoff_eco,2026-12-24,56560f5,signoff,0.269,0.000,0.112,16,0,3479212,57.4
 r22_eco_drive_sizing,2026-12-24,,signoff,0.745,0.000,0.101,16,,,
+r23a_compact_first,2026-12-24,,groute,0.114,0.000,0.283,6608,,,
+r23b_compact_gap_row_a,2026-12-24,,groute,,,,38136,,,
+r23c_compact_register_file,2026-12-24,,groute,0.474,0.000,0.301,5773,,,
+r23e_compact_side_boxes,2026-12-24,,groute,-0.284,-1.165,0.286,2313,,,
+r23f_compact_pixel_position,2026-12-24,,groute,0.586,0.000,0.295,755,,,
+r23f_compact_pixel_position,2026-12-24,,grt,-2.051,-62.457,-0.800,2584,,,
+r23g_compact_padding_1,2026-12-24,,groute,0.407,0.000,0.297,933,,,
+r23h_compact_free_regions,2026-12-24,,grt,0.918,0.000,0.149,2032,,,
+r23h_compact_free_regions,2026-12-24,,final,0.766,0.000,0.113,,0,,68.3
+r23i_compact_band_reach,2026-12-24,,groute,0.390,0.000,0.288,4920,,,
+r23k_compact_clock_ndr,2026-12-24,,grt,0.784,0.000,0.124,996,,,
+r23l_compact_clock_balance,2026-12-24,5c69781,place,,,,,,,67.6
+r23l_compact_clock_balance,2026-12-24,5c69781,grt,0.705,0.000,0.150,996,,,
+r23l_compact_clock_balance,2026-12-24,5c69781,final,0.779,0.000,0.105,,0,3520994,
