@@ -16,6 +16,13 @@ update by an ECO, which reads the cell lists, the router's RC and the
 extraction rules that ``eco/kit_update.py`` writes from the installed PDK and
 platform. No file of the PDK is kept in the repository.
 
+The compact derivative (specification section 13) is laid out under the
+update from synthesis on. ``make LAYOUT=compact`` runs the same update into
+``build/compact/kit``, leaves the banned patterns out of synthesis and of
+every repair of the flow, estimates every stage with ``set_rc.tcl``, and
+extracts with the scaled rules of each corner, as its sign-off
+configuration does.
+
 ``make kit-update`` writes the files below to ``build/eco/kit`` (``KIT_OUT``).
 They are written again when the script, the banned patterns, the project's
 ``DONT_USE`` or one of the PDK files changes.

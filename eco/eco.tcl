@@ -291,17 +291,21 @@ for {set round 1} {$round <= 4} {incr round} {
     ::extract_corners clock$round
 }
 
-# ---- Early macro clock pins --------------------------------------------------
+# ---- Macro clock pins ---------------------------------------------------------
 # A macro clock pin that the rebuilt tree leaves earlier than its own
 # registers by more than the tolerance gets a clock buffer, as the flow's
 # global-route hook gives one (flow/port_clock.tcl), here on the extracted
-# route.
+# route. One left later than them by as much moves to an earlier branch of
+# the tree within 300 um. With the drive sizing of r22, the clock pin 1 of
+# bank 4 came 0.210 ns after its registers, over the 2% of the clock report.
 global_route -start_incremental
 set round_nets    [::net_signatures]
 set round_masters [::cell_masters]
 set delayed [::delay_early_macro_pins $::env(ECO_CLOCK_TOLERANCE) {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8}]
 utl::info ECO 942 "Gave $delayed macro clock pins a clock buffer."
-if {$delayed} {
+set moved [::move_late_macro_pins $::env(ECO_CLOCK_TOLERANCE) 300]
+utl::info ECO 946 "Moved $moved late macro clock pins to earlier tree nets."
+if {$delayed + $moved} {
     ::legalize [::changed_cells $round_masters]
     ::route_changes $round_nets macro_clock
     ::extract_corners macro_clock
