@@ -82,7 +82,9 @@ Step   Action
        than 30 ps late; route the changed nets; extract)
 11     Give each macro clock pin that comes more than 0.08 ns before its own
        registers the clock buffer (clkbuf_1 to clkbuf_8) that brings it
-       closest, route and extract
+       closest, move each that comes more than 0.08 ns after them to an
+       earlier tree net within 300 um, remove a leaf buffer left without
+       loads, route and extract
 12     Repair in rounds on the extracted route until a round changes no net
        (at most four): slew and load with a 25% margin, the drivers of long
        nets, setup, hold; route the changed nets and extract them
@@ -147,19 +149,24 @@ first ECO, on the frozen layout of r12, in the history of this file.
 Steps 8 and 12 have since taken the sizing of long-net drivers. Run r22
 (runs/r22_eco_margin.rst) took the present steps on the same frozen
 database and was judged by sign-off's slack, electrical and clocks groups
-alone, which passed. Its figures are compared with r21's below, and the
-rest of this section is r21's.
+alone, which passed. Step 11 has since moved late macro clock pins, after
+the clock pin 1 of bank 4 came 0.210 ns after its registers in r24, over
+the 2% of the project's clock report. Run r24b (runs/r24_release_1_1.rst)
+took the present steps in ``make signoff``'s ECO half with the whole
+sign-off, which passed. The figures of the three runs are compared below,
+and the rest of this section is r21's.
 
-===============================  ==============  ==============
-Figure                           ECO r21         ECO r22
-===============================  ==============  ==============
-Setup, func, ss_100C_1v60 (ns)   +0.269          +0.745
-Setup, shift, ss_100C_1v60 (ns)  +1.026          +1.013
-Hold, ff_n40C_1v95 (ns)          +0.112          +0.101
-Clock skew (ns)                  0.455           0.453
-Cells added, removed, resized    518, 21, 158    496, 21, 154
-Hold buffer share of cell area   0.59 %          0.55 %
-===============================  ==============  ==============
+===============================  ==============  ==============  ==============
+Figure                           ECO r21         ECO r22         ECO r24b
+===============================  ==============  ==============  ==============
+Setup, func, ss_100C_1v60 (ns)   +0.269          +0.745          +0.733
+Setup, shift, ss_100C_1v60 (ns)  +1.026          +1.013          +1.013
+Hold, ff_n40C_1v95 (ns)          +0.112          +0.101          +0.101
+Clock skew (ns)                  0.455           0.453           0.453
+Cells added, removed, resized    518, 21, 158    496, 21, 154    492, 24, 155
+Hold buffer share of cell area   0.59 %          0.55 %          0.55 %
+Clock report at ss               pass            not run         pass
+===============================  ==============  ==============  ==============
 
 The cell counts of this table are those of the ECO's own report
 (``reports/cells.rpt``), and the others are sign-off's.

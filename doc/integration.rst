@@ -20,12 +20,14 @@ shift for scan. Ports and protocols are given in the interface description
 (doc/specification.rst).
 
 The frozen layout is that of run r18 (runs/r16_closure.rst). A late ECO
-for the kit update follows it (doc/eco.rst). Both were rebuilt from an empty
-build folder and signed off by ``make signoff`` in run r21
-(runs/r21_eco_signoff.rst, commit 56560f5), the ECO at the scaled
-extraction rules, and the chip integration team receives the same set of
-views for each of the two layouts. The figures of this note come from r21
-and from the views that it built.
+for the kit update follows it (doc/eco.rst), and a compact derivative on a
+smaller die stands beside both (section 11). All three were rebuilt from an
+empty build folder and signed off by ``make signoff`` in run r24, and the
+ECO again in r24b (runs/r24_release_1_1.rst, commits a94ba19 and c9c73ce),
+the ECO and the compact layout at the scaled extraction rules. The chip
+integration team receives the same set of views for each layout. The
+figures of this note come from r24 and r24b and from the views that they
+built; the frozen figures equal those of r21.
 
 2 Views
 =======
@@ -33,11 +35,10 @@ and from the views that it built.
 2.1 Contents
 ------------
 
-``make views`` writes the sets of both layouts, ``make views-frozen`` and
-``make views-eco`` one each, into ``build/handoff/frozen`` and
-``build/handoff/eco``. It writes a third set, ``build/handoff/compact``
-(``make views-compact``), which is built from build/compact/final by the
-same rules. Each set holds the files below, with a ``SHA256SUMS`` of them.
+``make views`` writes the sets of the three layouts, ``make views-frozen``,
+``make views-eco`` and ``make views-compact`` one each, into
+``build/handoff/frozen``, ``build/handoff/eco`` and
+``build/handoff/compact`` (section 11). Each set holds the files below, with a ``SHA256SUMS`` of them.
 None of them is committed.
 
 ==========================  ==================================================
@@ -262,13 +263,13 @@ at a sharp clock edge.
 Corner          core_clk,       core_clk,       pclk,           pclk,
                 frozen (ns)     ECO (ns)        frozen (ns)     ECO (ns)
 ==============  ==============  ==============  ==============  ==============
-ss_100C_1v60    3.175           3.463           0.529           0.548
-tt_025C_1v80    1.734           1.873           0.298           0.303
-ff_n40C_1v95    1.163           1.244           0.207           0.208
+ss_100C_1v60    3.175           3.461           0.529           0.545
+tt_025C_1v80    1.734           1.871           0.298           0.302
+ff_n40C_1v95    1.163           1.244           0.207           0.207
 ==============  ==============  ==============  ==============  ==============
 
-Sign-off of r21 gave a core_clk latency of 3.223 ns and a skew of 0.361 ns
-at ss_100C_1v60 for the frozen layout, and 3.359 ns and 0.455 ns for the
+Sign-off of r24 gave a core_clk latency of 3.223 ns and a skew of 0.361 ns
+at ss_100C_1v60 for the frozen layout, and r24b a skew of 0.453 ns for the
 ECO. The chip clock tree must allow for these delays, because every port
 budget of section 6 counts from the mean clock arrival at the block's
 registers, not from the clock port, and the ECO moves the late insertion
@@ -297,7 +298,7 @@ scan_in[15], scan_out[15]                 pclk      25% of the    0.0
                                                     period
 ========================================  ========  ============  ============
 
-The timing models of r21 gave the figures below at the port's clock pin,
+The timing models of r24 and r24b gave the figures below at the port's clock pin,
 with a sharp edge and the smallest load of their tables (14 fF), as
 ``make port-timing`` reads them (flow/port_timing.py). A negative setup
 time means that the data may arrive after the clock edge at the port.
@@ -306,15 +307,15 @@ time means that the data may arrive after the clock edge at the port.
 Ports                     Set     Setup, ss (ns)     Hold, ff (ns)      Clock to output (ns)
 ========================  ======  =================  =================  ======================
 Pixel inputs              frozen  -1.982 to -0.905   0.640 to 0.972
-                          ECO     -2.117 to -1.285   0.761 to 0.999
+                          ECO     -2.126 to -0.874   0.604 to 1.017
 ro_ready                  frozen  -0.502             0.879
-                          ECO     -0.568             0.892
+                          ECO     -0.570             0.893
 APB inputs                frozen  0.561 to 4.137     -0.163 to -0.001
-                          ECO     0.569 to 4.251     -0.171 to -0.005
+                          ECO     0.573 to 4.255     -0.172 to -0.006
 ro_valid, ro_last,        frozen                                        1.399 (ff) to 4.371 (ss)
-ro_data                   ECO                                           1.452 (ff) to 4.494 (ss)
+ro_data                   ECO                                           1.452 (ff) to 4.496 (ss)
 APB outputs, irq          frozen                                        0.521 (ff) to 2.106 (ss)
-                          ECO                                           0.530 (ff) to 2.163 (ss)
+                          ECO                                           0.529 (ff) to 2.158 (ss)
 ========================  ======  =================  =================  ======================
 
 The models are written from the SDC without its driving cells, so the top's
@@ -404,19 +405,19 @@ met5 (doc/kit_update.rst). Its views are extracted with the ECO's scaled
 copies of the kit's rules, and it is signed off by its own configuration,
 signoff/evp_eco.toml, which adds a [frozen] table to the same limits. The
 changes and figures of the ECO are listed below against those of the
-frozen layout, both from run r21.
+frozen layout, from runs r24b and r24.
 
 ==================================  ===================  =====================
 Item                                Frozen               ECO
 ==================================  ===================  =====================
 Banned instances                    150                  0
-Cells added, removed, resized       none                 511, 21, 158
+Cells added, removed, resized       none                 483, 24, 155
 RC of the extraction rules          kit                  scaled
-Setup slack, func, ss_100C_1v60     +1.003 ns            +0.269 ns
-Hold slack, ff_n40C_1v95            +0.114 ns            +0.112 ns
-core_clk insertion, ss (late)       3.175 ns             3.463 ns
+Setup slack, func, ss_100C_1v60     +1.003 ns            +0.733 ns
+Hold slack, ff_n40C_1v95            +0.114 ns            +0.101 ns
+core_clk insertion, ss (late)       3.175 ns             3.461 ns
 Static IR drop, worst rail          0.23%                0.23%
-Hold buffer share                   0.27%                0.59%
+Hold buffer share                   0.27%                0.55%
 Sign-off                            SIGNOFF PASS         SIGNOFF PASS
 ==================================  ===================  =====================
 
@@ -425,7 +426,61 @@ the frozen set (the [frozen] check keeps ports, pins, pin order and
 outline), and the check of section 2.2 holds both sets to the same
 interface.
 
-11 Open items
+11 Compact layout
+=================
+
+The compact derivative (specification section 13) is the same block on a
+3,250 x 1,625 um die, laid out from synthesis with the late kit update in
+force and extracted with the kit's scaled rules at every corner. It has the
+ports, modes, constraints and port budgets of sections 5 to 8, and its
+views are the third set of section 2 (``build/handoff/compact``), checked
+by the same rules. It is signed off by its own configuration,
+signoff/evp_compact.toml, whose [frozen] table holds its ports and the pin
+order of each edge to those of the frozen layout. The figures below come
+from run r24 (runs/r24_release_1_1.rst) and its views.
+
+The outline, pins and supply of the compact layout are listed below.
+
+==========================  ==================================================
+Item                        Value
+==========================  ==================================================
+Die                         3,250 x 1,625 um (5.281 mm2)
+Core                        3,230 x 1,605 um, 10 um inside each edge
+Top pins                    116 on met2, x = 263.35 to 2,866.03 um, core_clk
+                            at x = 1,624.95 um
+Bottom pins                 155 on met2, x = 2.07 to 2,856.83 um
+Pin order                   that of the frozen layout along each edge, at
+                            positions scaled to the narrower die
+met5 straps                 58 of vccd1 and 59 of vssd1, 3.2 um wide at a
+                            pitch of 27.2 um, across the full core width
+Static IR drop              0.21% (3.75 mV) on vccd1, 0.22% (4.04 mV) on
+                            vssd1, fed at both ends of every strap
+LEF abstract                0.16 MB, obstructions as in section 3
+==========================  ==================================================
+
+The chip grid must join every met5 strap at both of its ends, as for the
+frozen layout (section 4). The timing models of the compact set give the
+figures below, read by ``make port-timing`` as in section 6.
+
+========================  =================  =================  ======================
+Ports                     Setup, ss (ns)     Hold, ff (ns)      Clock to output (ns)
+========================  =================  =================  ======================
+Pixel inputs              -2.505 to -1.471   0.855 to 1.180
+ro_ready                  -1.064             1.056
+APB inputs                0.499 to 5.933     -0.151 to 0.065
+ro_valid, ro_last,                                              1.796 (ff) to 5.748 (ss)
+ro_data
+APB outputs, irq                                                0.646 (ff) to 2.435 (ss)
+========================  =================  =================  ======================
+
+The late insertion delay of core_clk is 4.321 ns at ss_100C_1v60, 2.305 ns
+at tt_025C_1v80 and 1.516 ns at ff_n40C_1v95, and that of pclk 0.735,
+0.409 and 0.278 ns. That is about 1.1 ns more core_clk latency at ss than
+the frozen layout, because the compact tree is deeper and every clock net
+keeps double spacing. Sign-off of r24 gave a core_clk skew of 0.416 ns and
+a port skew of 0.191 ns at ss_100C_1v60.
+
+12 Open items
 =============
 
 The following items stay open for the integration:

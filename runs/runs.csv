@@ -72,3 +72,7 @@ r23k_compact_clock_ndr,2026-12-24,,grt,0.784,0.000,0.124,996,,,
 r23l_compact_clock_balance,2026-12-24,5c69781,place,,,,,,,67.6
 r23l_compact_clock_balance,2026-12-24,5c69781,grt,0.705,0.000,0.150,996,,,
 r23l_compact_clock_balance,2026-12-24,5c69781,final,0.779,0.000,0.105,,0,3520994,
+r24_make_signoff_frozen,2026-12-24,a94ba19,signoff,1.003,0.000,0.114,,0,3477643,57.4
+r24_make_signoff_eco,2026-12-24,a94ba19,signoff,0.745,0.000,0.101,,0,3479410,57.4
+r24_make_signoff_compact,2026-12-24,a94ba19,signoff,0.925,0.000,0.086,996,0,3489420,68.0
+r24b_eco_late_macro_pins,2026-12-24,c9c73ce,signoff,0.733,0.000,0.101,,0,3479396,57.4

@@ -16,16 +16,31 @@ evp,timed_endpoints,34041
 evp,wire_length_um,2.76588e+06
 evp-eco,bench_cycles,44469
 evp-eco,bench_pixels_per_cycle,8
-evp-eco,cell_area_um2,440055
+evp-eco,cell_area_um2,440238
 evp-eco,core_area_um2,6.1394e+06
 evp-eco,die_area_um2,6.25165e+06
 evp-eco,excepted_endpoints,3564
 evp-eco,exceptions,16
-evp-eco,hold_slack_ns,0.112316
+evp-eco,hold_slack_ns,0.101346
 evp-eco,max_delays_ns,9.76562
 evp-eco,period_ns,9.76562
-evp-eco,power_mw,129.114
-evp-eco,setup_slack_ns,0.268797
+evp-eco,power_mw,129.121
+evp-eco,setup_slack_ns,0.733434
 evp-eco,synth_cells,27489
 evp-eco,timed_endpoints,34041
-evp-eco,wire_length_um,2.76891e+06
+evp-eco,wire_length_um,2.76902e+06
+evp_compact,bench_cycles,44469
+evp_compact,bench_pixels_per_cycle,8
+evp_compact,cell_area_um2,450262
+evp_compact,core_area_um2,5.17417e+06
+evp_compact,die_area_um2,5.28125e+06
+evp_compact,excepted_endpoints,3564
+evp_compact,exceptions,16
+evp_compact,hold_slack_ns,0.085637
+evp_compact,max_delays_ns,9.76562
+evp_compact,period_ns,9.76562
+evp_compact,power_mw,130.611
+evp_compact,setup_slack_ns,0.924675
+evp_compact,synth_cells,27366
+evp_compact,timed_endpoints,34041
+evp_compact,wire_length_um,2.87254e+06
