@@ -174,22 +174,22 @@ The cell counts of this table are those of the ECO's own report
 The banned instances of the frozen layout are listed below by kind. None is
 left after the ECO, in the netlist or in the DEF (``eco/check_banned.py``).
 
-==================  ======  =====
-Cell                Frozen  ECO
-==================  ======  =====
-buf_16                   3      0
-clkbuf_16               10      0
-clkinv_16               32      0
-inv_16                  41      0
-clkdlybuf4s25_1          1      0
-clkdlybuf4s25_2          5      0
-clkdlybuf4s50_1         19      0
-dlygate4sd1_1           12      0
-dlygate4sd2_1            4      0
-dlygate4sd3_1           23      0
-dlymetal6s*, mux4_*      0      0
-Total                  150      0
-==================  ======  =====
+===================  ======  =====
+Cell                 Frozen  ECO
+===================  ======  =====
+buf_16                    3      0
+clkbuf_16                10      0
+clkinv_16                32      0
+inv_16                   41      0
+clkdlybuf4s25_1           1      0
+clkdlybuf4s25_2           5      0
+clkdlybuf4s50_1          19      0
+dlygate4sd1_1            12      0
+dlygate4sd2_1             4      0
+dlygate4sd3_1            23      0
+dlymetal6s*, mux4_*       0      0
+Total                   150      0
+===================  ======  =====
 
 The 57 banned clock cells became 32 pairs and 25 single cells before
 routing; the rounds on the extracted route resized 66 cells in all and

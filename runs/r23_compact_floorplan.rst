@@ -80,24 +80,24 @@ kept layout shares. The lane 0 and lane 7 paths are those from
 ss_100C_1v60 on the placement estimate and on the flow's extraction with
 the kit's rcx_max rules.
 
-======================================  =================  =================
-Figure                                  r15                r23l
-======================================  =================  =================
-Overflow, trial global route            62                 755
-Wire, trial global route                3.536 m            3.752 m
-Setup slack, trial global route         +0.799 ns          +0.586 ns
-Overflow after the tree                 65                 996
-Wire after the tree                     3.620 m            3.711 m
-Setup, hold after the tree              +0.758, +0.149 ns  +0.705, +0.150 ns
-Router violations                       0                  0
-Setup, hold routed (flow extraction)    +0.855, +0.118 ns  +0.779, +0.105 ns
-Lane 0, lane 7 into common mode, placed                    +1.240, +1.264 ns
-Lane 0, lane 7 into common mode, routed                    +1.012, +1.277 ns
-Clock report at ss (worst offset)                          0.190 ns (pass)
-Utilization (floorplan check)           57.1%              67.6%
-Hold-buffer share                                          1.03%
-Banned cells, final DEF                                    0
-======================================  =================  =================
+==============================================  =================  =================
+Figure                                          r15                r23l
+==============================================  =================  =================
+Overflow, trial global route                    62                 755
+Wire, trial global route                        3.536 m            3.752 m
+Setup slack, trial global route                 +0.799 ns          +0.586 ns
+Overflow after the tree                         65                 996
+Wire after the tree                             3.620 m            3.711 m
+Setup, hold after the tree                      +0.758, +0.149 ns  +0.705, +0.150 ns
+Router violations                               0                  0
+Setup, hold routed (flow extraction)            +0.855, +0.118 ns  +0.779, +0.105 ns
+Lane 0, lane 7 into common mode, placed                            +1.240, +1.264 ns
+Lane 0, lane 7 into common mode, routed                            +1.012, +1.277 ns
+Clock report at ss (worst offset)                                  0.190 ns (pass)
+Utilization (floorplan check)                   57.1%              67.6%
+Hold-buffer share                                                  1.03%
+Banned cells, final DEF                                            0
+==============================================  =================  =================
 
 The congestion map of the global route after the tree is
 ``evp_compact_grt_congestion.png``, and the routed layout
