@@ -28,9 +28,9 @@ endef
 
 # ---- Layout -----------------------------------------------------------------
 # The stock flow runs every step in the place-and-route tool. Its tree builder
-# trades skew for slack unless a limit is given, and the limit of 0.39 ns (4%
-# of the core_clk period) keeps every register within 2% of the mean.
-CTS_TOOL_ARGS  := -max_skew 0.39
+# trades skew for slack unless a limit is given. The layout's CTS_MAX_SKEW,
+# 4% of the core_clk period, keeps every register within 2% of the mean.
+CTS_TOOL_ARGS  := -max_skew $(CTS_MAX_SKEW)
 FLOW_TOOL_VARS := OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)'
 
 # $(call run_layout_script,SCRIPT,LOG)
