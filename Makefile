@@ -19,8 +19,20 @@ endif
 include $(LAYOUT_FILES)
 LAYOUT_FILES   += $(PIN_ORDER_FILE)
 BUILD          ?= build/$(if $(filter release,$(LAYOUT)),evp,$(LAYOUT))
-SIGNOFF_CONFIG := signoff/$(if $(filter release,$(LAYOUT)),evp,evp_$(LAYOUT)).toml
-SIGNOFF_OUT    ?= build/signoff$(if $(filter release,$(LAYOUT)),,_$(LAYOUT))
+
+# ---- Grade ------------------------------------------------------------------
+# The flow times the layout at EVP_CORE_PERIOD, the period of its FLOW_GRADE.
+# Sign-off, the clock report, the route check and the views judge one grade
+# at a time, by default that one, and read its own period.
+GRADE          ?= $(FLOW_GRADE)
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error Layout $(LAYOUT) has no grade $(GRADE), only $(GRADES))
+endif
+GRADE_PERIOD   := $(GRADE_PERIOD_$(GRADE))
+GRADE_ENV      := EVP_CORE_PERIOD=$(GRADE_PERIOD) EVP_CROSSING_BOUND=$(GRADE_PERIOD)
+GRADE_SUFFIX   := $(if $(filter release,$(LAYOUT)),,_$(GRADE))
+SIGNOFF_CONFIG := signoff/$(GRADE_CONFIG_$(GRADE)).toml
+SIGNOFF_OUT    ?= build/signoff$(GRADE_SUFFIX)
 ifneq ($(LAYOUT),release)
 NETCHECK       ?= $(BUILD)/netcheck
 endif
@@ -137,7 +149,7 @@ SYNTH_NETLIST := $(BUILD)/synth/evp.v
 
 $(STAMPS)/synth.sum: always
 	$(call stamp,$(wildcard design.json) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES) $(SRAM_LIBS) \
-	    $(if $(LAYOUT_KIT),eco/banned_patterns.txt))
+	    $(LAYOUT_FILES) $(if $(LAYOUT_KIT),eco/banned_patterns.txt))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sum $(SRAM_VIEW_LIBS) $(LAYOUT_KIT)
 	@mkdir -p $(dir $@)
@@ -196,7 +208,7 @@ $(PLACE_ODB): $(STAMPS)/place.sum
 	$(FLOW) do-place do-3_6_place_repair_timing
 
 $(STAMPS)/place_report.sum: always | $(PLACE_ODB)
-	$(call stamp,$(PLACE_ODB) $(SDC_FILES) flow/placed_report.tcl flow/slack_by_unit.py $(LAYOUT_KIT_FILES))
+	$(call stamp,$(PLACE_ODB) $(SDC_FILES) flow/placed_report.tcl flow/slack_by_unit.py $(LAYOUT_KIT_FILES) $(LAYOUT_FILES))
 
 $(PLACE_DEF): $(STAMPS)/place_report.sum
 	@mkdir -p $(dir $@)
@@ -208,7 +220,7 @@ place: $(PLACE_DEF)
 
 # ---- Global route -----------------------------------------------------------
 $(STAMPS)/groute.sum: always | $(PLACE_ODB)
-	$(call stamp,$(PLACE_ODB) $(SDC_FILES) flow/global_route.tcl flow/slack_by_unit.py $(LAYOUT_KIT_FILES))
+	$(call stamp,$(PLACE_ODB) $(SDC_FILES) flow/global_route.tcl flow/slack_by_unit.py $(LAYOUT_KIT_FILES) $(LAYOUT_FILES))
 
 $(GROUTE_DEF): $(STAMPS)/groute.sum
 	@mkdir -p $(dir $@)
@@ -233,7 +245,7 @@ $(CTS_ODB): $(STAMPS)/cts.sum
 	$(FLOW) do-cts
 
 $(STAMPS)/cts_report.sum: always | $(CTS_ODB)
-	$(call stamp,$(CTS_ODB) $(SDC_FILES) flow/stage_report.tcl $(LAYOUT_KIT_FILES))
+	$(call stamp,$(CTS_ODB) $(SDC_FILES) flow/stage_report.tcl $(LAYOUT_KIT_FILES) $(LAYOUT_FILES))
 
 $(CTS_DEF): $(STAMPS)/cts_report.sum
 	@mkdir -p $(dir $@)
@@ -261,7 +273,7 @@ $(GRT_ODB): $(STAMPS)/grt.sum
 	$(FLOW) do-5_1_grt
 
 $(STAMPS)/grt_report.sum: always | $(GRT_ODB)
-	$(call stamp,$(GRT_ODB) $(SDC_FILES) flow/stage_report.tcl $(LAYOUT_KIT_FILES))
+	$(call stamp,$(GRT_ODB) $(SDC_FILES) flow/stage_report.tcl $(LAYOUT_KIT_FILES) $(LAYOUT_FILES))
 
 $(GRT_DEF): $(STAMPS)/grt_report.sum
 	@mkdir -p $(dir $@)
@@ -276,7 +288,7 @@ $(ROUTE_ODB): $(STAMPS)/route.sum
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(STAMPS)/route_report.sum: always | $(ROUTE_ODB)
-	$(call stamp,$(ROUTE_ODB) $(SDC_FILES) flow/stage_report.tcl $(LAYOUT_KIT_FILES))
+	$(call stamp,$(ROUTE_ODB) $(SDC_FILES) flow/stage_report.tcl $(LAYOUT_KIT_FILES) $(LAYOUT_FILES))
 
 $(ROUTE_DEF): $(STAMPS)/route_report.sum
 	@mkdir -p $(dir $@)
@@ -306,7 +318,7 @@ $(FILL_ODB): $(STAMPS)/fill.sum
 	$(FLOW) do-6_1_fill do-6_1_fill.sdc
 
 $(STAMPS)/final.sum: always | $(FILL_ODB)
-	$(call stamp,$(FILL_ODB) $(SDC_FILES) flow/final.tcl flow/stage_report.tcl $(LAYOUT_KIT_FILES))
+	$(call stamp,$(FILL_ODB) $(SDC_FILES) flow/final.tcl flow/stage_report.tcl $(LAYOUT_KIT_FILES) $(LAYOUT_FILES))
 
 $(FINAL_DEF): $(STAMPS)/final.sum
 	@mkdir -p $(FINAL)
@@ -331,7 +343,7 @@ gds: final $(FINAL_GDS)
 # One session a corner, each with that corner's library alone. CLOCK_ODB
 # picks another database, such as the tree stage's.
 CLOCK_ODB ?= $(FINAL_ODB)
-CLOCK_DIR := $(BUILD)/clock
+CLOCK_DIR := $(BUILD)/clock$(GRADE_SUFFIX)
 # The wire RC of the estimate and the extraction rules of each corner: the
 # layout's by default; a kit update gives its scaled set_rc.tcl and its
 # rcx_max, rcx_nom and rcx_min rules for the slow, typical and fast corners.
@@ -346,7 +358,7 @@ clock-report: $(if $(filter $(FINAL_ODB),$(CLOCK_ODB)),final)
 	        *) lib=$(FAST_LIB); rcx=min;; esac; \
 	    rules=$(if $(CLOCK_RCX_DIR),$(CLOCK_RCX_DIR)/rcx_$$rcx.rules,$(PLATFORM_DIR)/rcx_patterns.rules); \
 	    rm -f $(CLOCK_DIR)/clock_$$corner.rpt; \
-	    CLOCK_SET_RC=$(CLOCK_SET_RC) CLOCK_RCX=$$rules \
+	    $(GRADE_ENV) CLOCK_SET_RC=$(CLOCK_SET_RC) CLOCK_RCX=$$rules \
 	    CLOCK_CORNER=$$corner CORNER_LIB=$$lib LAYOUT_ODB=$(CLOCK_ODB) CLOCK_REPORT=$(CLOCK_DIR)/clock_$$corner.rpt \
 	    PENDING_FILE=signoff/pending \
 	    CLOCK_SPEF=$(CLOCK_DIR)/clock_$$corner.spef \
@@ -365,13 +377,13 @@ hold-share: $(if $(filter $(FINAL_DEF),$(HOLD_DEF)),final)
 # ---- Route check ------------------------------------------------------------
 # The routed layout after fill and supply connection, in each sign-off mode.
 CHECK_ODB ?= $(FINAL_ODB)
-CHECK_DIR := $(BUILD)/check
+CHECK_DIR := $(BUILD)/check$(GRADE_SUFFIX)
 
 route-check: $(if $(filter $(FINAL_ODB),$(CHECK_ODB)),final)
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
 	for mode in func shift; do \
-	    CHECK_MODE=$$mode LAYOUT_ODB=$(CHECK_ODB) PENDING_FILE=signoff/pending \
+	    $(GRADE_ENV) CHECK_MODE=$$mode LAYOUT_ODB=$(CHECK_ODB) PENDING_FILE=signoff/pending \
 	    ROUTE_DRC=$(BUILD)/route/route_drc.rpt FINAL_DRC=$(CHECK_DIR)/final_drc.rpt \
 	    CHECK_SPEF=$(CHECK_DIR)/check_$$mode.spef \
 	        $(call run_layout_script,flow/route_check.tcl,$(CHECK_DIR)/check_$$mode.log) || status=1; \
@@ -500,22 +512,22 @@ ci:
 # A clean rebuild of evp to GDS, the sign-off command on it, and the
 # project's own checks of what sign-off does not trace; then the kit update,
 # the ECO on that frozen database, its own sign-off configuration and
-# checks; then the compact layout, its sign-off and checks; and the hand-off
-# views of all three. It runs outside CI, takes about two hours and needs
-# about 30 GB under build/. Every part runs even when an earlier one fails,
-# and the last line counts them. SIGNOFF_ARGS adds options, such as --record
-# after a change of figures.
+# checks; then the compact layout, its sign-off and checks at each of its
+# grades; and the hand-off views of all four. It runs outside CI, takes
+# about two hours and needs about 30 GB under build/. Every part runs even
+# when an earlier one fails, and the last line counts them. SIGNOFF_ARGS
+# adds options, such as --record after a change of figures.
 ECO_SIGNOFF_OUT       := build/signoff_eco
-COMPACT_SIGNOFF_OUT   := build/signoff_compact
 SIGNOFF_ARGS          ?=
 SIGNOFF_PARTS         := xcheck check-floorplan scan-sim equiv route-check clock-report hold-share current-density
 ECO_SIGNOFF_PARTS     := kit-test eco-checks eco-current-density
-COMPACT_SIGNOFF_PARTS := check-floorplan scan-sim equiv route-check clock-report hold-share current-density \
-                         check-banned
+COMPACT_SIGNOFF_PARTS := check-floorplan scan-sim equiv hold-share check-banned
+GRADE_SIGNOFF_PARTS   := signoff-grade route-check clock-report current-density
+COMPACT_GRADES        := compact fast
 
 signoff:
-	@rm -rf build/evp build/eco build/compact build/netcheck build/handoff \
-	    build/signoff $(ECO_SIGNOFF_OUT) $(COMPACT_SIGNOFF_OUT)
+	@rm -rf build/evp build/eco build/compact build/netcheck build/handoff build/release \
+	    build/signoff $(ECO_SIGNOFF_OUT) $(foreach grade,$(COMPACT_GRADES),build/signoff_$(grade))
 	@passed=0; failed=0; \
 	echo "==== gds"; \
 	if $(MAKE) --no-print-directory gds; then passed=$$((passed + 1)); \
@@ -545,15 +557,17 @@ signoff:
 	echo "==== compact gds"; \
 	if $(MAKE) --no-print-directory LAYOUT=compact gds; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "==== compact gds failed"; fi; \
-	echo "==== compact signoff run"; \
-	if signoff run signoff/evp_compact.toml -j $(THREADS) --out $(COMPACT_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
-	    > $(COMPACT_SIGNOFF_OUT).log 2>&1; \
-	then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "==== compact signoff run failed"; fi; \
-	tail -n 3 $(COMPACT_SIGNOFF_OUT).log; \
 	for part in $(COMPACT_SIGNOFF_PARTS); do \
 	    echo "==== compact $$part"; \
 	    if $(MAKE) --no-print-directory LAYOUT=compact $$part; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "==== compact $$part failed"; fi; \
+	done; \
+	for grade in $(COMPACT_GRADES); do \
+	    for part in $(GRADE_SIGNOFF_PARTS); do \
+	        echo "==== $$grade $$part"; \
+	        if $(MAKE) --no-print-directory LAYOUT=compact GRADE=$$grade $$part; then passed=$$((passed + 1)); \
+	        else failed=$$((failed + 1)); echo "==== $$grade $$part failed"; fi; \
+	    done; \
 	done; \
 	echo "==== views"; \
 	if $(MAKE) --no-print-directory views; then passed=$$((passed + 1)); \
@@ -561,11 +575,34 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# The sign-off run of one grade of the layout, into its own folder
+signoff-grade:
+	@signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1; \
+	status=$$?; tail -n 3 $(SIGNOFF_OUT).log; exit $$status
+
+# ---- Release ----------------------------------------------------------------
+# The release bars of every configuration, on the build that make signoff
+# left, one run at a time.
+RELEASE_CONFIGS := evp evp_eco evp_compact evp_fast
+
+signoff-release:
+	@rm -rf build/release; mkdir -p build/release
+	@passed=0; failed=0; \
+	for config in $(RELEASE_CONFIGS); do \
+	    echo "==== release $$config"; \
+	    if signoff run signoff/$$config.toml --release -j $(THREADS) --out build/release/$$config \
+	        > build/release/$$config.log 2>&1; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "==== release $$config failed"; fi; \
+	    tail -n 3 build/release/$$config.log; \
+	done; \
+	echo "signoff release: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 # The current density of the ECO's own drop analysis
 eco-current-density:
 	$(MAKE) --no-print-directory current-density IR_DIR=$(ECO_SIGNOFF_OUT)/ir DENSITY_DEF=build/eco/final/evp.def
 
-.PHONY: signoff eco-current-density
+.PHONY: signoff signoff-grade signoff-release eco-current-density
 
 include tests/netlist_checks.mk
 include tests/power_checks.mk

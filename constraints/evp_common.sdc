@@ -9,8 +9,9 @@
 create_clock -name core_clk -period $evp_core_period [get_ports core_clk]
 create_clock -name pclk     -period $evp_pclk_period [get_ports pclk]
 
-# One core_clk period in every mode bounds each crossing and reset input.
-set evp_crossing_bound 9.765625
+# One functional core_clk period bounds each crossing and reset input, in
+# shift mode too, where core_clk runs at 40 ns (EVP_CROSSING_BOUND).
+set evp_crossing_bound $::env(EVP_CROSSING_BOUND)
 
 set_clock_uncertainty -setup 0.30 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]

@@ -3,7 +3,8 @@
 # Functional mode constraints of evp
 # -----------------------------------------------------------------------------
 set evp_mode        func
-set evp_core_period 9.765625
+# The core_clk period is a setting of the layout and grade (EVP_CORE_PERIOD).
+set evp_core_period $::env(EVP_CORE_PERIOD)
 set evp_pclk_period 40.0
 
 source constraints/evp_common.sdc

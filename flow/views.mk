@@ -42,14 +42,18 @@ view_files = $(1)/evp.gds $(1)/evp.lef $(1)/evp.v $(foreach mode,$(VIEW_MODES),$
 # leaves no output behind, so that the next call runs it again.
 define view_session
 @mkdir -p $(@D)/logs
-@VIEW_STEP=$(1) $(VIEW_SETTINGS) $(call run_layout_script,flow/write_views.tcl,$(@D)/logs/$(VIEW_LOG).log) \
+@VIEW_STEP=$(1) EVP_CORE_PERIOD=$(VIEW_PERIOD) EVP_CROSSING_BOUND=$(VIEW_PERIOD) $(VIEW_SETTINGS) \
+    $(call run_layout_script,flow/write_views.tcl,$(@D)/logs/$(VIEW_LOG).log) \
     || { rm -f $(VIEW_OUTPUTS); echo "views: $(VIEW_LOG) failed, see $(@D)/logs/$(VIEW_LOG).log"; exit 1; }
 @tail -n 1 $(@D)/logs/$(VIEW_LOG).log
 endef
 
 # ---- One set of views -------------------------------------------------------
-# $(call view_set,NAME,DATABASE,RULES)
+# $(call view_set,NAME,DATABASE,RULES,PERIOD)
+# PERIOD is the core_clk period of the set's grade.
 define view_set
+$(call view_files,$(VIEWS_OUT)/$(1)): private VIEW_PERIOD = $(4)
+
 $(VIEWS_OUT)/$(1)/evp.gds: $(2)/evp.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
@@ -99,18 +103,21 @@ $(VIEWS_OUT)/$(1)/evp_$(corner).lib: $(VIEWS_OUT)/$(1)/evp_func.sdc $(VIEWS_OUT)
 # ---- Check ------------------------------------------------------------------
 views-$(1): $(call view_files,$(VIEWS_OUT)/$(1))
 	python3 tests/check_views.py --interface doc/interface.rst --dir $(VIEWS_OUT)/$(1) --def $(2)/evp.def \
-	    --corners $(VIEW_CORNERS) --modes $(VIEW_MODES)
+	    --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --core-period $(4)
 	cd $(VIEWS_OUT)/$(1) && sha256sum $(notdir $(call view_files,$(VIEWS_OUT)/$(1))) > SHA256SUMS
 endef
 
-$(eval $(call view_set,frozen,$(VIEWS_FROZEN_DB),$(VIEWS_FROZEN_RCX_FILE)))
-$(eval $(call view_set,eco,$(VIEWS_ECO_DB),$(VIEWS_ECO_RCX_FILE)))
-$(eval $(call view_set,compact,$(VIEWS_COMPACT_DB),$(VIEWS_COMPACT_RCX_FILE)))
+# The compact layout has a set for each grade, alike but for the SDC and
+# Liberty views.
+$(eval $(call view_set,frozen,$(VIEWS_FROZEN_DB),$(VIEWS_FROZEN_RCX_FILE),9.765625))
+$(eval $(call view_set,eco,$(VIEWS_ECO_DB),$(VIEWS_ECO_RCX_FILE),9.765625))
+$(eval $(call view_set,compact,$(VIEWS_COMPACT_DB),$(VIEWS_COMPACT_RCX_FILE),9.765625))
+$(eval $(call view_set,fast,$(VIEWS_COMPACT_DB),$(VIEWS_COMPACT_RCX_FILE),8.680556))
 
 # ---- Targets ----------------------------------------------------------------
-views: views-frozen views-eco views-compact
+views: views-frozen views-eco views-compact views-fast
 
-.PHONY: views views-frozen views-eco views-compact
+.PHONY: views views-frozen views-eco views-compact views-fast
 
 # ---- Port timing --------------------------------------------------------------
 # The port timing and clock insertion delay that doc/integration.rst lists,
@@ -119,5 +126,6 @@ port-timing:
 	python3 flow/port_timing.py $(VIEWS_OUT)/frozen
 	python3 flow/port_timing.py $(VIEWS_OUT)/eco
 	python3 flow/port_timing.py $(VIEWS_OUT)/compact
+	python3 flow/port_timing.py $(VIEWS_OUT)/fast
 
 .PHONY: port-timing

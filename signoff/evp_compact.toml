@@ -42,13 +42,17 @@ keep   = ["ports", "pin_order"]
 reason = "the compact derivative is laid out afresh on a smaller die from the same RTL, and keeps the released ports and pin order"
 
 # ---- Modes ------------------------------------------------------------------
+# The constraints take the grade's core_clk period and crossing bound, the
+# functional period in both modes, from these variables.
 [[mode]]
 name = "func"
 sdc  = ["constraints/evp_func.sdc"]
+vars = { EVP_CORE_PERIOD = "9.765625", EVP_CROSSING_BOUND = "9.765625" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/evp_shift.sdc"]
+vars = { EVP_CROSSING_BOUND = "9.765625" }
 
 # ---- Memory macros ----------------------------------------------------------
 # The layout reads run-time copies of the kit's LEFs with a gate area on each

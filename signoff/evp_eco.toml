@@ -43,13 +43,17 @@ keep   = ["ports", "pins", "pin_order", "outline", "logic"]
 reason = "the kit update replaces banned cells by allowed ones, rebuilds the clock and long-net drive and repairs hold, and changes no function"
 
 # ---- Modes ------------------------------------------------------------------
+# The constraints take the grade's core_clk period and crossing bound, the
+# functional period in both modes, from these variables.
 [[mode]]
 name = "func"
 sdc  = ["constraints/evp_func.sdc"]
+vars = { EVP_CORE_PERIOD = "9.765625", EVP_CROSSING_BOUND = "9.765625" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/evp_shift.sdc"]
+vars = { EVP_CROSSING_BOUND = "9.765625" }
 
 # ---- Memory macros ----------------------------------------------------------
 # The layout reads run-time copies of the kit's LEFs with a gate area on each

@@ -27,7 +27,7 @@ SAMPLE_DEPTHS   = (0.25, 1.0)
 # leaves room for three times that, while an abstract that traces the block's
 # own shapes again runs to megabytes.
 LEF_SIZE_LIMIT  = 500_000
-MODE_PERIODS    = {"func": {"core_clk": 9.765625, "pclk": 40.0}, "shift": {"core_clk": 40.0, "pclk": 40.0}}
+SHIFT_PERIODS   = {"core_clk": 40.0, "pclk": 40.0}
 DIRECTIONS      = {"in": "input", "out": "output"}
 SDC_INPUT_USES  = ("set_input_delay", "set_driving_cell", "create_clock", "set_case_analysis")
 SDC_OUTPUT_USES = ("set_output_delay", "set_load")
@@ -435,7 +435,9 @@ def main():
     parser.add_argument("--def", dest="layout_def", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--core-period", type=float, required=True)
     args = parser.parse_args()
+    mode_periods = {"func": {"core_clk": args.core_period, "pclk": 40.0}, "shift": SHIFT_PERIODS}
 
     failures = []
     lines = []
@@ -640,8 +642,9 @@ def main():
                         {"output" for command in commands if command in SDC_OUTPUT_USES}
                 found[port] = kinds.pop() if len(kinds) == 1 else "both" if kinds else "unused"
             compare(name, found, directions, failures)
-            if mode in MODE_PERIODS and periods != MODE_PERIODS[mode]:
-                failures.append(f"{name}: clock periods {periods}, the specification gives {MODE_PERIODS[mode]}")
+            expected = mode_periods.get(mode)
+            if expected is not None and periods != expected:
+                failures.append(f"{name}: clock periods {periods}, the grade gives {expected}")
             lines.append(f"{name}: {len(found)} ports, clocks " +
                          ", ".join(f"{clock} {period:g} ns" for clock, period in sorted(periods.items())))
 

@@ -9,6 +9,22 @@
 export DIE_AREA  = 0 0 3250 1625
 export CORE_AREA = 10 10 3240 1615
 
+# ---- Clocks -----------------------------------------------------------------
+# One layout sold at two grades: 102.4 MHz (signoff/evp_compact.toml) and
+# 115.2 MHz (signoff/evp_fast.toml). The flow closes it at the faster one,
+# and the clock report and views run once for each grade.
+export EVP_CORE_PERIOD    = $(GRADE_PERIOD_fast)
+export EVP_CROSSING_BOUND = $(EVP_CORE_PERIOD)
+FLOW_GRADE                = fast
+GRADES                    = compact fast
+GRADE_PERIOD_compact      = 9.765625
+GRADE_PERIOD_fast         = 8.680556
+GRADE_CONFIG_compact      = evp_compact
+GRADE_CONFIG_fast         = evp_fast
+
+# Bound of the tree builder's skew (4% of the faster period, rounded down)
+CTS_MAX_SKEW = 0.347
+
 # ---- Macros -----------------------------------------------------------------
 # Bands from the bottom: a 78 um channel, bank row A, an 87 um channel C1,
 # bank row B, a 148 um logic band, the table row and a 62 um top channel.
@@ -29,6 +45,9 @@ export MACRO_TABLE_ALIGN   = left left right right
 export CORRECTION_REGION_SPREAD = 1
 export CENTRE_REGION            = 1
 export CENTRE_GAP_ROWS          = 1
+export CENTRE_GAP_CHANNEL       = 0
+export CENTRE_CORNER_DENSITY    = 100
+export CENTRE_CORNER_SIZE       = 0 0
 
 # Registers of the centre region, as regular expressions of their names. The
 # register file joins common mode, window and binning, because its
@@ -70,10 +89,12 @@ export PRE_CTS_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)/free_regi
 export CTS_ARGS += -apply_ndr full
 
 # The routed layout is balanced once more on its extraction, where the
-# estimates left the left half early (flow/clock_balance.tcl). Tolerance in
-# ns, as that of the global-route hook.
+# estimates left the left half early (flow/clock_balance.tcl), in rounds
+# that each start from the last extraction. Tolerance in ns, as that of the
+# global-route hook.
 export POST_DETAIL_ROUTE_TCL  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)/clock_balance.tcl
 export ROUTED_CLOCK_TOLERANCE  = 0.08
+export ROUTED_CLOCK_ROUNDS     = 3
 
 # ---- Repair -----------------------------------------------------------------
 # The timing repair after placement reads the banned cells as well

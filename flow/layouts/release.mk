@@ -9,6 +9,19 @@
 export DIE_AREA  = 0 0 3536 1768
 export CORE_AREA = 10 10 3526 1758
 
+# ---- Clocks -----------------------------------------------------------------
+# One grade at 102.4 MHz. The flow, its reports, the views and sign-off take
+# the core_clk period and the crossing bound from here.
+export EVP_CORE_PERIOD    = 9.765625
+export EVP_CROSSING_BOUND = $(EVP_CORE_PERIOD)
+FLOW_GRADE                = release
+GRADES                    = release
+GRADE_PERIOD_release      = 9.765625
+GRADE_CONFIG_release      = evp
+
+# Bound of the tree builder's skew (4% of the period, rounded down)
+CTS_MAX_SKEW = 0.39
+
 # ---- Macros -----------------------------------------------------------------
 # Bottom edges of bank row A, bank row B and the table row, and the left
 # edges of the four bank columns. Each top edge lies 0.8 um above a multiple
@@ -26,6 +39,9 @@ export MACRO_TABLE_ALIGN  = centre centre centre centre
 # left to the placer.
 export CORRECTION_REGION_SPREAD = 0
 export CENTRE_REGION            = 0
+export CENTRE_GAP_CHANNEL       = 0
+export CENTRE_CORNER_DENSITY    = 100
+export CENTRE_CORNER_SIZE       = 0 0
 
 # ---- Utilization ------------------------------------------------------------
 # Target and band of the floorplan check (percent of the core)
