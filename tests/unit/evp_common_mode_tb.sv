@@ -15,6 +15,8 @@ module evp_common_mode_tb;
   localparam int     INPUT_LEAD  = 4;
   localparam int     MAX_SLOTS   = 16384;
   localparam int     MIN_ROWS    = 300;
+  localparam int     MIN_RESETS  = 2;
+  localparam int     MAX_DEPTH   = 32;
   localparam int     MAX_REPORTS = 20;
   localparam longint TIMEOUT_NS  = 2_000_000;
 
@@ -82,6 +84,17 @@ module evp_common_mode_tb;
 
   assign latency = INPUT_LEAD + dut.CM_LATENCY;
 
+  // ---- Metadata after reset ---------------------------------------------------
+
+  // valid, tag, good, row and group: the metadata of specification 4.1
+  typedef logic [7+GROUP_BITS:0] meta_t;
+
+  meta_t power_up [0:MAX_DEPTH-1];
+
+  function automatic meta_t meta();
+    return {cm_valid, cm_tag, cm_good, cm_row, cm_group};
+  endfunction
+
   // ---- Case files -------------------------------------------------------------
 
   logic [159:0] stimulus [0:MAX_SLOTS-1];
@@ -113,6 +126,8 @@ module evp_common_mode_tb;
 
   int errors;
   int rows;
+  int resets;
+  int reset_slots;
 
   task automatic report(input int slot, input string what);
     errors++;
@@ -127,6 +142,14 @@ module evp_common_mode_tb;
     logic [159:0] wanted;
     word   = stimulus[slot];
     wanted = expected[slot];
+    if (wanted[131]) begin
+      reset_slots++;
+      if (meta() !== power_up[wanted[136:132]]) begin
+        report(slot, $sformatf("metadata %h, %h in cycle %0d after the power-up reset", meta(),
+                               power_up[wanted[136:132]], wanted[136:132]));
+      end
+      return;
+    end
     if (cm_valid !== word[154] || cm_good !== word[152] || cm_row !== word[151:147] ||
         cm_group !== word[144 +: GROUP_BITS]) begin
       report(slot, "metadata differs");
@@ -151,18 +174,35 @@ module evp_common_mode_tb;
   endtask
 
   initial begin
-    errors = 0;
-    rows   = 0;
+    logic reset_slot;
+    errors      = 0;
+    rows        = 0;
+    resets      = 0;
+    reset_slots = 0;
+
+    // Power-up reset with random register values, inputs held
     repeat (4) @(negedge clk);
+    power_up[0] = meta();
     rst_n = 1'b1;
     run   = 1'b1;
-    @(negedge clk);
+    for (int n = 1; n < latency; n++) begin
+      @(negedge clk);
+      power_up[n] = meta();
+    end
+    for (int n = 0; n < latency; n++) begin
+      if (power_up[n][7+GROUP_BITS] !== 1'b0) begin
+        errors++;
+        $display("error: cm_valid %b in cycle %0d after the power-up reset", power_up[n][7+GROUP_BITS], n);
+      end
+    end
 
     for (int cycle = 0; slots > 0 && cycle < slots + latency; cycle++) begin
       if (cycle >= latency) begin
         check(cycle - latency);
       end
+      reset_slot = 1'b0;
       if (cycle < slots) begin
+        reset_slot = stimulus[cycle][156];
         tb_valid = stimulus[cycle][154];
         tb_tag   = stimulus[cycle][153];
         tb_good  = stimulus[cycle][152];
@@ -177,12 +217,31 @@ module evp_common_mode_tb;
         cor_data     = stimulus[cycle-INPUT_LEAD][16*LANES-1:0];
         cm_threshold = stimulus[cycle-INPUT_LEAD][143:128];
       end
+
+      // Core reset: released at the falling edge, asserted between edges
+      if (!reset_slot && !rst_n) begin
+        rst_n = 1'b1;
+      end
+      if (reset_slot && rst_n) begin
+        #2;
+        rst_n = 1'b0;
+        #1;
+        resets++;
+        if (meta() !== power_up[0]) begin
+          report(cycle, $sformatf("metadata %h at once in reset, %h in the power-up reset", meta(), power_up[0]));
+        end
+      end
       @(negedge clk);
     end
 
-    $display("checked %0d slots, %0d complete rows, %0d errors, latency %0d", slots, rows, errors, latency);
+    $display("checked %0d slots, %0d complete rows, %0d resets, %0d slots after a reset, %0d errors, latency %0d",
+             slots, rows, resets, reset_slots, errors, latency);
     if (rows < MIN_ROWS) begin
       $display("error: fewer than %0d complete rows were checked", MIN_ROWS);
+      errors++;
+    end
+    if (resets < MIN_RESETS || reset_slots < resets * latency) begin
+      $display("error: fewer than %0d resets with their slots were checked", MIN_RESETS);
       errors++;
     end
     if (errors == 0) begin

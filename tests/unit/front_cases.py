@@ -21,6 +21,10 @@ END  = "F" * 40
 # Latencies of the units, checked against their localparams by the benches
 CM_INPUT_LEAD = 4
 
+# Core resets of the common-mode stream: rows they follow, slots they last
+CM_RESET_ROWS  = (120, 260)
+CM_RESET_SLOTS = 3
+
 
 def cm_latency(groups):
     return groups + 5
@@ -102,19 +106,34 @@ def common_mode_cases(rng, lanes, rows):
     groups   = SIZE // lanes
     depth    = CM_INPUT_LEAD + cm_latency(groups)
     slots    = []
+    resets   = []
     position = 0
 
-    def slot(valid, good, tag, values=None, threshold=0, flush=0, restart=False):
+    def slot(valid, good, tag, values=None, threshold=0, flush=0, restart=False, reset=0, held=False):
         nonlocal position
         if restart:
             position = 0
         row, group = divmod(position, groups)
-        position = (position + 1) % (SIZE * groups)
+        if held:
+            row, group = 0, 0
+        else:
+            position = (position + 1) % (SIZE * groups)
         if values is None:
             values = [rng.randrange(-32768, 32768) for _ in range(lanes)]
         slots.append(SimpleNamespace(valid=valid, good=good, tag=tag, row=row, group=group,
-                                     values=values, threshold=threshold, flush=flush,
-                                     check=False, expect=[0] * lanes))
+                                     values=values, threshold=threshold, flush=flush, reset=reset,
+                                     check=False, expect=[0] * lanes, reset_index=None))
+
+    # Reset slots, then the inputs that the bench holds through its power-up
+    # reset, then the stream again from row 0 group 0
+    def core_reset():
+        nonlocal position
+        resets.append(len(slots))
+        for _ in range(CM_RESET_SLOTS):
+            slot(0, 0, 0, values=[0] * lanes, reset=1, held=True)
+        for _ in range(depth):
+            slot(0, 0, 0, values=[0] * lanes, held=True)
+        position = 0
 
     kinds = ["wide", "ties", "low", "high", "split", "extreme", "mixed"]
     tag   = 1
@@ -139,6 +158,13 @@ def common_mode_cases(rng, lanes, rows):
             entry        = slots[start + group]
             entry.check  = True
             entry.expect = expected[group * lanes:(group + 1) * lanes]
+
+        # Core reset inside the next row, with this row still in flight
+        if number in CM_RESET_ROWS:
+            for _ in range(rng.randrange(groups)):
+                slot(1, 1, tag)
+            core_reset()
+            continue
 
         # Broken rows, gaps and restarts between complete rows
         event = rng.random()
@@ -168,6 +194,15 @@ def common_mode_cases(rng, lanes, rows):
         flushed = any(slots[i].flush for i in range(index, min(index + depth, len(slots))))
         entry.tag_out = int(entry.tag and not flushed)
 
+    # Metadata is reset at once, without a clock edge (specification 6.4,
+    # 6.5). Until the first slot after the release arrives, the outputs must
+    # match those n cycles after the power-up reset, which had the same inputs.
+    for start in resets:
+        release = start + CM_RESET_SLOTS
+        for index in range(start - depth + 1, release):
+            slots[index].check       = False
+            slots[index].reset_index = max(0, index + depth - release)
+
     stimulus = []
     expect   = []
     for entry in slots:
@@ -176,12 +211,16 @@ def common_mode_cases(rng, lanes, rows):
             data |= (value & 0xFFFF) << (16 * lane)
         word = data | (entry.threshold << 128) | (entry.group << 144) | (entry.row << 147)
         word |= (entry.good << 152) | (entry.tag << 153) | (entry.valid << 154) | (entry.flush << 155)
+        word |= entry.reset << 156
         stimulus.append(word)
 
         data = 0
         for lane, value in enumerate(entry.expect):
             data |= (value & 0xFFFF) << (16 * lane)
-        expect.append(data | (int(entry.check) << 128) | (entry.row_good << 129) | (entry.tag_out << 130))
+        data |= (int(entry.check) << 128) | (entry.row_good << 129) | (entry.tag_out << 130)
+        if entry.reset_index is not None:
+            data |= (1 << 131) | (entry.reset_index << 132)
+        expect.append(data)
     return stimulus, expect
 
 

@@ -9,14 +9,19 @@ unit=${1:?usage: run_front.sh pixel_in|tables|correct|common_mode [lanes]}
 lanes=${2:-8}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=$root/build/front/unit/${unit}_$lanes
+rtl=rtl
 cells=${PDK_ROOT:?PDK_ROOT must point to the PDK}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
+# Another copy of the RTL and build folder, for the mutant runs
+[[ -n ${FRONT_RTL:-} ]] && rtl=$(realpath "$FRONT_RTL")
+[[ -n ${FRONT_WORK:-} ]] && work=$(realpath -m "$FRONT_WORK")
+
 case $unit in
-  pixel_in)    sources=(rtl/evp_pixel_in.sv) ;;
-  tables)      sources=(rtl/evp_tables.sv rtl/evp_sram_256x32.sv rtl/evp_clock_gate.sv
+  pixel_in)    sources=("$rtl/evp_pixel_in.sv") ;;
+  tables)      sources=("$rtl/evp_tables.sv" "$rtl/evp_sram_256x32.sv" "$rtl/evp_clock_gate.sv"
                         tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v) ;;
-  correct)     sources=(rtl/evp_correct.sv rtl/evp_clock_gate.sv) ;;
-  common_mode) sources=(rtl/evp_common_mode.sv rtl/evp_clock_gate.sv) ;;
+  correct)     sources=("$rtl/evp_correct.sv" "$rtl/evp_clock_gate.sv") ;;
+  common_mode) sources=("$rtl/evp_common_mode.sv" "$rtl/evp_clock_gate.sv") ;;
   *)           echo "BENCH FAIL: unknown unit $unit"; exit 1 ;;
 esac
 
@@ -53,6 +58,10 @@ verilator --binary --timing --timescale 1ns/1ps -j 4 -DFUNCTIONAL -DUNIT_DELAY= 
   || { tail -n 20 "$work/build.log"; echo "BENCH FAIL: build"; exit 1; }
 
 # ---- Run ---------------------------------------------------------------------
+# Common mode powers up with random register values, to show a missing reset.
+if [[ $unit == common_mode ]]; then
+  plusargs+=(+verilator+rand+reset+2 +verilator+seed+${FRONT_SEED:-7})
+fi
 "$work/obj/Vevp_${unit}_tb" "${plusargs[@]}" +verilator+quiet | tee "$work/run.log"
 
 [ "$(tail -n 1 "$work/run.log")" = "BENCH PASS" ]

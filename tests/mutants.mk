@@ -1,0 +1,75 @@
+# -----------------------------------------------------------------------------
+# mutants.mk
+# Proofs and bench runs of the u_common_mode mutants
+# -----------------------------------------------------------------------------
+
+# Included by the Makefile. Each target runs every step even after a
+# failure. mutant-tests is part of make ci. mutant-proofs fails while both
+# survivors are found different at the unit's outputs, and is kept as a
+# listed miss (runs/r25_mutant_proofs.rst).
+
+MUTANT_WORK      ?= build/mutants
+MUTANT_SURVIVORS := cm_row_line_unreset cm_total_carry_bit20
+MUTANT_BAD       := cm_total_carry_bit0
+MUTANT_PROOF     := bash tools/mutant_proof.sh
+
+# Survivors with a unit test that must kill them, and those without one
+MUTANT_KILLED    := cm_row_line_unreset
+MUTANT_UNTESTED  := cm_total_carry_bit20
+
+.PHONY: mutant-proofs mutant-tests
+
+# ---- Proofs ------------------------------------------------------------------
+# Exit status of the script: 0 equal, 1 different, 2 undecided.
+# Passes only if:
+#   - the unmutated unit is proved equal to itself (the control),
+#   - every survivor is proved equal (it changes no output),
+#   - the bad-input mutant is found different,
+#   - a run starved of search steps is undecided, not a pass.
+
+mutant-proofs:
+	@mkdir -p $(MUTANT_WORK)
+	@status=0; \
+	$(MUTANT_PROOF) original $(MUTANT_WORK)/original; rc=$$?; \
+	if [ $$rc -ne 0 ]; then echo "MUTANTS FAIL: the control is not proved equal (exit $$rc)"; status=1; fi; \
+	for mutant in $(MUTANT_SURVIVORS); do \
+	  $(MUTANT_PROOF) $$mutant $(MUTANT_WORK)/$$mutant; rc=$$?; \
+	  if [ $$rc -ne 0 ]; then echo "MUTANTS FAIL: survivor $$mutant is not proved equal (exit $$rc)"; status=1; fi; \
+	done; \
+	$(MUTANT_PROOF) $(MUTANT_BAD) $(MUTANT_WORK)/$(MUTANT_BAD); rc=$$?; \
+	if [ $$rc -ne 1 ]; then echo "MUTANTS FAIL: bad input $(MUTANT_BAD) is not found different (exit $$rc)"; status=1; fi; \
+	MUTANT_STEPS=1 $(MUTANT_PROOF) original $(MUTANT_WORK)/starved; rc=$$?; \
+	if [ $$rc -ne 2 ]; then echo "MUTANTS FAIL: a starved run is not reported undecided (exit $$rc)"; status=1; fi; \
+	if [ $$status -eq 0 ]; then echo "MUTANTS PASS"; else echo "MUTANTS FAIL"; fi; \
+	exit $$status
+
+# ---- Unit tests --------------------------------------------------------------
+# Copy of the unit in MUTANT_WORK/NAME/rtl, common-mode bench in .../bench.
+# Passes only if:
+#   - the bench passes on the unpatched copy,
+#   - it runs to its verdict and fails on each killed survivor,
+#   - it does the same on the bad-input mutant.
+# Survivors without a test are run and reported, not judged.
+
+mutant-tests:
+	@mkdir -p $(MUTANT_WORK)
+	@status=0; \
+	for entry in original:pass $(MUTANT_KILLED:%=%:fail) $(MUTANT_BAD):fail $(MUTANT_UNTESTED:%=%:any); do \
+	  name=$${entry%:*}; want=$${entry#*:}; bench=$(MUTANT_WORK)/$$name/bench; \
+	  if ! $(MUTANT_PROOF) --patch $$name $(MUTANT_WORK)/$$name/rtl > /dev/null; then \
+	    echo "MUTANT TESTS FAIL: $$name cannot be patched"; status=1; continue; \
+	  fi; \
+	  mkdir -p $$bench; rm -f $$bench/run.log; \
+	  FRONT_RTL=$(MUTANT_WORK)/$$name/rtl FRONT_WORK=$$bench \
+	    bash tests/unit/run_front.sh common_mode > $$bench/bench.log 2>&1; \
+	  if ! grep -q '^checked ' $$bench/bench.log; then got=none; \
+	  elif [ "$$(tail -n 1 $$bench/bench.log)" = "BENCH PASS" ]; then got=pass; \
+	  else got=fail; fi; \
+	  echo "MUTANT TEST $$name: bench $$got, wanted $$want ($$(grep -o '[0-9]* errors' $$bench/bench.log || echo no run))"; \
+	  case $$want:$$got in \
+	    pass:pass|fail:fail|any:pass|any:fail) ;; \
+	    *) echo "MUTANT TESTS FAIL: $$name, log in $$bench/bench.log"; status=1 ;; \
+	  esac; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "MUTANT TESTS PASS"; else echo "MUTANT TESTS FAIL"; fi; \
+	exit $$status
