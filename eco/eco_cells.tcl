@@ -463,13 +463,11 @@ proc ::delay_early_macro_pins {tolerance cells} {
 }
 
 # Macro clock pins that come later than the mean of their own registers by
-# more than the tolerance each move to the free tree net within reach (um)
-# whose placement estimate brings them closest. Moving a pin on the route
-# only changes which branch of the same tree drives it. Returns the count
-# of pins moved.
+# more than the tolerance each move to an earlier tree net within reach (um)
+# by ::move_clock_pin (flow/clock_sinks.tcl). Returns the count of pins
+# moved.
 proc ::move_late_macro_pins {tolerance reach} {
     set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
     set late  {}
     foreach macro [$block getInsts] {
         if {![[$macro getMaster] isBlock]} {
@@ -491,77 +489,18 @@ proc ::move_late_macro_pins {tolerance reach} {
     set moved 0
     foreach entry $late {
         lassign $entry clock_pin before target count
-        set box [$clock_pin getBBox]
-        set x   [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y   [expr {([$box yMin] + [$box yMax]) / 2}]
-        set own [$clock_pin getNet]
-        # The net in front of the pin's own driver is tried first, since a
-        # leaf buffer that drives the pin alone may be the cause.
-        set nearby {}
-        set feeder [[::driver_pin $own] getInst]
-        set feeder_input [$feeder findITerm A]
-        if {$feeder_input ne "NULL" && [$feeder_input getNet] ne "NULL"
-            && [::clock_source [$feeder_input getNet]] eq "core_clk"} {
-            lappend nearby [list -1 [$feeder_input getNet]]
-        }
-        foreach net [$block getNets] {
-            if {$net eq $own || [::clock_source $net] ne "core_clk"} {
-                continue
-            }
-            set driver [::driver_pin $net]
-            if {$driver eq "NULL" || ![regexp {__(clk)?(buf|inv)} [[[$driver getInst] getMaster] getName]]} {
-                continue
-            }
-            set place [[$driver getInst] getBBox]
-            set distance [expr {abs([$place xMin] - $x) + abs([$place yMin] - $y)}]
-            if {$distance <= $reach * $dbu} {
-                lappend nearby [list $distance $net]
-            }
-        }
-        estimate_parasitics -placement
-        set start    [::late_arrival $clock_pin]
-        set offset   [expr {$before - $target}]
-        set best     ""
-        set best_gap $offset
-        foreach candidate [lrange [lsort -real -index 0 $nearby] 0 9] {
-            set net [lindex $candidate 1]
-            $clock_pin disconnect
-            $clock_pin connect $net
-            estimate_parasitics -placement
-            set shift [expr {[::late_arrival $clock_pin] - $start}]
-            if {abs($offset + $shift) < $best_gap} {
-                set best     $net
-                set best_gap [expr {abs($offset + $shift)}]
-                set change   $shift
-            }
-            $clock_pin disconnect
-            $clock_pin connect $own
-        }
+        set own [[$clock_pin getNet] getName]
         set label [format "%s at %6.3f ns against %6.3f ns of %d registers" \
             [::pin_name $clock_pin] $before $target $count]
-        if {$best eq ""} {
+        lassign [::move_clock_pin $clock_pin [expr {$before - $target}] $reach] net change removed
+        if {$net eq ""} {
             utl::info ECO 945 "$label: kept"
             continue
         }
-        $clock_pin disconnect
-        $clock_pin connect $best
-        utl::info ECO 945 [format "%s: moved from %s to %s for %.3f ns" $label [$own getName] \
-            [$best getName] $change]
+        utl::info ECO 945 [format "%s: moved from %s to %s for %.3f ns" $label $own [$net getName] $change]
         incr moved
-
-        # A driver left without loads goes, with its net.
-        set loads 0
-        foreach iterm [$own getITerms] {
-            if {[$iterm isInputSignal]} {
-                incr loads
-            }
-        }
-        if {!$loads} {
-            utl::info ECO 947 "Removed [$feeder getName], left without loads."
-            $feeder setDoNotTouch 0
-            $own setDoNotTouch 0
-            odb::dbInst_destroy $feeder
-            odb::dbNet_destroy $own
+        if {$removed ne ""} {
+            utl::info ECO 947 "Removed $removed, left without loads."
         }
     }
     return $moved

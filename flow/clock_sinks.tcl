@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # clock_sinks.tcl
-# Netlist walks shared by the clock tree scripts
+# Netlist walks and edits shared by the clock scripts
 # -----------------------------------------------------------------------------
 proc ::is_register {inst} {
     regexp {__s?e?df[a-z]+_[0-9]+$} [[$inst getMaster] getName]
@@ -147,4 +147,134 @@ proc ::fanout_registers {net depth} {
         }
     }
     return $found
+}
+
+# ---- Clock pin moves ---------------------------------------------------------
+# Moves a clock pin that comes late (positive offset, ns) or early (negative)
+# to the core_clk tree net within reach (um) that brings it closest to on
+# time, or keeps it. Moving a pin on the route only changes which branch of
+# the same tree drives it. The net in front of the pin's own driver is tried
+# first, since a leaf buffer that drives the pin alone may be the cause, and
+# a driver left without loads goes, with its net. A limit (ns) keeps only a
+# move that ends within it. Without an arrival dictionary the change is read
+# from placement estimates with the pin on each net. With one (register
+# clock pin to extracted arrival), a net is judged by the mean extracted
+# arrival of the registers that it drives, only nets with fewer than
+# max_loads loads are taken, and none that delays the pin by more than
+# max_shift (ns) or is named in skip. Returns the net taken or "", the
+# change of arrival, and the name of a removed driver or "".
+proc ::move_clock_pin {pin offset reach {limit ""} {arrivals ""} {max_loads 0} {max_shift ""} {skip {}}} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set box   [$pin getBBox]
+    set x     [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y     [expr {([$box yMin] + [$box yMax]) / 2}]
+    set own   [$pin getNet]
+
+    set nearby {}
+    set feeder ""
+    foreach iterm [$own getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set feeder [$iterm getInst]
+            break
+        }
+    }
+    if {$feeder ne ""} {
+        set feeder_input [$feeder findITerm A]
+        if {$feeder_input ne "NULL" && [$feeder_input getNet] ne "NULL"
+            && [::clock_source [$feeder_input getNet]] eq "core_clk"} {
+            lappend nearby [list -1 [$feeder_input getNet]]
+        }
+    }
+    foreach net [$block getNets] {
+        if {$net eq $own || [::clock_source $net] ne "core_clk"} {
+            continue
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                break
+            }
+        }
+        if {$driver eq "" || ![regexp {__(clk)?(buf|inv)} [[$driver getMaster] getName]]} {
+            continue
+        }
+        set place [$driver getBBox]
+        set distance [expr {abs([$place xMin] - $x) + abs([$place yMin] - $y)}]
+        if {$distance <= $reach * $dbu} {
+            lappend nearby [list $distance $net]
+        }
+    }
+
+    set best     ""
+    set best_gap [expr {$limit eq "" ? abs($offset) : min(abs($offset), $limit)}]
+    set change   0.0
+    if {$arrivals eq ""} {
+        estimate_parasitics -placement
+        set start [::late_arrival $pin]
+        set tried [lrange [lsort -real -index 0 $nearby] 0 9]
+    } else {
+        set start [dict get $arrivals $pin]
+        set tried [lsort -real -index 0 $nearby]
+    }
+    foreach candidate $tried {
+        set net [lindex $candidate 1]
+        if {[$net getName] in $skip} {
+            continue
+        }
+        if {$arrivals eq ""} {
+            $pin disconnect
+            $pin connect $net
+            estimate_parasitics -placement
+            set shift [expr {[::late_arrival $pin] - $start}]
+            $pin disconnect
+            $pin connect $own
+        } else {
+            set times {}
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                incr loads
+                if {[dict exists $arrivals $iterm] && [::is_register [$iterm getInst]]} {
+                    lappend times [dict get $arrivals $iterm]
+                }
+            }
+            if {![llength $times] || $loads >= $max_loads} {
+                continue
+            }
+            set shift [expr {[::mean $times] - $start}]
+            if {$max_shift ne "" && $shift > $max_shift} {
+                continue
+            }
+        }
+        if {abs($offset + $shift) < $best_gap} {
+            set best     $net
+            set best_gap [expr {abs($offset + $shift)}]
+            set change   $shift
+        }
+    }
+    if {$best eq ""} {
+        return [list "" 0.0 ""]
+    }
+    $pin disconnect
+    $pin connect $best
+
+    set removed ""
+    set loads 0
+    foreach iterm [$own getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {!$loads && $feeder ne ""} {
+        set removed [$feeder getName]
+        $feeder setDoNotTouch 0
+        $own setDoNotTouch 0
+        odb::dbInst_destroy $feeder
+        odb::dbNet_destroy $own
+    }
+    return [list $best $change $removed]
 }

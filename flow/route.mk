@@ -28,3 +28,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT  = 5
 # Filler cells close the rows after detailed route, and metal fill follows
 # the platform's rules.
 export USE_FILL                      = 1
+
+# Port registers earlier than the core_clk mean by more than this (ns) move
+# to a later tree net in the clock balance after detailed route, as far as
+# their slack allows (flow/clock_balance.tcl).
+export ROUTED_CLOCK_EARLY = 0.12
