@@ -178,8 +178,8 @@ foreach table $tables {
 # Common mode, window and binning share one region: the opening between the
 # two middle tables, from the capture strip over bank row B up to the tables'
 # tops, and the centre gap between the two middle bank columns, from the foot
-# of the lowest of CENTRE_GAP_ROWS bank rows up to the band. Their registers keep their unit's name, and a
-# gate joins when all its loads end in them.
+# of the lowest of CENTRE_GAP_ROWS bank rows up to the band. Their registers
+# keep their unit's name, and a gate joins when all its loads end in them.
 if {$::env(CENTRE_REGION)} {
     set ::centre_owner [dict create]
     foreach inst [$block getInsts] {
@@ -248,6 +248,18 @@ if {$::env(CENTRE_REGION)} {
         }
         set foot [expr {min($foot, [$box yMin])}]
     }
+
+    # With CENTRE_GAP_CHANNEL, the gap also takes the channel below its foot,
+    # down to the halo of the next bank row.
+    if {$::env(CENTRE_GAP_CHANNEL)} {
+        set below [$core yMin]
+        foreach top $bank_tops {
+            if {$top < $foot} {
+                set below [expr {max($below, $top)}]
+            }
+        }
+        set foot [expr {$below + $halo}]
+    }
     set boxes [list \
         [list [expr {[$left xMax] + $halo}] $band_lo [expr {[$right xMin] - $halo}] [expr {[$left yMax] - $halo}]] \
         [list [expr {$gap_lo + $halo}] $foot [expr {$gap_hi - $halo}] $band_lo]]
@@ -274,4 +286,23 @@ if {$::env(CENTRE_REGION)} {
     }
     utl::info FLW 984 [format "Centre region: %.3f mm2 in %d boxes, %d cells, %.0f um2." \
         [expr {$span / $dbu / $dbu / 1e6}] [llength $boxes] $count [expr {$area / double($dbu) / $dbu}]]
+
+    # A partial blockage at each inner corner where the gap meets the
+    # opening keeps the cell density there to CENTRE_CORNER_DENSITY percent
+    # over CENTRE_CORNER_SIZE (width and height in um), since the wiring of
+    # the gap and of the band turns at those corners.
+    if {$::env(CENTRE_CORNER_DENSITY) < 100} {
+        lassign $::env(CENTRE_CORNER_SIZE) width height
+        set width  [expr {round($width * $dbu)}]
+        set height [expr {round($height * $dbu)}]
+        lassign [lindex $boxes 1] gap_x_lo gap_y_lo gap_x_hi gap_y_hi
+        foreach {x_lo x_hi} [list [expr {$gap_x_lo - $width / 2}] [expr {$gap_x_lo + $width / 2}] \
+                                 [expr {$gap_x_hi - $width / 2}] [expr {$gap_x_hi + $width / 2}]] {
+            set screen [odb::dbBlockage_create $block $x_lo [expr {$gap_y_hi - $height / 2}] \
+                $x_hi [expr {$gap_y_hi + $height / 2}]]
+            $screen setSoft
+            $screen setMaxDensity $::env(CENTRE_CORNER_DENSITY)
+        }
+        utl::info FLW 986 "Centre corners held to $::env(CENTRE_CORNER_DENSITY)% over $::env(CENTRE_CORNER_SIZE) um."
+    }
 }

@@ -45,9 +45,16 @@ export MACRO_TABLE_ALIGN   = left left right right
 export CORRECTION_REGION_SPREAD = 1
 export CENTRE_REGION            = 1
 export CENTRE_GAP_ROWS          = 1
-export CENTRE_GAP_CHANNEL       = 0
-export CENTRE_CORNER_DENSITY    = 100
-export CENTRE_CORNER_SIZE       = 0 0
+export CENTRE_GAP_CHANNEL       = 1
+export CENTRE_CORNER_DENSITY    = 35
+export CENTRE_CORNER_SIZE       = 240 400
+
+# The gap also takes the channel below bank row B. Where the gap meets the
+# opening, the wiring of the register file and the window turns out of the
+# gap into the band, and global route after the tree overflowed there by
+# 1,128 tracks at 115.2 MHz. Partial blockages hold the cells at both inner
+# corners to 35% over 240 x 400 um, which brought it to 771 tracks
+# (runs/r25_fast_grade.rst).
 
 # Registers of the centre region, as regular expressions of their names. The
 # register file joins common mode, window and binning, because its
@@ -95,6 +102,10 @@ export CTS_ARGS += -apply_ndr full
 export POST_DETAIL_ROUTE_TCL  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)/clock_balance.tcl
 export ROUTED_CLOCK_TOLERANCE  = 0.08
 export ROUTED_CLOCK_ROUNDS     = 3
+
+# A pin moves only to a tree net with fewer loads than this, so that no
+# leaf net takes a slew above the clock report's 0.150 ns.
+export ROUTED_CLOCK_LOADS      = 20
 
 # ---- Repair -----------------------------------------------------------------
 # The timing repair after placement reads the banned cells as well
