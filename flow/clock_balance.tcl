@@ -88,7 +88,10 @@ proc ::mean_arrival {pins} {
 # and keeps the cell whose added delay on placement estimates comes closest
 # to the offset, or none. A cell that overshoots by more than the tolerance
 # is not kept, because the launch side of a short path then loses hold. The
-# pins are the registers that it moves.
+# pins are the registers that it moves. Callers aim half the tolerance short
+# of the offset, since the extracted delay of a new buffer came up to
+# 0.12 ns above its estimate, and since each delayed branch raises the mean
+# that the port registers are judged against.
 proc ::delay_loads {net loads pins offset} {
     set x 0
     set y 0
@@ -199,7 +202,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         lassign $plan net moved pins offset
         set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
         set label [format "%4d registers on %s early by %.3f ns" [llength $pins] [$net getName] $offset]
-        lassign [::delay_loads $net $loads $pins $offset] cell gain
+        lassign [::delay_loads $net $loads $pins [expr {$offset - $tolerance / 2.0}]] cell gain
         if {$cell eq ""} {
             utl::warn FLW 961 "$label, kept: no buffer is closer"
             continue
@@ -326,7 +329,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
             if {$round > 1} {
                 continue
             }
-            lassign [::delay_loads [$clock_pin getNet] [list $clock_pin] [list $clock_pin] $offset] cell gain
+            lassign [::delay_loads [$clock_pin getNet] [list $clock_pin] [list $clock_pin] [expr {$offset - $tolerance / 2.0}]] cell gain
             if {$cell eq ""} {
                 utl::warn FLW 961 "$label, kept: no buffer is closer"
                 continue
