@@ -208,7 +208,7 @@ $(PLACE_ODB): $(STAMPS)/place.sum
 	$(FLOW) do-place do-3_6_place_repair_timing
 
 $(STAMPS)/place_report.sum: always | $(PLACE_ODB)
-	$(call stamp,$(PLACE_ODB) $(SDC_FILES) flow/placed_report.tcl flow/slack_by_unit.py $(LAYOUT_KIT_FILES) $(LAYOUT_FILES))
+	$(call stamp,$(PLACE_ODB) $(SDC_FILES) flow/placed_report.tcl flow/slack_by_unit.py $(LAYOUT_KIT_FILES) $(LAYOUT_FILES) flow/drop_screens.tcl)
 
 $(PLACE_DEF): $(STAMPS)/place_report.sum
 	@mkdir -p $(dir $@)
@@ -220,7 +220,7 @@ place: $(PLACE_DEF)
 
 # ---- Global route -----------------------------------------------------------
 $(STAMPS)/groute.sum: always | $(PLACE_ODB)
-	$(call stamp,$(PLACE_ODB) $(SDC_FILES) flow/global_route.tcl flow/slack_by_unit.py $(LAYOUT_KIT_FILES) $(LAYOUT_FILES))
+	$(call stamp,$(PLACE_ODB) $(SDC_FILES) flow/global_route.tcl flow/slack_by_unit.py $(LAYOUT_KIT_FILES) $(LAYOUT_FILES) flow/drop_screens.tcl)
 
 $(GROUTE_DEF): $(STAMPS)/groute.sum
 	@mkdir -p $(dir $@)
@@ -245,7 +245,7 @@ $(CTS_ODB): $(STAMPS)/cts.sum
 	$(FLOW) do-cts
 
 $(STAMPS)/cts_report.sum: always | $(CTS_ODB)
-	$(call stamp,$(CTS_ODB) $(SDC_FILES) flow/stage_report.tcl $(LAYOUT_KIT_FILES) $(LAYOUT_FILES))
+	$(call stamp,$(CTS_ODB) $(SDC_FILES) flow/stage_report.tcl flow/drop_screens.tcl $(LAYOUT_KIT_FILES) $(LAYOUT_FILES))
 
 $(CTS_DEF): $(STAMPS)/cts_report.sum
 	@mkdir -p $(dir $@)
@@ -273,7 +273,7 @@ $(GRT_ODB): $(STAMPS)/grt.sum
 	$(FLOW) do-5_1_grt
 
 $(STAMPS)/grt_report.sum: always | $(GRT_ODB)
-	$(call stamp,$(GRT_ODB) $(SDC_FILES) flow/stage_report.tcl $(LAYOUT_KIT_FILES) $(LAYOUT_FILES))
+	$(call stamp,$(GRT_ODB) $(SDC_FILES) flow/stage_report.tcl flow/drop_screens.tcl $(LAYOUT_KIT_FILES) $(LAYOUT_FILES))
 
 $(GRT_DEF): $(STAMPS)/grt_report.sum
 	@mkdir -p $(dir $@)
@@ -288,7 +288,7 @@ $(ROUTE_ODB): $(STAMPS)/route.sum
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(STAMPS)/route_report.sum: always | $(ROUTE_ODB)
-	$(call stamp,$(ROUTE_ODB) $(SDC_FILES) flow/stage_report.tcl $(LAYOUT_KIT_FILES) $(LAYOUT_FILES))
+	$(call stamp,$(ROUTE_ODB) $(SDC_FILES) flow/stage_report.tcl flow/drop_screens.tcl $(LAYOUT_KIT_FILES) $(LAYOUT_FILES))
 
 $(ROUTE_DEF): $(STAMPS)/route_report.sum
 	@mkdir -p $(dir $@)
@@ -318,7 +318,7 @@ $(FILL_ODB): $(STAMPS)/fill.sum
 	$(FLOW) do-6_1_fill do-6_1_fill.sdc
 
 $(STAMPS)/final.sum: always | $(FILL_ODB)
-	$(call stamp,$(FILL_ODB) $(SDC_FILES) flow/final.tcl flow/stage_report.tcl $(LAYOUT_KIT_FILES) $(LAYOUT_FILES))
+	$(call stamp,$(FILL_ODB) $(SDC_FILES) flow/final.tcl flow/stage_report.tcl $(LAYOUT_KIT_FILES) $(LAYOUT_FILES) flow/drop_screens.tcl)
 
 $(FINAL_DEF): $(STAMPS)/final.sum
 	@mkdir -p $(FINAL)

@@ -8,4 +8,5 @@ read_db $::env(LAYOUT_ODB)
 # the grid, so their supply pins are joined here.
 global_connect
 
+source [file join [file dirname [info script]] drop_screens.tcl]
 write_db $::env(LAYOUT_OUT)

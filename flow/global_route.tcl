@@ -32,5 +32,6 @@ report_worst_slack -min -digits 3                         >> $report_dir/groute_
 report_checks -path_delay max -group_path_count 5000 -format end > $report_dir/groute_endpoints.rpt
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 3 > $report_dir/groute_paths.rpt
 
+source [file join [file dirname [info script]] drop_screens.tcl]
 write_db  $::env(LAYOUT_OUT)
 write_def $::env(LAYOUT_DEF)

@@ -9,6 +9,7 @@ foreach lib $::env(SRAM_VIEW_LIBS) {
     read_liberty $lib
 }
 read_db $::env(LAYOUT_ODB)
+source [file join [file dirname [info script]] drop_screens.tcl]
 write_def $::env(LAYOUT_DEF)
 
 # ---- Timing -----------------------------------------------------------------

@@ -13,6 +13,7 @@ foreach lib $::env(SRAM_VIEW_LIBS) {
     read_liberty -corner fast $lib
 }
 read_db $::env(LAYOUT_ODB)
+source [file join [file dirname [info script]] drop_screens.tcl]
 write_def $::env(LAYOUT_DEF)
 
 # ---- Constraints ------------------------------------------------------------
