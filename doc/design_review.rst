@@ -311,3 +311,79 @@ The findings are listed below, the most serious first.
        70% for the compact one.
      - floorplan check of both layouts in CI (tests/check_floorplan.py),
        seen failing on doctored DEFs of each layout
+
+4 Speed grade
+=============
+
+The 115.2 MHz grade of the compact derivative (specification, section 14)
+was reviewed from the requirements and the plan of the grade, against the
+budgets at 8.680556 ns and at the changes between modes. Each finding below
+has a failing case, and the specification carries its fix. The last column
+names the check or run that covers it, and runs/r25_fast_grade.rst holds
+the results of the layout runs.
+
+The findings are listed below, the most serious first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-19
+     - The power check runs the workload at design.json's first clock,
+       9.765625 ns, and needs the workload within 1% of the SDC's period.
+       At 8.680556 ns the limit is 8.767 ns, so the power check of the fast
+       grade fails, and 8.680556 ns in design.json would fail the other
+       three configurations.
+     - high
+     - design.json keeps 9.765625 ns. signoff/evp_fast.toml names the
+       workload run with +period_ns=8.680556 in power.workload, so the
+       grade's power and IR drop come from a workload at its own period.
+     - power and ir checks of evp_fast, with workload_ns and the power
+       figures in runs/signoff.csv
+   * - DR-20
+     - Synthesis and every flow stage read one flow SDC with 9.765625 ns,
+       shared by both layouts. The clock report reads the functional SDC
+       for its 2% bound, and the views write one SDC a layout. Editing the
+       shared file rebuilds the released layout at 115.2 MHz, and leaving
+       it gives the fast grade a bound of 0.195 ns where 0.174 ns applies.
+     - high
+     - The SDCs read EVP_CORE_PERIOD. Each layout sets the period of the
+       grade that its flow closes, and GRADE picks the period of sign-off,
+       the clock report, the route check and the views, each into a folder
+       of its own.
+     - a rebuild of the released layout equal to r24, the clock reports
+       and view sets of both grades in make signoff
+   * - DR-21
+     - sign-off allows a relative 1e-5 on the periods, so 8.681 ns fails
+       the fast grade and 9.766 ns the 102.4 MHz one. A crossing bound
+       taken from each mode's period gives 40 ns in shift mode, which the
+       check of the longest set_max_delay fails.
+     - medium
+     - The exact periods are used. The crossing bound is a setting of its
+       own (EVP_CROSSING_BOUND), equal to the functional period and set
+       in both modes of each configuration.
+     - sdc check of evp_compact and evp_fast in both modes
+   * - DR-22
+     - 2% of 8.680556 ns is 0.174 ns, and the pixel registers of release
+       1.1 stand 0.190 ns off the core_clk mean at ss_100C_1v60. Useful
+       skew and drive in the centre move the same arrivals.
+     - medium
+     - The clock balance after detailed route reads its own extraction in
+       rounds, moves late port registers to earlier tree nets, and keeps
+       no step that overshoots the tolerance or breaks the slew limit.
+       Port registers and SRAM capture registers get no useful skew.
+     - the clock report of each grade in make signoff
+   * - DR-23
+     - Release 1.1's compact layout misses 8.680556 ns by 0.160 ns, and
+       re-closing it under the same configuration means that its hand-off
+       can no longer be rebuilt at the head of the repository.
+     - medium
+     - Release 1.2's compact layout is a new revision for both grades.
+       Release 1.1's layout and views stay rebuildable from the commit that
+       the README names, and no 1.1 part is sold at 115.2 MHz.
+     - the README's table of releases

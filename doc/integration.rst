@@ -21,13 +21,14 @@ shift for scan. Ports and protocols are given in the interface description
 
 The frozen layout is that of run r18 (runs/r16_closure.rst). A late ECO
 for the kit update follows it (doc/eco.rst), and a compact derivative on a
-smaller die stands beside both (section 11). All three were rebuilt from an
-empty build folder and signed off by ``make signoff`` in run r24, and the
-ECO again in r24b (runs/r24_release_1_1.rst, commits a94ba19 and c9c73ce),
-the ECO and the compact layout at the scaled extraction rules. The chip
-integration team receives the same set of views for each layout. The
-figures of this note come from r24 and r24b and from the views that they
-built; the frozen figures equal those of r21.
+smaller die stands beside both (section 11), sold at 102.4 MHz and at
+115.2 MHz. All three layouts were rebuilt from an empty build folder and
+signed off by ``make signoff`` in run r26 (runs/r26_release_1_2.rst,
+commit 6131e33), the compact layout at both grades, and the ECO and the
+compact layout at the scaled extraction rules. The chip integration team
+receives the same set of views for each layout and grade. The figures of
+this note come from r26 and from the views that it built; the frozen
+figures equal those of r21 and r24.
 
 2 Views
 =======
@@ -35,11 +36,13 @@ built; the frozen figures equal those of r21.
 2.1 Contents
 ------------
 
-``make views`` writes the sets of the three layouts, ``make views-frozen``,
-``make views-eco`` and ``make views-compact`` one each, into
-``build/handoff/frozen``, ``build/handoff/eco`` and
-``build/handoff/compact`` (section 11). Each set holds the files below, with a ``SHA256SUMS`` of them.
-None of them is committed.
+``make views`` writes four sets: those of the frozen and ECO layouts, and
+one for each grade of the compact layout (section 11). ``make
+views-frozen``, ``make views-eco``, ``make views-compact`` and ``make
+views-fast`` write one each, into ``build/handoff/frozen``,
+``build/handoff/eco``, ``build/handoff/compact`` (102.4 MHz) and
+``build/handoff/fast`` (115.2 MHz). Each set holds the files below, with a
+``SHA256SUMS`` of them. None of them is committed.
 
 ==========================  ==================================================
 File                        Content
@@ -268,8 +271,8 @@ tt_025C_1v80    1.734           1.871           0.298           0.302
 ff_n40C_1v95    1.163           1.244           0.207           0.207
 ==============  ==============  ==============  ==============  ==============
 
-Sign-off of r24 gave a core_clk latency of 3.223 ns and a skew of 0.361 ns
-at ss_100C_1v60 for the frozen layout, and r24b a skew of 0.453 ns for the
+Sign-off of r26 gave a core_clk latency of 3.223 ns and a skew of 0.361 ns
+at ss_100C_1v60 for the frozen layout, and a skew of 0.453 ns for the
 ECO. The chip clock tree must allow for these delays, because every port
 budget of section 6 counts from the mean clock arrival at the block's
 registers, not from the clock port, and the ECO moves the late insertion
@@ -298,7 +301,7 @@ scan_in[15], scan_out[15]                 pclk      25% of the    0.0
                                                     period
 ========================================  ========  ============  ============
 
-The timing models of r24 and r24b gave the figures below at the port's clock pin,
+The timing models of r26 gave the figures below at the port's clock pin,
 with a sharp edge and the smallest load of their tables (14 fF), as
 ``make port-timing`` reads them (flow/port_timing.py). A negative setup
 time means that the data may arrive after the clock edge at the port.
@@ -405,7 +408,7 @@ met5 (doc/kit_update.rst). Its views are extracted with the ECO's scaled
 copies of the kit's rules, and it is signed off by its own configuration,
 signoff/evp_eco.toml, which adds a [frozen] table to the same limits. The
 changes and figures of the ECO are listed below against those of the
-frozen layout, from runs r24b and r24.
+frozen layout, from run r26 (equal to r24 and r24b).
 
 ==================================  ===================  =====================
 Item                                Frozen               ECO
@@ -429,15 +432,21 @@ interface.
 11 Compact layout
 =================
 
-The compact derivative (specification section 13) is the same block on a
-3,250 x 1,625 um die, laid out from synthesis with the late kit update in
-force and extracted with the kit's scaled rules at every corner. It has the
-ports, modes, constraints and port budgets of sections 5 to 8, and its
-views are the third set of section 2 (``build/handoff/compact``), checked
-by the same rules. It is signed off by its own configuration,
-signoff/evp_compact.toml, whose [frozen] table holds its ports and the pin
-order of each edge to those of the frozen layout. The figures below come
-from run r24 (runs/r24_release_1_1.rst) and its views.
+The compact derivative (specification sections 13 and 14) is the same
+block on a 3,250 x 1,625 um die, laid out from synthesis with the late kit
+update in force, closed with the flow timed at 115.2 MHz and extracted
+with the kit's scaled rules at every corner. It is sold at two grades,
+102.4 MHz and 115.2 MHz, signed off by signoff/evp_compact.toml and
+signoff/evp_fast.toml on the same files. It has the ports, modes,
+constraints and port budgets of sections 5 to 8, and each grade has its own
+view set (``build/handoff/compact`` and ``build/handoff/fast``), checked by
+the same rules. The two sets differ only in the core_clk period of their
+SDC and Liberty files. The [frozen] table of both configurations holds the
+ports and the pin order of each edge to those of the frozen layout. The
+figures below come from run r26 (runs/r26_release_1_2.rst) and its views.
+Sign-off of r26 fails at both grades on one long net and four DRC
+markers, so this layout is not released yet; release 1.1's compact set
+stays rebuildable from commit c9c73ce.
 
 The outline, pins and supply of the compact layout are listed below.
 
@@ -453,32 +462,34 @@ Pin order                   that of the frozen layout along each edge, at
                             positions scaled to the narrower die
 met5 straps                 58 of vccd1 and 59 of vssd1, 3.2 um wide at a
                             pitch of 27.2 um, across the full core width
-Static IR drop              0.21% (3.75 mV) on vccd1, 0.22% (4.04 mV) on
-                            vssd1, fed at both ends of every strap
+Static IR drop, worst rail  0.23% at 102.4 MHz, 0.25% at 115.2 MHz, fed at
+                            both ends of every strap
 LEF abstract                0.16 MB, obstructions as in section 3
 ==========================  ==================================================
 
 The chip grid must join every met5 strap at both of its ends, as for the
-frozen layout (section 4). The timing models of the compact set give the
-figures below, read by ``make port-timing`` as in section 6.
+frozen layout (section 4). The timing models of both grades give the same
+figures below, read by ``make port-timing`` as in section 6, since a
+model's setup, hold and clock-to-output arcs do not depend on the period.
 
 ========================  =================  =================  ======================
 Ports                     Setup, ss (ns)     Hold, ff (ns)      Clock to output (ns)
 ========================  =================  =================  ======================
-Pixel inputs              -2.505 to -1.471   0.855 to 1.180
-ro_ready                  -1.064             1.056
-APB inputs                0.499 to 5.933     -0.151 to 0.065
-ro_valid, ro_last,                                              1.796 (ff) to 5.748 (ss)
+Pixel inputs              -2.245 to -1.337   0.877 to 1.064
+ro_ready                  -1.123             0.978
+APB inputs                0.293 to 5.240     -0.100 to 0.096
+ro_valid, ro_last,                                              1.571 (ff) to 5.144 (ss)
 ro_data
-APB outputs, irq                                                0.646 (ff) to 2.435 (ss)
+APB outputs, irq                                                0.571 (ff) to 2.382 (ss)
 ========================  =================  =================  ======================
 
-The late insertion delay of core_clk is 4.321 ns at ss_100C_1v60, 2.305 ns
-at tt_025C_1v80 and 1.516 ns at ff_n40C_1v95, and that of pclk 0.735,
-0.409 and 0.278 ns. That is about 1.1 ns more core_clk latency at ss than
-the frozen layout, because the compact tree is deeper and every clock net
-keeps double spacing. Sign-off of r24 gave a core_clk skew of 0.416 ns and
-a port skew of 0.191 ns at ss_100C_1v60.
+The late insertion delay of core_clk is 3.812 ns at ss_100C_1v60, 2.040 ns
+at tt_025C_1v80 and 1.351 ns at ff_n40C_1v95, and that of pclk 0.691,
+0.385 and 0.262 ns, at both grades. Sign-off of r26 gave a core_clk skew of
+0.401 ns and a port skew of 0.219 ns at ss_100C_1v60. At 115.2 MHz the
+port budgets of section 6 keep their values in ns, so the block's share of
+each core_clk port path is 1.085 ns shorter than at 102.4 MHz
+(specification section 14.2).
 
 12 Open items
 =============
@@ -496,3 +507,5 @@ The following items stay open for the integration:
 * The ECO moves the core_clk insertion delay and the port timing of the
   models (sections 5 and 6): a chip that was balanced against the frozen
   views must be balanced again against the ECO views.
+* The compact layout of release 1.2 fails sign-off at both grades (section
+  11), and its views are not for hand-off until it passes.

@@ -1503,3 +1503,125 @@ layout.
    * - Current density, worst via
      - 66.0% of the limit
      - about 66%, at most about 72%
+
+14 Speed grade
+==============
+
+14.1 Grades
+-----------
+
+The compact layout is sold at two grades of core_clk, 102.4 MHz
+(9.765625 ns) and 115.2 MHz (8.680556 ns). At eight lanes the faster grade
+carries 921.6 Mpixel/s, or 900 kframes/s. Both grades are the same silicon:
+one compact layout, closed with the flow timed at 8.680556 ns, is signed off
+by signoff/evp_compact.toml at the slower period and by signoff/evp_fast.toml
+at the faster one. The RTL, ports, pin order, modes, corners and testbench
+are those of release 1.1. The compact layout of release 1.1 misses the
+faster period by 0.160 ns (runs/r25_fast_grade.rst) and is replaced by this
+one for both grades.
+
+The core_clk period is a setting of each layout and grade. The SDCs read it
+from EVP_CORE_PERIOD, and the crossing bound from EVP_CROSSING_BOUND, which
+equals the functional period in both modes because scan shift runs core_clk
+at 40 ns while the bound stays that of the functional clock. Synthesis and
+every flow stage of the compact layout take 8.680556 ns. Sign-off, the
+clock report, the route check and the views take the period of the grade
+that they judge (GRADE=compact or GRADE=fast). The exact periods are used,
+since sign-off allows a relative error of 1e-5.
+
+What changes between the grades is listed below.
+
+==========================================  =================  =================
+Item                                        102.4 MHz          115.2 MHz
+==========================================  =================  =================
+core_clk period, func                       9.765625 ns        8.680556 ns
+Crossing bound, func and shift              9.765625 ns        8.680556 ns
+Clock report bound (2% of the period)       0.195 ns           0.174 ns
+Tree builder's skew bound (4%)              0.347 ns, from the flow's period
+Power workload                              bench at 9.765625  bench at 8.680556
+                                            ns                 ns (power.workload)
+Scan shift, pclk, uncertainty, OCV          unchanged          unchanged
+Port budgets outside the block              unchanged in ns    unchanged in ns
+==========================================  =================  =================
+
+14.2 Budgets
+------------
+
+The budgets of section 9.3 at 8.680556 ns are listed below. The port
+budgets outside the block keep their values in ns, so the block's share
+shrinks by the whole 1.085 ns.
+
+==============================================  ===============================
+Path                                            Budget at 8.680556 ns
+==============================================  ===============================
+pix_* to input registers                        8.68 - 3.9 - 0.3 = 4.48 ns
+SRAM read data to capture registers             4.34 - 0.58 - 0.38 - 0.3 =
+                                                about 3.08 ns, 2.93 ns after
+                                                the macro derate
+ro_ready to registers, registers to ro_*        8.68 - 4.9 - 0.3 = 3.48 ns
+APB crossing into the register file             8.68 ns bound
+Register to register                            about 6.5 ns of logic and wire
+==============================================  ===============================
+
+14.3 Paths
+----------
+
+Timed at 8.680556 ns, release 1.1's compact layout missed on four classes
+of paths: the bin comparators (-0.160 ns), the correction lanes into the
+common-mode group sum (-0.132 ns), the thresholds of the register file into
+the window (-0.070 ns) and one table read path (-0.023 ns). The APB
+crossing kept +0.111 ns and no port path missed. All four classes closed
+once synthesis and the flow's repairs worked against the faster period,
+without a change of the RTL or of the constraints and without useful skew.
+
+The centre region is replanned against its congestion. Where the centre gap
+meets the band, the wiring of the register file and the window turns out
+of the gap, and global route after the tree overflowed there by 1,128
+tracks. The gap now takes the channel below bank row B as well, and partial
+blockages hold the cells at both inner corners to 35% over 240 x 400 um,
+which brings the overflow to 771 tracks, cleared by detailed routing. The
+centre region has no more area to give (runs/r25_fast_grade.rst).
+
+14.4 Clocks
+-----------
+
+The project's clock report holds the port registers and the macro clock
+pins within 2% of the period of each grade, 0.195 and 0.174 ns. The balance
+after detailed route runs in rounds on its own extraction. It moves late
+port registers and late macro clock pins to earlier tree nets chosen by the
+extracted arrival of their registers, and early port registers later only
+as far as the hold slack at their inputs allows. Port registers and SRAM
+capture registers get no useful skew.
+
+14.5 Power
+----------
+
+Power rises with the clock. The plan expected the cells to rise from about
+99 to about 111 mW, about 143 mW in all with the macros' view figure, the IR
+drop from 0.22% to about 0.24%, and the worst current density of the grid
+from 72% to at most about 81% of its limit. The figures of the sign-off run
+are in section 14.6.
+
+14.6 Results
+------------
+
+Run r26 (runs/r26_release_1_2.rst, commit 6131e33) gave the figures below
+for the compact layout at both grades. Sign-off fails at both grades on
+one long net (slew 1.09 ns against 0.75 ns) and four mcon markers of the
+DRC deck (ct.1_b), so the grade is not yet signed off. Every other check
+passes, and every project check passes at both grades.
+
+==========================================  =================  =================
+Figure                                      102.4 MHz          115.2 MHz
+==========================================  =================  =================
+Setup slack at ss, func / shift             +1.578 / +1.619    +0.493 / +0.534
+                                            ns                 ns
+Hold slack at ff                            +0.125 ns          +0.125 ns
+Pixel registers off the core_clk mean, ss   0.171 ns           0.171 ns
+Clock report bound                          0.195 ns           0.174 ns
+Power at the workload                       133.5 mW           144.5 mW
+Static IR drop, worst rail                  0.23%              0.25%
+Current density of the grid, worst via      73.7%              79.9%
+Hold-buffer share                           0.82%              0.82%
+Pixel rate                                  819.2 Mpixel/s     921.6 Mpixel/s
+==========================================  =================  =================

@@ -23,6 +23,7 @@ layout of r12 without the supply grid. Both are made by
 The layout of r12 is that of commit f0240e7, whose whole sign-off run gave
 SIGNOFF PASS.
 
-``evp_compact_routed.png`` is the routed compact layout of r23l (the same
-layout as r24), and ``evp_compact_grt_congestion.png`` the overflow of its
-global route after the tree, made by ``make LAYOUT=compact route-pictures``.
+``evp_compact_routed.png`` is the routed compact layout of release 1.2
+(r26, commit 6131e33), and ``evp_compact_grt_congestion.png`` the overflow
+of its global route after the tree, made by
+``make LAYOUT=compact route-pictures``.

@@ -76,3 +76,11 @@ r24_make_signoff_frozen,2026-12-24,a94ba19,signoff,1.003,0.000,0.114,,0,3477643,
 r24_make_signoff_eco,2026-12-24,a94ba19,signoff,0.745,0.000,0.101,,0,3479410,57.4
 r24_make_signoff_compact,2026-12-24,a94ba19,signoff,0.925,0.000,0.086,996,0,3489420,68.0
 r24b_eco_late_macro_pins,2026-12-24,c9c73ce,signoff,0.733,0.000,0.101,,0,3479396,57.4
+r25_release_1_1_at_115mhz,2026-12-24,f11e21b,signoff,-0.160,-0.624,0.086,,,,68.0
+r25a_flow_at_115mhz,2026-12-24,c110d70,groute,0.566,0.000,0.150,1128,,,
+r25_cv_g_corner_screens,2026-12-24,04bd956,groute,0.514,0.000,0.118,771,,,
+r25p_balance_rounds,2026-12-24,04bd956,final,0.433,0.000,0.124,771,0,,
+r26_make_signoff_frozen,2026-12-24,6131e33,signoff,1.003,0.000,0.114,,0,3477643,57.4
+r26_make_signoff_eco,2026-12-24,6131e33,signoff,0.733,0.000,0.101,,0,3479396,57.4
+r26_make_signoff_compact,2026-12-24,6131e33,signoff,1.578,0.000,0.125,771,4,,68.3
+r26_make_signoff_fast,2026-12-24,6131e33,signoff,0.493,0.000,0.125,771,4,,68.3
