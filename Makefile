@@ -202,7 +202,7 @@ floorplan: $(FLOORPLAN_ODB)
 # ---- Placement --------------------------------------------------------------
 $(STAMPS)/place.sum: always | $(FLOORPLAN_ODB)
 	$(call stamp,$(FLOORPLAN_ODB) $(FLOW_CONFIG) flow/place.mk $(LAYOUT_FILES) flow/regions.tcl flow/scan_stitch.tcl \
-	    flow/capture_place.tcl flow/tie_padding.tcl flow/repair_setup.tcl)
+	    flow/capture_place.tcl flow/drop_screens.tcl flow/tie_padding.tcl flow/repair_setup.tcl)
 
 $(PLACE_ODB): $(STAMPS)/place.sum
 	$(FLOW) do-place do-3_6_place_repair_timing

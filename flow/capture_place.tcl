@@ -46,3 +46,10 @@ foreach macro [$block getInsts] {
     }
 }
 utl::info FLW 940 "Moved $moved read data loads next to their macro pins."
+
+# The partial blockages at the centre's inner corners (flow/regions.tcl)
+# shape global placement alone. Kept in the database, they made the
+# legalizations after the tree and after global route move cells by up to
+# 167 um, and one full adder then drove 267 um at a slew of 1.09 ns, so
+# they go once global placement is done.
+source [file join [file dirname [info script]] drop_screens.tcl]
