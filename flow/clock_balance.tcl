@@ -84,6 +84,11 @@ proc ::mean_arrival {pins} {
     ::mean [lmap pin $pins {::late_arrival $pin}]
 }
 
+# The mean early arrival, which the fast corner gives when both are loaded
+proc ::mean_early_arrival {pins} {
+    ::mean [lmap pin $pins {get_property [get_pins [::pin_name $pin]] arrival_min_rise}]
+}
+
 # Inserts a clock buffer in front of the loads of a net, at their centre,
 # and keeps the cell whose added delay on placement estimates comes closest
 # to the offset, or none. A cell that overshoots by more than the tolerance
@@ -131,6 +136,92 @@ proc ::delay_loads {net loads pins offset} {
     }
     $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$best]
     set_dont_touch [get_cells [$buffer getName]]
+    return [list $best $gain]
+}
+
+# Sizes again, or takes out, a clock buffer that the global-route hook put in
+# front of port registers (flow/port_clock.tcl), whose registers the
+# extraction puts off the clock mean by offset (ns, positive when late). Each
+# other cell of the list, and the buffer's removal with its loads on its
+# input net, is judged by the change of the registers' mean arrival on
+# placement estimates, as ::delay_loads judges a new buffer. The rooms are
+# a list of three (ns): for a later clock the hold room at the inputs and
+# the setup room at the outputs, for an earlier one the hold room at the
+# outputs. Hold rooms are held against the change of the early arrival,
+# which the fast corner gives, and the setup room against that of the late
+# arrival. A choice beyond its room is not taken, nor a removal that leaves
+# the input net with max_loads loads or more. Returns the cell, "removed" or
+# "", and the change of the late arrival.
+proc ::refit_port_buffer {buffer pins offset rooms max_loads} {
+    lassign $rooms later_hold later_setup earlier_hold
+    set out      [::output_net $buffer]
+    set in       [[$buffer findITerm A] getNet]
+    set loads    [lmap iterm [$out getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set original [[$buffer getMaster] getName]
+    set in_loads [llength [lmap iterm [$in getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    $buffer setDoNotTouch 0
+    estimate_parasitics -placement
+    set before   [::mean_arrival $pins]
+    set early    [::mean_early_arrival $pins]
+    set best     ""
+    set best_gap [expr {abs($offset)}]
+    set gain     0.0
+    set options  {}
+    foreach cell $::cells {
+        if {"sky130_fd_sc_hd__$cell" ne $original} {
+            lappend options $cell
+        }
+    }
+    if {$in_loads - 1 + [llength $loads] < $max_loads} {
+        lappend options removed
+    }
+    foreach option $options {
+        if {$option eq "removed"} {
+            foreach load $loads {
+                $load disconnect
+                $load connect $in
+            }
+        } else {
+            $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$option]
+        }
+        estimate_parasitics -placement
+        set change [expr {[::mean_arrival $pins] - $before}]
+        set early_change [expr {[::mean_early_arrival $pins] - $early}]
+        if {$option eq "removed"} {
+            foreach load $loads {
+                $load disconnect
+                $load connect $out
+            }
+        } else {
+            $buffer swapMaster [[ord::get_db] findMaster $original]
+        }
+        if {($early_change > $later_hold || $change > $later_setup || -$early_change > $earlier_hold)} {
+            utl::info FLW 965 [format "%s as %s: %+.3f ns late, %+.3f ns early, beyond its room" \
+                [$buffer getName] $option $change $early_change]
+            continue
+        }
+        if {abs($offset + $change) < $best_gap} {
+            set best     $option
+            set best_gap [expr {abs($offset + $change)}]
+            set gain     $change
+        }
+    }
+    if {$best eq ""} {
+        $buffer setDoNotTouch 1
+        return [list "" 0.0]
+    }
+    if {$best eq "removed"} {
+        foreach load $loads {
+            $load disconnect
+            $load connect $in
+        }
+        $out setDoNotTouch 0
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $out
+    } else {
+        $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$best]
+        $buffer setDoNotTouch 1
+    }
     return [list $best $gain]
 }
 
@@ -234,17 +325,80 @@ for {set round 1} {$round <= $rounds} {incr round} {
             }
         }
     }
+    # ---- Port clock buffers -------------------------------------------------
+    # The global-route hook buffered early port registers on estimates of
+    # the global routes. On the extraction, the six registers behind one such
+    # buffer came 0.285 ns after the core_clk mean at ss_100C_1v60, with no
+    # earlier tree net within reach, so a buffer whose registers lie off the
+    # mean by more than the tolerance is sized again or taken out here. A
+    # later clock takes hold from the port input, an earlier one from the
+    # paths behind the registers.
+    set refit_pins {}
+    set moved_pins {}
+    set groups [dict create]
+    foreach inst [lsort -unique $port_registers] {
+        set pin [$inst findITerm CLK]
+        if {![dict exists $arrival $pin]} {
+            continue
+        }
+        foreach iterm [[$pin getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match port_clock* [[$iterm getInst] getName]]} {
+                dict lappend groups [[$iterm getInst] getName] $pin
+            }
+        }
+    }
+    dict for {name pins} $groups {
+        set buffer [$block findInst $name]
+        set offset [expr {[::mean [lmap pin $pins {dict get $arrival $pin}]] - $clock_mean}]
+        if {abs($offset) <= $tolerance} {
+            continue
+        }
+        set later_hold   1.0
+        set later_setup  1.0
+        set earlier_hold 1.0
+        foreach pin $pins {
+            set inst [$pin getInst]
+            set later_hold [expr {min($later_hold,
+                [get_property [get_pins [::pin_name [$inst findITerm D]]] slack_min] - 0.05)}]
+            set later_setup [expr {min($later_setup,
+                [get_property [get_pins [::pin_name [$inst findITerm Q]]] slack_max] - 0.1)}]
+            set earlier_hold [expr {min($earlier_hold,
+                [get_property [get_pins [::pin_name [$inst findITerm Q]]] slack_min] - 0.05)}]
+        }
+        set own_name [[[lindex $pins 0] getNet] getName]
+        set label [format "%d port registers on %s %s by %.3f ns" [llength $pins] $name \
+            [expr {$offset > 0 ? "late" : "early"}] [expr {abs($offset)}]]
+        lassign [::refit_port_buffer $buffer $pins $offset \
+            [list $later_hold $later_setup $earlier_hold] $max_loads] choice change
+        if {$choice eq ""} {
+            utl::warn FLW 961 "$label, kept: no cell or removal is closer within the room"
+            continue
+        }
+        utl::info FLW 962 [format "%s, %s for %+.3f ns" $label $choice $change]
+        foreach pin $pins {
+            dict set arrival $pin [expr {[dict get $arrival $pin] + $change}]
+            lappend refit_pins $pin
+        }
+        if {$choice eq "removed"} {
+            foreach pin $pins {
+                lappend moved_pins $pin $own_name
+            }
+        } else {
+            dict unset masters $name
+        }
+        incr delayed
+    }
+
     # A tree net takes at most two moved pins a round, since each slows
     # the net for the loads that it has, and a register looks for nets
     # within 80 um only, since a longer branch to it slows the whole net.
     set register_reach 80
-    set moved_pins {}
     set taken [dict create]
     set full  {}
 
     foreach inst [lsort -unique $port_registers] {
         set pin [$inst findITerm CLK]
-        if {![dict exists $arrival $pin]} {
+        if {![dict exists $arrival $pin] || $pin in $refit_pins} {
             continue
         }
         set offset [expr {[dict get $arrival $pin] - $clock_mean}]
