@@ -374,10 +374,13 @@ The findings are listed below, the most serious first.
        skew and drive in the centre move the same arrivals.
      - medium
      - The clock balance after detailed route reads its own extraction in
-       rounds, moves late port registers to earlier tree nets, and keeps
-       no step that overshoots the tolerance or breaks the slew limit.
+       rounds, moves late port registers to earlier tree nets, sizes
+       again or removes the port clock buffers of the global-route hook
+       whose registers the extraction puts off the mean, and keeps no
+       step that overshoots the tolerance or breaks the slew limit.
        Port registers and SRAM capture registers get no useful skew.
-     - the clock report of each grade in make signoff
+     - the clock report of each grade in make signoff (r27: pixel
+       registers 0.121 ns off the mean at ss)
    * - DR-23
      - Release 1.1's compact layout misses 8.680556 ns by 0.160 ns, and
        re-closing it under the same configuration means that its hand-off

@@ -23,12 +23,12 @@ The frozen layout is that of run r18 (runs/r16_closure.rst). A late ECO
 for the kit update follows it (doc/eco.rst), and a compact derivative on a
 smaller die stands beside both (section 11), sold at 102.4 MHz and at
 115.2 MHz. All three layouts were rebuilt from an empty build folder and
-signed off by ``make signoff`` in run r26 (runs/r26_release_1_2.rst,
-commit 6131e33), the compact layout at both grades, and the ECO and the
+signed off by ``make signoff`` in run r27 (runs/r27_release_1_2.rst,
+commit 4649491), the compact layout at both grades, and the ECO and the
 compact layout at the scaled extraction rules. The chip integration team
 receives the same set of views for each layout and grade. The figures of
-this note come from r26 and from the views that it built; the frozen
-figures equal those of r21 and r24.
+this note come from r27 and from the views that it built; the frozen
+figures equal those of r21, r24 and r26.
 
 2 Views
 =======
@@ -271,7 +271,7 @@ tt_025C_1v80    1.734           1.871           0.298           0.302
 ff_n40C_1v95    1.163           1.244           0.207           0.207
 ==============  ==============  ==============  ==============  ==============
 
-Sign-off of r26 gave a core_clk latency of 3.223 ns and a skew of 0.361 ns
+Sign-off of r27 gave a core_clk latency of 3.223 ns and a skew of 0.361 ns
 at ss_100C_1v60 for the frozen layout, and a skew of 0.453 ns for the
 ECO. The chip clock tree must allow for these delays, because every port
 budget of section 6 counts from the mean clock arrival at the block's
@@ -301,7 +301,7 @@ scan_in[15], scan_out[15]                 pclk      25% of the    0.0
                                                     period
 ========================================  ========  ============  ============
 
-The timing models of r26 gave the figures below at the port's clock pin,
+The timing models of r27 gave the figures below at the port's clock pin,
 with a sharp edge and the smallest load of their tables (14 fF), as
 ``make port-timing`` reads them (flow/port_timing.py). A negative setup
 time means that the data may arrive after the clock edge at the port.
@@ -408,7 +408,7 @@ met5 (doc/kit_update.rst). Its views are extracted with the ECO's scaled
 copies of the kit's rules, and it is signed off by its own configuration,
 signoff/evp_eco.toml, which adds a [frozen] table to the same limits. The
 changes and figures of the ECO are listed below against those of the
-frozen layout, from run r26 (equal to r24 and r24b).
+frozen layout, from run r27 (equal to r24, r24b and r26).
 
 ==================================  ===================  =====================
 Item                                Frozen               ECO
@@ -443,10 +443,9 @@ view set (``build/handoff/compact`` and ``build/handoff/fast``), checked by
 the same rules. The two sets differ only in the core_clk period of their
 SDC and Liberty files. The [frozen] table of both configurations holds the
 ports and the pin order of each edge to those of the frozen layout. The
-figures below come from run r26 (runs/r26_release_1_2.rst) and its views.
-Sign-off of r26 fails at both grades on one long net and four DRC
-markers, so this layout is not released yet; release 1.1's compact set
-stays rebuildable from commit c9c73ce.
+figures below come from run r27 (runs/r27_release_1_2.rst) and its views,
+which signed the layout off at both grades. It replaces release 1.1's
+compact layout, whose set stays rebuildable from commit c9c73ce.
 
 The outline, pins and supply of the compact layout are listed below.
 
@@ -475,18 +474,18 @@ model's setup, hold and clock-to-output arcs do not depend on the period.
 ========================  =================  =================  ======================
 Ports                     Setup, ss (ns)     Hold, ff (ns)      Clock to output (ns)
 ========================  =================  =================  ======================
-Pixel inputs              -2.245 to -1.337   0.877 to 1.064
-ro_ready                  -1.123             0.978
-APB inputs                0.293 to 5.240     -0.100 to 0.096
-ro_valid, ro_last,                                              1.571 (ff) to 5.144 (ss)
+Pixel inputs              -2.847 to -1.685   0.999 to 1.263
+ro_ready                  -1.380             1.109
+APB inputs                0.292 to 4.740     -0.122 to 0.092
+ro_valid, ro_last,                                              1.814 (ff) to 5.653 (ss)
 ro_data
-APB outputs, irq                                                0.571 (ff) to 2.382 (ss)
+APB outputs, irq                                                0.564 (ff) to 2.347 (ss)
 ========================  =================  =================  ======================
 
-The late insertion delay of core_clk is 3.812 ns at ss_100C_1v60, 2.040 ns
-at tt_025C_1v80 and 1.351 ns at ff_n40C_1v95, and that of pclk 0.691,
-0.385 and 0.262 ns, at both grades. Sign-off of r26 gave a core_clk skew of
-0.401 ns and a port skew of 0.219 ns at ss_100C_1v60. At 115.2 MHz the
+The late insertion delay of core_clk is 4.248 ns at ss_100C_1v60, 2.244 ns
+at tt_025C_1v80 and 1.489 ns at ff_n40C_1v95, and that of pclk 0.697,
+0.384 and 0.261 ns, at both grades. Sign-off of r27 gave a core_clk skew of
+0.422 ns and a port skew of 0.164 ns at ss_100C_1v60. At 115.2 MHz the
 port budgets of section 6 keep their values in ns, so the block's share of
 each core_clk port path is 1.085 ns shorter than at 102.4 MHz
 (specification section 14.2).
@@ -507,5 +506,8 @@ The following items stay open for the integration:
 * The ECO moves the core_clk insertion delay and the port timing of the
   models (sections 5 and 6): a chip that was balanced against the frozen
   views must be balanced again against the ECO views.
-* The compact layout of release 1.2 fails sign-off at both grades (section
-  11), and its views are not for hand-off until it passes.
+* The compact layout's hold slack at ff_n40C_1v95 is +0.078 ns inside the
+  block, on a pixel input register. Its core_clk insertion delay (4.248 ns
+  at ss) differs from that of release 1.1's compact layout (4.321 ns), so
+  a chip balanced against the 1.1 views must be balanced again against
+  those of release 1.2 (section 11).

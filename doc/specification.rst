@@ -1578,9 +1578,13 @@ The centre region is replanned against its congestion. Where the centre gap
 meets the band, the wiring of the register file and the window turns out
 of the gap, and global route after the tree overflowed there by 1,128
 tracks. The gap now takes the channel below bank row B as well, and partial
-blockages hold the cells at both inner corners to 35% over 240 x 400 um,
-which brings the overflow to 771 tracks, cleared by detailed routing. The
-centre region has no more area to give (runs/r25_fast_grade.rst).
+blockages hold the cells at both inner corners to 35% over 240 x 400 um
+during global placement. They are removed once global placement is done,
+because kept in the database they made later legalizations move cells by
+up to 167 um (runs/r27_release_1_2.rst). The overflow after the tree is
+578 tracks, in the centre gap's vertical tracks and in the band above bank
+column 1, and detailed routing clears it. The centre region has no
+more area to give (runs/r25_fast_grade.rst).
 
 14.4 Clocks
 -----------
@@ -1590,8 +1594,12 @@ pins within 2% of the period of each grade, 0.195 and 0.174 ns. The balance
 after detailed route runs in rounds on its own extraction. It moves late
 port registers and late macro clock pins to earlier tree nets chosen by the
 extracted arrival of their registers, and early port registers later only
-as far as the hold slack at their inputs allows. Port registers and SRAM
-capture registers get no useful skew.
+as far as the hold slack at their inputs allows. The registers behind each
+port clock buffer that the global-route hook added are judged as a group:
+when they lie off the mean by more than the tolerance, the buffer is sized
+again or removed, within the hold room read at the fast corner and the
+setup room read at the slow one. Port registers and SRAM capture registers
+get no useful skew.
 
 14.5 Power
 ----------
@@ -1605,23 +1613,22 @@ are in section 14.6.
 14.6 Results
 ------------
 
-Run r26 (runs/r26_release_1_2.rst, commit 6131e33) gave the figures below
-for the compact layout at both grades. Sign-off fails at both grades on
-one long net (slew 1.09 ns against 0.75 ns) and four mcon markers of the
-DRC deck (ct.1_b), so the grade is not yet signed off. Every other check
-passes, and every project check passes at both grades.
+Run r27 (runs/r27_release_1_2.rst, commit 4649491) gave the figures below
+for the compact layout at both grades, and signed it off at both:
+SIGNOFF PASS for evp_compact and evp_fast, with every project check
+passing at both grades.
 
 ==========================================  =================  =================
 Figure                                      102.4 MHz          115.2 MHz
 ==========================================  =================  =================
-Setup slack at ss, func / shift             +1.578 / +1.619    +0.493 / +0.534
+Setup slack at ss, func / shift             +1.492 / +1.591    +0.407 / +0.506
                                             ns                 ns
-Hold slack at ff                            +0.125 ns          +0.125 ns
-Pixel registers off the core_clk mean, ss   0.171 ns           0.171 ns
+Hold slack at ff                            +0.078 ns          +0.078 ns
+Pixel registers off the core_clk mean, ss   0.121 ns           0.121 ns
 Clock report bound                          0.195 ns           0.174 ns
-Power at the workload                       133.5 mW           144.5 mW
+Power at the workload                       132.5 mW           143.5 mW
 Static IR drop, worst rail                  0.23%              0.25%
-Current density of the grid, worst via      73.7%              79.9%
-Hold-buffer share                           0.82%              0.82%
+Current density of the grid, worst via      73.4%              79.6%
+Hold-buffer share                           1.05%              1.05%
 Pixel rate                                  819.2 Mpixel/s     921.6 Mpixel/s
 ==========================================  =================  =================

@@ -24,6 +24,6 @@ The layout of r12 is that of commit f0240e7, whose whole sign-off run gave
 SIGNOFF PASS.
 
 ``evp_compact_routed.png`` is the routed compact layout of release 1.2
-(r26, commit 6131e33), and ``evp_compact_grt_congestion.png`` the overflow
+(r27, commit 4649491), and ``evp_compact_grt_congestion.png`` the overflow
 of its global route after the tree, made by
 ``make LAYOUT=compact route-pictures``.

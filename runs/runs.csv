@@ -84,3 +84,10 @@ r26_make_signoff_frozen,2026-12-24,6131e33,signoff,1.003,0.000,0.114,,0,3477643,
 r26_make_signoff_eco,2026-12-24,6131e33,signoff,0.733,0.000,0.101,,0,3479396,57.4
 r26_make_signoff_compact,2026-12-24,6131e33,signoff,1.578,0.000,0.125,771,4,,68.3
 r26_make_signoff_fast,2026-12-24,6131e33,signoff,0.493,0.000,0.125,771,4,,68.3
+r27a_blockages_after_placement,2026-12-24,6393039,final,0.280,0.000,0.105,578,,,
+r27b_port_buffer_refit,2026-12-24,,final,0.280,0.000,0.105,578,,,
+r27c_port_buffer_rooms,2026-12-24,4649491,final,0.280,0.000,0.105,578,,,
+r27_make_signoff_frozen,2026-12-24,4649491,signoff,1.003,0.000,0.114,,0,3477643,57.4
+r27_make_signoff_eco,2026-12-24,4649491,signoff,0.733,0.000,0.101,,0,3479396,57.4
+r27_make_signoff_compact,2026-12-24,4649491,signoff,1.492,0.000,0.078,578,0,,68.3
+r27_make_signoff_fast,2026-12-24,4649491,signoff,0.407,0.000,0.078,578,0,,68.3

@@ -31,32 +31,32 @@ evp-eco,timed_endpoints,34041
 evp-eco,wire_length_um,2.76902e+06
 evp_compact,bench_cycles,44469
 evp_compact,bench_pixels_per_cycle,8
-evp_compact,cell_area_um2,461262
+evp_compact,cell_area_um2,460895
 evp_compact,core_area_um2,5.17417e+06
 evp_compact,die_area_um2,5.28125e+06
 evp_compact,excepted_endpoints,3564
 evp_compact,exceptions,16
-evp_compact,hold_slack_ns,0.124533
+evp_compact,hold_slack_ns,0.078175
 evp_compact,max_delays_ns,9.76562
 evp_compact,period_ns,9.76562
-evp_compact,power_mw,133.454
-evp_compact,setup_slack_ns,1.57758
+evp_compact,power_mw,132.548
+evp_compact,setup_slack_ns,1.4921
 evp_compact,synth_cells,27967
 evp_compact,timed_endpoints,34041
-evp_compact,wire_length_um,2.99204e+06
+evp_compact,wire_length_um,2.89309e+06
 evp_fast,bench_cycles,44469
 evp_fast,bench_pixels_per_cycle,8
-evp_fast,cell_area_um2,461262
+evp_fast,cell_area_um2,460895
 evp_fast,core_area_um2,5.17417e+06
 evp_fast,die_area_um2,5.28125e+06
 evp_fast,excepted_endpoints,3564
 evp_fast,exceptions,16
-evp_fast,hold_slack_ns,0.124533
+evp_fast,hold_slack_ns,0.078175
 evp_fast,max_delays_ns,8.68056
 evp_fast,period_ns,8.68056
 evp_fast,pixel_rate_mpixel_s,921.6
-evp_fast,power_mw,144.522
-evp_fast,setup_slack_ns,0.492508
+evp_fast,power_mw,143.543
+evp_fast,setup_slack_ns,0.407034
 evp_fast,synth_cells,27967
 evp_fast,timed_endpoints,34041
-evp_fast,wire_length_um,2.99204e+06
+evp_fast,wire_length_um,2.89309e+06
