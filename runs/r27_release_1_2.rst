@@ -208,3 +208,7 @@ release (section 2); ``signoff lock`` in the working checkout passed
 drc group (section 1). The overflow after the tree stays above the
 released layout's (section 1). The surviving bit-20 mutant stays unproved
 and untested (runs/r25_mutant_proofs.rst).
+
+CI ran on a clean clone of 4019d7a with an empty HOME (``ci: 11 passed,
+0 failed``, 14 minutes, with the compact flow at 115.2 MHz through
+detailed route and the early sign-off of evp_fast).
