@@ -4,11 +4,14 @@
 # -----------------------------------------------------------------------------
 
 # Included by the Makefile. Each target runs every step even after a
-# failure. mutant-tests is part of make ci. mutant-proofs fails while both
-# survivors are found different at the unit's outputs, and is kept as a
-# listed miss (runs/r25_mutant_proofs.rst).
+# failure. mutant-tests and mutant-formal are part of make ci. mutant-proofs
+# fails while both survivors are found different at the unit's outputs, and
+# is kept as a listed miss (runs/r25_mutant_proofs.rst). mutant-formal proves
+# the bit-20 survivor equal under the input contract that the design gives
+# the unit, and the contract on the design (runs/r28_mutant_contract.rst).
 
 MUTANT_WORK      ?= build/mutants
+FORMAL_WORK      ?= build/formal
 MUTANT_SURVIVORS := cm_row_line_unreset cm_total_carry_bit20
 MUTANT_BAD       := cm_total_carry_bit0
 MUTANT_PROOF     := bash tools/mutant_proof.sh
@@ -17,7 +20,7 @@ MUTANT_PROOF     := bash tools/mutant_proof.sh
 MUTANT_KILLED    := cm_row_line_unreset
 MUTANT_UNTESTED  := cm_total_carry_bit20
 
-.PHONY: mutant-proofs mutant-tests
+.PHONY: mutant-proofs mutant-tests mutant-formal
 
 # ---- Proofs ------------------------------------------------------------------
 # Exit status of the script: 0 equal, 1 different, 2 undecided.
@@ -73,3 +76,12 @@ mutant-tests:
 	done; \
 	if [ $$status -eq 0 ]; then echo "MUTANT TESTS PASS"; else echo "MUTANT TESTS FAIL"; fi; \
 	exit $$status
+
+# ---- Property checks under the input contract --------------------------------
+# tests/formal/run.sh: the back-end congruence of each mutant, the contract on
+# the design, the survivor proved, the bit-0 mutant refuted, and an induction
+# without its invariants reported undecided. Passes only if every check gives
+# the verdict that it must (tests/formal/README.rst).
+
+mutant-formal:
+	@bash tests/formal/run.sh $(FORMAL_WORK)

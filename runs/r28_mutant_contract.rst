@@ -1,0 +1,173 @@
+r28 The bit-20 survivor proved equal under the unit's input contract
+=====================================================================
+
+r25 (``runs/r25_mutant_proofs.rst``) decided both survivors of the
+sign-off's mutation draw different from the original at the outputs of
+u_common_mode, with every input of the unit free, and killed the row_line
+survivor with a unit test. The bit-20 survivor (``mutants.csv`` number 24,
+``tests/mutants/cm_total_carry_bit20.txt``) stayed on reasoning: its
+difference needs a row whose total is read after an odd number of
+accumulator steps, and the design does not give the unit such rows. r25
+section 5 ran the equivalence checker on the unit with tb_group from a
+restarting counter, run held at 1 and scan_en at 0, and it was undecided
+after 430 s. This record proves the survivor equal at the unit's outputs
+under the input contract that the design gives, and proves that contract on
+the design's RTL. The checks are ``make mutant-formal``
+(``tests/formal/run.sh``, described in ``tests/formal/README.rst``), run on
+the RTL of commit df5c6fc, which is also that of release 1.2. They use the
+open property checker and its solvers, with the clock as a signal so that
+the unit's gated clocks keep their own edges.
+
+Result: **the survivor is equal on every metadata output at every step, and
+on cm_data for every slot of a complete row once run has been high for 16
+edges, under the contract; the contract holds in the design.** The bit-0
+mutant, which changes row means, is refuted by the same set-up, and an
+induction left without its invariants is reported undecided, not passed.
+
+1 The claim and the contract
+----------------------------
+
+Two copies of the unit, the original and the mutant, take the same inputs.
+Claims, at every solver step:
+
+* P1: cm_valid, cm_tag, cm_good, cm_row_good, cm_row and cm_group are
+  equal;
+* P2: cm_data is equal whenever cm_row_good is set and run has been high
+  at each of the last 16 clk edges.
+
+Contract (assumed by the unit check):
+
+* C1: every input but rst_n changes only as clk rises (register outputs on
+  core_clk or a clock gated from it);
+* C2: rst_n is low at power-up, falls at any time and rises only as clk
+  rises;
+* C3: tb_group is 0 in reset, and otherwise 0 or one more (modulo 4) than
+  the value that the unit took at the last edge;
+* C4: scan_en is 0 (functional mode).
+
+C2 and C3 are proved on the reset synchronizer, evp_pixel_in and
+evp_tables with all their other inputs free (``pipe_contract.sv``). C1
+follows from the unit's input nets in ``rtl/evp.sv`` and C4 from the mode,
+and neither is checked by a property run.
+
+2 Why the survivor holds
+------------------------
+
+After k accumulator steps since the row's group 0 (a step is an edge of the
+gated clock), the mutant's total is 2^21 * k above the original's, modulo
+2^22: bit 21 of the total carry always differs, and bit 21 of the total sum
+differs when k is even. The row total is read at the row's last group. By
+C3 a last group at the read stage has groups 0 to 3 behind it on
+consecutive edges, so with run high for those edges k is 4 and the totals
+agree. The invariants of ``cm_pair.sv`` (HELPERS = 2) state this relation
+stage by stage, with the number of edges with run high that each stage
+needs, and make P1 and P2 inductive.
+
+The reciprocal product is the same logic in both copies. A solver that
+compares two copies of it found no answer in about ten minutes
+(k-induction on the first form of the check, stopped). ``cm_back.ys`` pairs the signals of
+the two modules by name and proves each pair from the pairs that feed it:
+only total_carry_q[21] stays unproved for the survivor (only
+total_carry_q[1] for the bit-0 mutant, none for the original against
+itself). So every register after the row total loads equal values in both
+copies at a tick whose inputs were equal, and ``cm_pair.sv`` assumes that
+(CONGRUENCE = 1) instead of comparing the product trees.
+
+3 Results
+---------
+
+``make mutant-formal`` on a clean build folder, one core per check, the
+checks in sequence:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 10 34
+
+   * - Check
+     - Must be
+     - Got
+     - Seconds
+     - Detail
+   * - back_original
+     - none
+     - none
+     - 14
+     - the original against itself
+   * - back_survivor
+     - total_carry_q[21]
+     - total_carry_q[21]
+     - 15
+     - 
+   * - back_bad
+     - total_carry_q[1]
+     - total_carry_q[1]
+     - 17
+     - 
+   * - pipe
+     - PASS
+     - PASS
+     - 0
+     - k-induction, depth 6 steps
+   * - pipe_bad
+     - FAIL
+     - FAIL
+     - 1
+     - position stepping by two; C3 fails (pipe_contract.sv:166)
+   * - cm_original
+     - PASS
+     - PASS
+     - 47
+     - k-induction, depth 8 steps
+   * - cm_survivor
+     - PASS
+     - PASS
+     - 23
+     - k-induction, depth 8 steps
+   * - cm_bad
+     - FAIL
+     - FAIL
+     - 25
+     - P2 fails at step 33, on cm_data (cm_pair.sv:256)
+   * - cm_guard
+     - UNKNOWN
+     - UNKNOWN
+     - 4
+     - survivor without invariants: induction fails
+   * - target
+     - MUTANT FORMAL PASS
+     - MUTANT FORMAL PASS
+     - about 150
+     - 
+
+With the bit-0 mutant in the survivor's place
+(``FORMAL_SURVIVOR=cm_total_carry_bit0``), back_survivor gave
+total_carry_q[1] and cm_survivor failed in the base case on an invariant of
+the bit-20 relation (cm_pair.sv:323), and the target ended in
+``MUTANT FORMAL FAIL``.
+
+Found while setting up, each corrected before the results above:
+
+* The global-clock attribute is read only by the Verilog front end. With
+  the SystemVerilog reader the solver's step was a free input and the
+  clock did not toggle at each step; the step registers now live in
+  ``step_regs.v``.
+* A packing of the inputs' previous values one bit short made the
+  contract contradictory, and every check passed. A cover run showed run
+  never high at an edge. The cm_bad refutation now stands in each run as
+  the sign that the claims are reachable.
+* The trace writer could not name arrays declared from 1 (``memory_map``
+  is run before the checks).
+
+4 What stays open
+-----------------
+
+P2 covers the slots of complete rows once run has been high for 16 edges.
+For a row cut short, and for slots in the first edges after run rises, the
+mutant can still give another cm_data; the specification gives no value
+for either (r25 section 6). That the window and everything after it read
+cm_data only of complete rows of a tagged frame, which arrive at least 512
+edges after run rose (the CLEAR state), rests on the design's frame
+handling and on ``evp_window``'s row masks, and is not checked by a
+property run. A two-copy check of the window and the bins was planned and
+not built. The sign-off's own mutation count reads the top-level bench
+only, and still lists both survivors.
