@@ -158,16 +158,83 @@ Found while setting up, each corrected before the results above:
 * The trace writer could not name arrays declared from 1 (``memory_map``
   is run before the checks).
 
-4 What stays open
------------------
+4 What the unit proof leaves to the design
+------------------------------------------
 
 P2 covers the slots of complete rows once run has been high for 16 edges.
 For a row cut short, and for slots in the first edges after run rises, the
-mutant can still give another cm_data; the specification gives no value
-for either (r25 section 6). That the window and everything after it read
-cm_data only of complete rows of a tagged frame, which arrive at least 512
-edges after run rose (the CLEAR state), rests on the design's frame
-handling and on ``evp_window``'s row masks, and is not checked by a
-property run. A two-copy check of the window and the bins was planned and
-not built. The sign-off's own mutation count reads the top-level bench
-only, and still lists both survivors.
+mutant can give another cm_data; the specification gives no value for
+either (r25 section 6). Whether a design output can see such a slot was
+then checked by reading and by a probe (section 5), not by a two-copy run
+of the window and the bins, which was planned and not built.
+
+* While run stays high, the window counts a centre only from complete rows
+  of one tagged frame (centre_counted and below_good in ``evp_window``, the
+  row masks above_in, near_in and far_in), which come at least 512 edges
+  after run rose (CLEAR), and so from slots that P2 covers.
+* When run falls, that no longer holds. An ABORT drops run at the edge at
+  which the last events may leave the window (flush is a register, high
+  in the cycle after that edge). The bin takes ev_valid on clk but its compare
+  register on the gated clock, so after that edge compare_valid is high
+  while compare_above still holds the compare of the slot before the event
+  (section 5). The event is then counted in EVENT_COUNT or RANGE_COUNT, and
+  written to a bank, by the energy of the slot before it.
+* The slot before the first group of a frame can be a slot of a cut row.
+  If no row has reached its last group since run rose but one whose total
+  was read after an odd number of steps (a row in progress when run fell,
+  and a pix_sof at least every third cycle from START to the first tagged
+  frame), the mutant's mean, and with it that slot's energy, differs from
+  the original's. An ABORT at the edge that brings the event of the
+  frame's first group out of the window then classifies that event by
+  another energy in each design, and EVENT_COUNT and RANGE_COUNT, which
+  keep their values until the next START, can read differently.
+
+So at the design's outputs the bit-20 mutant is not equal on every input
+trace: it can change how the counters split one event per lane after an
+ABORT, after a stream that breaks the frame format for the whole of CLEAR.
+This follows from the proofs and the probe by reasoning; no simulation of
+the whole design has shown it (it needs more than 512 cycles of stream and
+an ABORT on one chosen edge). No test kills the mutant: the specification
+lets events in flight at an ABORT be written and counted ("may", interface
+description section 9.1), and a test that asked for each such event to be counted by its
+own energy would fail on the original too (section 5).
+
+5 Probe: a bin at ABORT
+-----------------------
+
+``make abort-probe`` (``tests/formal/abort_probe.sh``) searches
+``tests/formal/bin_abort.sv``: evp_window and the bin of lane 0 as in
+``rtl/evp.sv``, the window's inputs, the thresholds and the edges free,
+run and flush as the controller gives them (flush only in the cycle after
+run changes or after an ABORT in idle, tags only with run high for 16
+edges or in the cycle of an ABORT's flush, run falling without a flush
+only when no tag has come for 31 edges). The cover asks for compare_valid
+high with a compare register that is not the event's own and that gives
+another verdict (in range or out of range).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Run
+     - Verdict
+     - Detail
+   * - ``make abort-probe`` on ``rtl/evp_bin.sv``
+     - cover reached
+     - step 53 of 60, 16 s: run falls with flush at the edge at which
+       ev_valid[0] rises; one edge later compare_valid is 1, the compare
+       register reads all edges passed (out of range) and the event's own
+       energy passes edges 1, 2 and 4 to 8 (a bin matches)
+   * - same, with a copy of the bin whose compare_valid takes
+       ``ev_valid && run`` (``PROBE_BIN``)
+     - not reached
+     - bounded search of 60 steps, 18 s; the search bound is not a proof
+       that the change closes the hole
+
+This is a weakness of the released RTL, apart from the mutant: after an
+ABORT in ACQUIRE, each lane's event that leaves the window at the ABORT's
+edge is counted and written by the energy of the slot before it. Release
+1.2 keeps its RTL, so the weakness stays and is listed in the README. A
+change for a later release is to take compare_valid as ``ev_valid && run``
+in ``evp_bin`` (or to clear ev_valid with the ABORT itself), which drops
+that event, as the interface allows.

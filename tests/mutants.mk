@@ -20,7 +20,7 @@ MUTANT_PROOF     := bash tools/mutant_proof.sh
 MUTANT_KILLED    := cm_row_line_unreset
 MUTANT_UNTESTED  := cm_total_carry_bit20
 
-.PHONY: mutant-proofs mutant-tests mutant-formal
+.PHONY: mutant-proofs mutant-tests mutant-formal abort-probe
 
 # ---- Proofs ------------------------------------------------------------------
 # Exit status of the script: 0 equal, 1 different, 2 undecided.
@@ -85,3 +85,11 @@ mutant-tests:
 
 mutant-formal:
 	@bash tests/formal/run.sh $(FORMAL_WORK)
+
+# ---- Probe of the bins at ABORT ---------------------------------------------------
+# A cover search (tests/formal/bin_abort.sv) for an event that a bin classifies
+# by the compare of another slot. It exits 0 while the weakness is there. Not
+# part of make ci; runs/r28_mutant_contract.rst, section 5.
+
+abort-probe:
+	@bash tests/formal/abort_probe.sh build/abort_probe
