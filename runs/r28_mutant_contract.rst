@@ -64,9 +64,9 @@ stage by stage, with the number of edges with run high that each stage
 needs, and make P1 and P2 inductive.
 
 The reciprocal product is the same logic in both copies. A solver that
-compares two copies of it found no answer in about ten minutes
-(k-induction on the first form of the check, stopped). ``cm_back.ys`` pairs the signals of
-the two modules by name and proves each pair from the pairs that feed it:
+compares two copies of it found no answer in about ten minutes (k-induction
+on the first form of the check, stopped). ``cm_back.ys`` pairs the signals
+of the two modules by name and proves each pair from the pairs that feed it:
 only total_carry_q[21] stays unproved for the survivor (only
 total_carry_q[1] for the bit-0 mutant, none for the original against
 itself). So every register after the row total loads equal values in both
@@ -196,8 +196,8 @@ This follows from the proofs and the probe by reasoning; no simulation of
 the whole design has shown it (it needs more than 512 cycles of stream and
 an ABORT on one chosen edge). No test kills the mutant: the specification
 lets events in flight at an ABORT be written and counted ("may", interface
-description section 9.1), and a test that asked for each such event to be counted by its
-own energy would fail on the original too (section 5).
+description section 9.1), and a test that asked for each such event to be
+counted by its own energy would fail on the original too (section 5).
 
 5 Probe: a bin at ABORT
 -----------------------
