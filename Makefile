@@ -494,7 +494,7 @@ ci-compact:
 	done; exit $$status
 
 # Every part runs even when an earlier one fails; the last line counts them.
-CI_PARTS := lint model-test unit mutant-tests mutant-formal xcheck bench ci-flow ci-route scan-sim equiv ci-compact
+CI_PARTS := lint model-test unit mutant-tests mutant-formal mutant-kill xcheck bench ci-flow ci-route scan-sim equiv ci-compact
 
 ci:
 	@mkdir -p $(BUILD); passed=0; failed=0; \

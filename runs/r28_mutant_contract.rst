@@ -23,6 +23,10 @@ on cm_data for every slot of a complete row once run has been high for 16
 edges, under the contract; the contract holds in the design.** The bit-0
 mutant, which changes row means, is refuted by the same set-up, and an
 induction left without its invariants is reported undecided, not passed.
+At the block's ports the survivor is **not** equal: an ABORT on the edge
+at which an event leaves the window meets a weakness of the bins (section
+5), and a directed run of the whole block whose check follows from the
+interface description kills it (section 6).
 
 1 The claim and the contract
 ----------------------------
@@ -192,12 +196,8 @@ of the window and the bins, which was planned and not built.
 So at the design's outputs the bit-20 mutant is not equal on every input
 trace: it can change how the counters split one event per lane after an
 ABORT, after a stream that breaks the frame format for the whole of CLEAR.
-This follows from the proofs and the probe by reasoning; no simulation of
-the whole design has shown it (it needs more than 512 cycles of stream and
-an ABORT on one chosen edge). No test kills the mutant: the specification
-lets events in flight at an ABORT be written and counted ("may", interface
-description section 9.1), and a test that asked for each such event to be
-counted by its own energy would fail on the original too (section 5).
+Section 6 shows this in a run of the whole block, and its check, which
+follows from the interface description, kills the mutant.
 
 5 Probe: a bin at ABORT
 -----------------------
@@ -233,8 +233,91 @@ another verdict (in range or out of range).
 
 This is a weakness of the released RTL, apart from the mutant: after an
 ABORT in ACQUIRE, each lane's event that leaves the window at the ABORT's
-edge is counted and written by the energy of the slot before it. Release
-1.2 keeps its RTL, so the weakness stays and is listed in the README. A
-change for a later release is to take compare_valid as ``ev_valid && run``
-in ``evp_bin`` (or to clear ev_valid with the ABORT itself), which drops
-that event, as the interface allows.
+edge is counted and written by the energy of the slot before it (section
+6 shows it at the block's ports). Release 1.2 keeps its RTL, so the
+weakness stays and is listed in the README. A change for a later release
+is to take compare_valid as ``ev_valid && run`` in ``evp_bin`` (or to
+clear ev_valid with the ABORT itself), which drops that event, as the
+interface allows.
+
+6 Directed runs of the whole block
+----------------------------------
+
+``tests/probe/abort_count_tb.sv`` drives the block's ports only (APB,
+pixel stream), with the table and bank models of the released bench, in
+the simulator that runs it, all registers 0 at power-up. Tables with gain
+0x4000 and offset 0, FRAMES 1, MODE 0, CM_THRESHOLD 0x7FFF (every pixel in
+the row mean), HIT_THRESHOLD 1000, SHARE_THRESHOLD 0x7FFF, edges 500 to
+4500. The stream sends a pix_sof on every third group (pixels at the junk
+value), one whole row of pixels at 100 that starts 12 cycles before run
+rises (its last group reaches the mean after 3 accumulator steps), and one
+whole frame (pixels at 100, one peak of 3000 in row 0, group 0, lane 3)
+from the first pix_sof that meets ACQUIRE. ABORT is written 22 cycles
+after the frame's pix_sof, so that it reaches the controller at the edge
+at which the event (energy 2809, between EDGE 4 and EDGE 5) leaves the
+window. The check follows the interface description: such an event may
+be written and counted, or not (section 9.1), and RANGE_COUNT counts
+events out of range (section 6.1), so after the ABORT RANGE_COUNT must
+read 0 and EVENT_COUNT at most 1.
+
+The points were found by a sweep of the row's start (35 cycles) and the
+ABORT's (31 cycles), 1,085 points, each run on both designs: two points
+(ABORT 22 and 23 cycles after the frame, row at cycle 19994) gave other
+counters on the two, and no other. ``tests/probe/run.sh`` keeps point A
+and the controls:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 12 44
+
+   * - Point
+     - Design
+     - Check
+     - Counters after the ABORT
+   * - A: junk 2100, ABORT at 22
+     - original
+     - pass
+     - EVENT_COUNT 1, RANGE_COUNT 0
+   * - A
+     - survivor
+     - fail
+     - EVENT_COUNT 0, RANGE_COUNT 1
+   * - C: junk 2100, ABORT at 60
+     - original
+     - pass
+     - EVENT_COUNT 1, RANGE_COUNT 0
+   * - C
+     - survivor
+     - pass
+     - EVENT_COUNT 1, RANGE_COUNT 0
+   * - B: junk 5100, ABORT at 22
+     - original
+     - fail
+     - EVENT_COUNT 0, RANGE_COUNT 1
+   * - C: junk 5100, ABORT at 60
+     - original
+     - pass
+     - EVENT_COUNT 1, RANGE_COUNT 0
+
+At point A both designs load a mean from the whole row after 3 steps (run
+rises with its group 1 at the accumulator): the original's is 100, the
+survivor's has the sign of the total flipped (product_negative 1), so the
+junk slot just before the frame reads 2000 in the original and saturates
+in the survivor. The event itself reads 2809 in both; the bins, at the
+ABORT's edge, classify it by the junk slot's compare, which lies in range
+in the original and out of range in the survivor.
+
+* ``make mutant-kill`` (part of ``make ci``): points A and C on both
+  designs must give the verdicts above; it ends in
+  ``MUTANT KILLED: cm_total_carry_bit20``, in about 18 s. The bit-20
+  survivor is killed by this test of the block's ports. The sign-off's own
+  mutation count reads the released bench only and still lists it.
+* ``make abort-count`` (not in ``make ci``, a listed miss): point B and its
+  control on the original. The original fails at B: with the junk slot out
+  of range, the event in range is counted in RANGE_COUNT. This is the
+  weakness of section 5 at the ports. The original passes point A only
+  because the slot before the event lies in range there too.
+
+Both runs start from registers at 0. With random power-up values the
+released bank's assertions stop the run before the reset takes effect, as
+the probe holds reset from time 0 only; this was not pursued.

@@ -4,7 +4,7 @@
 # -----------------------------------------------------------------------------
 
 # Included by the Makefile. Each target runs every step even after a
-# failure. mutant-tests and mutant-formal are part of make ci. mutant-proofs
+# failure. mutant-tests, mutant-formal and mutant-kill are part of make ci. mutant-proofs
 # fails while both survivors are found different at the unit's outputs, and
 # is kept as a listed miss (runs/r25_mutant_proofs.rst). mutant-formal proves
 # the bit-20 survivor equal under the input contract that the design gives
@@ -20,7 +20,7 @@ MUTANT_PROOF     := bash tools/mutant_proof.sh
 MUTANT_KILLED    := cm_row_line_unreset
 MUTANT_UNTESTED  := cm_total_carry_bit20
 
-.PHONY: mutant-proofs mutant-tests mutant-formal abort-probe
+.PHONY: mutant-proofs mutant-tests mutant-formal abort-probe mutant-kill abort-count
 
 # ---- Proofs ------------------------------------------------------------------
 # Exit status of the script: 0 equal, 1 different, 2 undecided.
@@ -93,3 +93,16 @@ mutant-formal:
 
 abort-probe:
 	@bash tests/formal/abort_probe.sh build/abort_probe
+
+# ---- Directed runs of the whole block at ABORT ---------------------------------------
+# tests/probe/run.sh (tests/probe/README.rst). mutant-kill: the check of the
+# counters after an ABORT passes on the original and fails on the bit-20
+# survivor; part of make ci. abort-count: the same check where the slot before
+# the event lies out of range fails on the original, and is kept as a listed
+# miss outside make ci (runs/r28_mutant_contract.rst, section 6).
+
+mutant-kill:
+	@bash tests/probe/run.sh kill build/probe_kill
+
+abort-count:
+	@bash tests/probe/run.sh abort build/probe_abort
