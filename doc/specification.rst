@@ -454,6 +454,17 @@ interface description, section 4.3 (R-3). Configuration writes and commands
 other than ABORT are refused unless the controller is idle. A setting
 therefore cannot change in the middle of an acquisition (DR-4).
 
+Known weakness of the RTL of release 1.2: an ABORT in acquire drops run at
+the edge at which the last events may leave the window. Each bin takes its
+valid flag on the free clock but its compare register on the gated clock,
+so the event of each lane that leaves the window at that edge is counted in
+EVENT_COUNT or RANGE_COUNT, and written to a bank, by the compare of the
+slot before it. The banks are not read after an ABORT and the next START
+clears them; the two counters can split that event wrongly. Taking the
+bin's valid flag as ``ev_valid && run`` would drop the event instead, as
+the interface description allows (``runs/r28_mutant_contract.rst``,
+sections 5 and 6).
+
 5.2 Frame tags and good flags
 -----------------------------
 
@@ -1531,18 +1542,34 @@ since sign-off allows a relative error of 1e-5.
 
 What changes between the grades is listed below.
 
-==========================================  =================  =================
-Item                                        102.4 MHz          115.2 MHz
-==========================================  =================  =================
-core_clk period, func                       9.765625 ns        8.680556 ns
-Crossing bound, func and shift              9.765625 ns        8.680556 ns
-Clock report bound (2% of the period)       0.195 ns           0.174 ns
-Tree builder's skew bound (4%)              0.347 ns, from the flow's period
-Power workload                              bench at 9.765625  bench at 8.680556
-                                            ns                 ns (power.workload)
-Scan shift, pclk, uncertainty, OCV          unchanged          unchanged
-Port budgets outside the block              unchanged in ns    unchanged in ns
-==========================================  =================  =================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 102.4 MHz
+     - 115.2 MHz
+   * - core_clk period, func
+     - 9.765625 ns
+     - 8.680556 ns
+   * - Crossing bound, func and shift
+     - 9.765625 ns
+     - 8.680556 ns
+   * - Clock report bound (2% of the period)
+     - 0.195 ns
+     - 0.174 ns
+   * - Tree builder's skew bound (4%)
+     - 0.347 ns, from the flow's period
+     - 0.347 ns, from the flow's period
+   * - Power workload
+     - bench at 9.765625 ns
+     - bench at 8.680556 ns (power.workload)
+   * - Scan shift, pclk, uncertainty, OCV
+     - unchanged
+     - unchanged
+   * - Port budgets outside the block
+     - unchanged in ns
+     - unchanged in ns
 
 14.2 Budgets
 ------------

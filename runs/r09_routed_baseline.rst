@@ -89,19 +89,19 @@ slack. No single cause of the 0.4 ns was isolated.
 
 The figures of the layout are listed below.
 
-==================================  ===============================
-Figure                              Value
-==================================  ===============================
-Global route overflow               134 tracks on 130 gcell edges
-Router DRC markers                  0 (after the 9th pass)
-Antenna faults after global route   283, repaired (53 diodes, 34 repeaters)
-Antenna faults after detailed route 570, repaired (592 bridges, 15 diodes)
-Antenna faults at the end           0
-Hold buffers                        553 cells, 3,147 um2, 0.69% of cell area
-Cell area                           453,818 um2
-Utilization                         51.2% (cells, taps and macros)
-Wire                                3,197,645 um, 334,983 vias
-==================================  ===============================
+====================================  =========================================
+Figure                                Value
+====================================  =========================================
+Global route overflow                 134 tracks on 130 gcell edges
+Router DRC markers                    0 (after the 9th pass)
+Antenna faults after global route     283, repaired (53 diodes, 34 repeaters)
+Antenna faults after detailed route   570, repaired (592 bridges, 15 diodes)
+Antenna faults at the end             0
+Hold buffers                          553 cells, 3,147 um2, 0.69% of cell area
+Cell area                             453,818 um2
+Utilization                           51.2% (cells, taps and macros)
+Wire                                  3,197,645 um, 334,983 vias
+====================================  =========================================
 
 The route check (``make route-check``) found no unmatched constraint, no
 unconstrained pin, no illegal macro, no loose supply pin, no unrouted net
