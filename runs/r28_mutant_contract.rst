@@ -75,7 +75,12 @@ only total_carry_q[21] stays unproved for the survivor (only
 total_carry_q[1] for the bit-0 mutant, none for the original against
 itself). So every register after the row total loads equal values in both
 copies at a tick whose inputs were equal, and ``cm_pair.sv`` assumes that
-(CONGRUENCE = 1) instead of comparing the product trees.
+(CONGRUENCE = 1) instead of comparing the product trees. The equivalence
+checker's register-paired mode, run once by hand on the survivor's
+synthesized netlist against the original's reference, reported 93
+differing points among registers that it could not pair by name, so the
+open pairing passes of ``cm_back.ys`` stand in for this check; that run
+is not kept.
 
 3 Results
 ---------
