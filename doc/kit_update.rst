@@ -182,9 +182,9 @@ miss at the met2 net, which is why that net is part of the test.
 5.2 Results
 -----------
 
-The results below were given by ``make kit-test
-KIT_TEST_ODB=/var/cache/frozen-r12/evp/final/evp.odb`` on the frozen routed
-database. The nets were net5687 (mixed, 1796 um over met1 to met4), net3889
+The results below were given by ``make kit-test KIT_TEST_ODB=DIR/evp.odb``,
+with DIR the final folder (``build/evp/final``) of a copy of the frozen
+routed build of r12. The nets were net5687 (mixed, 1796 um over met1 to met4), net3889
 (met1_met2, 826 um, 92 % on met1), net593 (met2, 709 um, 71 % on met2) and
 clknet_6_0_0_core_clk (met4, 981 um, 75 % on met4).
 
