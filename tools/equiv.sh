@@ -39,8 +39,11 @@ libs=("$kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"
       "$kit/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"
       "$kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib")
 
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-(( ${#rtl[@]} > 0 )) || fail "no RTL files in design.json"
+# EQUIV_DESIGN names another design file, such as that of a patched copy.
+design=${EQUIV_DESIGN:-design.json}
+[[ -s $design ]] || fail "missing design file $design"
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+(( ${#rtl[@]} > 0 )) || fail "no RTL files in $design"
 
 for file in "$netlist" "$stages/hints.lec" "${libs[@]}" "${rtl[@]}"; do
   [[ -s $file ]] || fail "missing $file"

@@ -37,3 +37,6 @@ FLOW_TOOL_VARS := OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)'
 define run_layout_script
 $(PNR_EXE) -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
 endef
+
+# The same command for a script that runs layout scripts itself
+LAYOUT_RUN = $(PNR_EXE) -no_init -threads $(THREADS) -exit
