@@ -11,6 +11,10 @@ import sys
 INSTANCE  = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\w+)\s*\(")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
 
+# Spare cells are checked like every other cell. They are only counted, to
+# show that the field was read.
+SPARE     = re.compile(r"^spare_")
+
 
 def read_patterns(path):
     patterns = []
@@ -83,7 +87,8 @@ def main():
                 if any(fnmatch.fnmatchcase(master, pattern) for pattern in patterns)]
         for name, master in hits:
             print(f"banned {master:40s} {name}   ({path})")
-        print(f"{path}: {len(cells)} cells, {len(hits)} banned")
+        spares = sum(1 for name, _ in cells if SPARE.match(name))
+        print(f"{path}: {len(cells)} cells with {spares} named as spares, {len(hits)} banned")
         found += len(hits)
 
     if found:

@@ -40,6 +40,17 @@ TIE            = re.compile(r"__conb_")
 LANE_CELL      = re.compile(r"^g_correct\[(\d+)\]\.u_correct\.")
 CENTRE_CELL    = re.compile(r"^(u_common_mode|u_window|g_bin\[\d+\])\.")
 MAKEFILE_DIR   = re.compile(r"\$\(abspath \$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)\)")
+SPARE_NAME     = re.compile(r"^spare_g\d{3}_(nand2_0|nand2_1|nor2_0|nor2_1|and2|inv|mux2|tie)$")
+SPARE_MASTERS  = {
+    "nand2_0": "sky130_fd_sc_hd__nand2_1",
+    "nand2_1": "sky130_fd_sc_hd__nand2_1",
+    "nor2_0":  "sky130_fd_sc_hd__nor2_1",
+    "nor2_1":  "sky130_fd_sc_hd__nor2_1",
+    "and2":    "sky130_fd_sc_hd__and2_1",
+    "inv":     "sky130_fd_sc_hd__inv_1",
+    "mux2":    "sky130_fd_sc_hd__mux2_1",
+    "tie":     "sky130_fd_sc_hd__conb_1",
+}
 
 
 class Failures:
@@ -219,6 +230,11 @@ def parse_statement(design, section, words):
 
 def unescape(name):
     return name.replace("\\", "")
+
+
+def is_spare(name, master):
+    found = SPARE_NAME.match(name)
+    return found is not None and master == SPARE_MASTERS[found.group(1)]
 
 
 def overlap(box, other):
@@ -485,7 +501,7 @@ def check_regions(design, sizes, macros, settings, core, failures):
     outside = []
     for name, (master, location, orient) in components.items():
         found = LANE_CELL.match(name)
-        if not found or location is None:
+        if not found or location is None or is_spare(name, master):
             continue
         lane = int(found.group(1))
         lanes[lane] += 1
@@ -555,7 +571,7 @@ def check_centre(design, sizes, tables, banks, correction, settings, failures):
     components = design["components"]
     registers, others, outside = defaultdict(int), 0, []
     for name, (master, location, _) in components.items():
-        if not any(unit.match(name) for unit in units):
+        if not any(unit.match(name) for unit in units) or is_spare(name, master):
             continue
         found = CENTRE_CELL.match(name)
         if found and (SCAN_FLOP.search(master) or PLAIN_FLOP.search(master)):
@@ -663,6 +679,23 @@ def check_layers(design, settings, failures):
     failures.check(not extra, f"supply wires on {sorted(extra)}")
     failures.check({"met1", "met4", "met5"} <= design["special_layers"],
                    f"supply layers are {sorted(design['special_layers'])}, not met1, met4 and met5")
+
+
+def check_spares(design, failures):
+    # Spares belong to no unit, so no region holds them. A cell named like a
+    # spare must be of its kind's master, or the name would hide it.
+    spares, groups, false = 0, set(), []
+    for name, (master, _, _) in design["components"].items():
+        if not name.startswith("spare_"):
+            continue
+        if is_spare(name, master):
+            spares += 1
+            groups.add(name[len("spare_g"):len("spare_g") + 3])
+        else:
+            false.append(f"{name} ({master})")
+    failures.check(not false, f"{len(false)} cells are named like spares but are not of the spare masters, "
+                              f"such as {', '.join(false[:3])}")
+    print(f"spare cells: {spares} in {len(groups)} groups, held to no region")
 
 
 def check_scan(design, outputs, failures):
@@ -850,6 +883,7 @@ def main():
     check_pin_order(edges, settings, failures)
     check_read_pins(design, sizes, pins, failures)
     check_layers(design, settings, failures)
+    check_spares(design, failures)
     flops = check_scan(design, outputs, failures)
 
     shown = "no" if utilization is None else f"{utilization:.1f}%"

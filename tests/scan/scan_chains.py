@@ -11,10 +11,26 @@ from collections import defaultdict
 
 # ---- Cells ------------------------------------------------------------------
 SCAN_FLOP = re.compile(r"__s(e?df)\w*_\d+$")
-BUFFER    = re.compile(r"__(clkbuf|buf|clkdlybuf4s|dlygate4sd|dlymetal6s)\w*_\d+$")
+BUFFER    = re.compile(r"__(clkbuf|buf(?!inv)|clkdlybuf4s|dlygate4sd|dlymetal6s)\w*_\d+$")
 INVERTER  = re.compile(r"__(clkinv|inv|bufinv)\w*_\d+$")
 CHAINS    = 16
 STITCHED  = re.compile(r"chain\s+(\d+)\s+(\S+)\s+(\d+) flops")
+
+# Spare cells have no scan connection. A spare load on a chain net is
+# ignored, one that passes the chain on to a scan input fails the trace, and
+# so does a cell named like a spare of another master (a flop among them).
+SPARE_NAME    = re.compile(r"^spare_g\d{3}_(nand2_0|nand2_1|nor2_0|nor2_1|and2|inv|mux2|tie)$")
+SPARE_MASTERS = {
+    "nand2_0": "sky130_fd_sc_hd__nand2_1",
+    "nand2_1": "sky130_fd_sc_hd__nand2_1",
+    "nor2_0":  "sky130_fd_sc_hd__nor2_1",
+    "nor2_1":  "sky130_fd_sc_hd__nor2_1",
+    "and2":    "sky130_fd_sc_hd__and2_1",
+    "inv":     "sky130_fd_sc_hd__inv_1",
+    "mux2":    "sky130_fd_sc_hd__mux2_1",
+    "tie":     "sky130_fd_sc_hd__conb_1",
+}
+SPARE_OUTPUTS = ("X", "Y", "HI", "LO")
 
 
 def unescape(name):
@@ -91,7 +107,15 @@ class Design:
                     links.append(("port", pin, inverted))
                 continue
             master = self.masters.get(inst, "")
-            if SCAN_FLOP.search(master) and pin == "SCD":
+            if inst.startswith("spare_"):
+                passed = []
+                for out in SPARE_OUTPUTS:
+                    if out in self.pins[inst]:
+                        passed.extend(self.next_links(self.pins[inst][out], inverted, seen))
+                if passed:
+                    links.append(("spare", inst, inverted))
+                    links.extend(passed)
+            elif SCAN_FLOP.search(master) and pin == "SCD":
                 links.append(("flop", inst, inverted))
             elif BUFFER.search(master) and pin == "A" and "X" in self.pins[inst]:
                 links.extend(self.next_links(self.pins[inst]["X"], inverted, seen))
@@ -112,8 +136,12 @@ def trace(design, errors):
         links = []
         while True:
             following = design.next_links(net, links[-1][1] if links else False)
+            last = links[-1][0] if links else port
+            for kind, name, _ in following:
+                if kind == "spare":
+                    errors.append(f"chain {chain}: spare {name} is on the chain after {last}")
+            following = [link for link in following if link[0] != "spare"]
             if len(following) != 1:
-                last = links[-1][0] if links else port
                 errors.append(f"chain {chain}: {last} leads to {len(following)} scan inputs or ports")
                 break
             kind, name, inverted = following[0]
@@ -131,6 +159,11 @@ def trace(design, errors):
             if net is None:
                 errors.append(f"chain {chain}: Q of {name} is not connected")
                 break
+    for inst, master in sorted(design.masters.items()):
+        if inst.startswith("spare_"):
+            found = SPARE_NAME.match(inst)
+            if not found or SPARE_MASTERS[found.group(1)] != master:
+                errors.append(f"{inst} is named like a spare but is a {master}")
     flops = {inst for inst, master in design.masters.items() if SCAN_FLOP.search(master)}
     for inst in sorted(flops - on_chain)[:10]:
         errors.append(f"scan flop {inst} is on no chain")
@@ -168,15 +201,36 @@ def write_probes(path, chains):
         probes.write("\n")
 
 
+def compare_later(path, chains, errors):
+    # Buffers and inverters may differ in the later layout, the flops and
+    # their order may not.
+    later_errors = []
+    later = trace(Design(*read_def(path)), later_errors)
+    for chain, (links, _) in sorted(chains.items()):
+        if chain not in later:
+            continue
+        stitched = [name for name, _ in links]
+        found = [name for name, _ in later[chain][0]]
+        if found != stitched:
+            first = next((index for index, (one, other) in enumerate(zip(found, stitched)) if one != other),
+                         min(len(found), len(stitched)))
+            later_errors.append(f"chain {chain} holds {len(found)} flops against {len(stitched)} stitched, "
+                                f"first differing at position {first}")
+    errors.extend(f"{path}: {error}" for error in later_errors)
+    if not later_errors:
+        print(f"scan chains of {path}: stitched order kept")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Scan chain record and testbench probes from a DEF")
     parser.add_argument("--def", dest="def_file", required=True, help="stitched layout")
     parser.add_argument("--stitch-log", required=True, help="log of the stitch step")
     parser.add_argument("--record", required=True, help="chain order, one flop a line")
     parser.add_argument("--probes", required=True, help="testbench include with the flop probes")
+    parser.add_argument("--check-def", help="later layout whose chains must keep the stitched order")
     args = parser.parse_args()
 
-    for path in (args.def_file, args.stitch_log):
+    for path in (args.def_file, args.stitch_log) + ((args.check_def,) if args.check_def else ()):
         if not os.path.isfile(path):
             print(f"SCAN FAIL: missing {path}")
             return 1
@@ -193,6 +247,8 @@ def main():
         clock, length = stitched.get(chain, ("?", -1))
         if length != len(chains[chain][0]):
             errors.append(f"chain {chain}: {len(chains[chain][0])} flops in the layout, {length} stitched")
+    if args.check_def:
+        compare_later(args.check_def, chains, errors)
 
     if errors:
         for error in errors:
