@@ -343,7 +343,7 @@ gds: final $(FINAL_GDS)
 # One session a corner, each with that corner's library alone. CLOCK_ODB
 # picks another database, such as the tree stage's.
 CLOCK_ODB ?= $(FINAL_ODB)
-CLOCK_DIR := $(BUILD)/clock$(GRADE_SUFFIX)
+CLOCK_DIR ?= $(BUILD)/clock$(GRADE_SUFFIX)
 # The wire RC of the estimate and the extraction rules of each corner: the
 # layout's by default; a kit update gives its scaled set_rc.tcl and its
 # rcx_max, rcx_nom and rcx_min rules for the slow, typical and fast corners.
@@ -377,14 +377,15 @@ hold-share: $(if $(filter $(FINAL_DEF),$(HOLD_DEF)),final)
 # ---- Route check ------------------------------------------------------------
 # The routed layout after fill and supply connection, in each sign-off mode.
 CHECK_ODB ?= $(FINAL_ODB)
-CHECK_DIR := $(BUILD)/check$(GRADE_SUFFIX)
+CHECK_DIR ?= $(BUILD)/check$(GRADE_SUFFIX)
+CHECK_ROUTE_DRC ?= $(BUILD)/route/route_drc.rpt
 
 route-check: $(if $(filter $(FINAL_ODB),$(CHECK_ODB)),final)
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
 	for mode in func shift; do \
 	    $(GRADE_ENV) CHECK_MODE=$$mode LAYOUT_ODB=$(CHECK_ODB) PENDING_FILE=signoff/pending \
-	    ROUTE_DRC=$(BUILD)/route/route_drc.rpt FINAL_DRC=$(CHECK_DIR)/final_drc.rpt \
+	    ROUTE_DRC=$(CHECK_ROUTE_DRC) FINAL_DRC=$(CHECK_DIR)/final_drc.rpt \
 	    CHECK_SPEF=$(CHECK_DIR)/check_$$mode.spef \
 	        $(call run_layout_script,flow/route_check.tcl,$(CHECK_DIR)/check_$$mode.log) || status=1; \
 	    grep -E '^(slack|open|FAIL|route check)' $(CHECK_DIR)/check_$$mode.log \
@@ -483,8 +484,10 @@ bench:
 	signoff run signoff/evp.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 # The compact layout through detailed route and fill, with its early
-# sign-off, floorplan check, route check and banned cells.
-COMPACT_CI_PARTS := ci-flow final route-check check-banned
+# sign-off, floorplan check, route check and banned cells; then the spare
+# field and the metal-only fix on it, with the fixed layout's route check and
+# its equivalence with the patched RTL.
+COMPACT_CI_PARTS := ci-flow final route-check check-banned spares fix fix-route-check fix-equiv
 
 ci-compact:
 	@status=0; \
@@ -494,7 +497,8 @@ ci-compact:
 	done; exit $$status
 
 # Every part runs even when an earlier one fails; the last line counts them.
-CI_PARTS := lint model-test unit mutant-tests mutant-formal mutant-kill xcheck bench ci-flow ci-route scan-sim equiv ci-compact
+CI_PARTS := lint model-test unit mutant-tests mutant-formal mutant-kill abort-fix-test xcheck bench ci-flow ci-route \
+            scan-sim equiv ci-compact
 
 ci:
 	@mkdir -p $(BUILD); passed=0; failed=0; \
@@ -512,22 +516,27 @@ ci:
 # A clean rebuild of evp to GDS, the sign-off command on it, and the
 # project's own checks of what sign-off does not trace; then the kit update,
 # the ECO on that frozen database, its own sign-off configuration and
-# checks; then the compact layout, its sign-off and checks at each of its
-# grades; and the hand-off views of all four. It runs outside CI, takes
-# about two hours and needs about 30 GB under build/. Every part runs even
-# when an earlier one fails, and the last line counts them. SIGNOFF_ARGS
-# adds options, such as --record after a change of figures.
+# checks; then the compact layout of release 1.2, the spare field sown into
+# it with the logic group of its own configuration, the metal-only ABORT fix,
+# its checks and tests, its sign-off and checks at each grade, and the
+# hand-off views. The compact layout itself keeps the sign-off of release
+# 1.2 and is not signed again. It runs outside CI, takes about two hours and
+# needs about 40 GB under build/. Every part runs even when an earlier one
+# fails, and the last line counts them. SIGNOFF_ARGS adds options, such as
+# --record after a change of figures.
 ECO_SIGNOFF_OUT       := build/signoff_eco
 SIGNOFF_ARGS          ?=
 SIGNOFF_PARTS         := xcheck check-floorplan scan-sim equiv route-check clock-report hold-share current-density
 ECO_SIGNOFF_PARTS     := kit-test eco-checks eco-current-density
-COMPACT_SIGNOFF_PARTS := check-floorplan scan-sim equiv hold-share check-banned
-GRADE_SIGNOFF_PARTS   := signoff-grade route-check clock-report current-density
+FIX_SIGNOFF_PARTS     := spares signoff-spares spares-checks spares-checks-test fix fix-checks abort-fix-test \
+                         abort-fix-gates abort-states spares-map
+GRADE_SIGNOFF_PARTS   := signoff-fix-grade fix-grade-checks
 COMPACT_GRADES        := compact fast
 
 signoff:
-	@rm -rf build/evp build/eco build/compact build/netcheck build/handoff build/release \
-	    build/signoff $(ECO_SIGNOFF_OUT) $(foreach grade,$(COMPACT_GRADES),build/signoff_$(grade))
+	@rm -rf build/evp build/eco build/compact build/spares build/fix build/netcheck build/handoff build/release \
+	    build/abort_fix build/signoff $(ECO_SIGNOFF_OUT) build/signoff_spares \
+	    $(foreach grade,$(COMPACT_GRADES),build/signoff_$(grade) build/signoff_$(grade)_fix)
 	@passed=0; failed=0; \
 	echo "==== gds"; \
 	if $(MAKE) --no-print-directory gds; then passed=$$((passed + 1)); \
@@ -557,10 +566,11 @@ signoff:
 	echo "==== compact gds"; \
 	if $(MAKE) --no-print-directory LAYOUT=compact gds; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "==== compact gds failed"; fi; \
-	for part in $(COMPACT_SIGNOFF_PARTS); do \
-	    echo "==== compact $$part"; \
-	    if $(MAKE) --no-print-directory LAYOUT=compact $$part; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "==== compact $$part failed"; fi; \
+	for part in $(FIX_SIGNOFF_PARTS); do \
+	    echo "==== $$part"; \
+	    if $(MAKE) --no-print-directory LAYOUT=compact $$part \
+	        FIX_GATE_NETLISTS="build/fix/synth/evp.v build/fix/eco/final/evp.v"; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "==== $$part failed"; fi; \
 	done; \
 	for grade in $(COMPACT_GRADES); do \
 	    for part in $(GRADE_SIGNOFF_PARTS); do \
@@ -583,7 +593,7 @@ signoff-grade:
 # ---- Release ----------------------------------------------------------------
 # The release bars of every configuration, on the build that make signoff
 # left, one run at a time.
-RELEASE_CONFIGS := evp evp_eco evp_compact evp_fast
+RELEASE_CONFIGS := evp evp_eco evp_compact_fix evp_fast_fix
 
 signoff-release:
 	@rm -rf build/release; mkdir -p build/release
@@ -610,3 +620,6 @@ include tests/mutants.mk
 include eco/kit.mk
 include eco/eco.mk
 include flow/views.mk
+include eco/fix.mk
+include tests/abort_fix.mk
+include tests/abort_states.mk

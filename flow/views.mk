@@ -10,6 +10,7 @@
 VIEWS_FROZEN_DB  ?= $(FINAL)
 VIEWS_ECO_DB     ?= build/eco/final
 VIEWS_COMPACT_DB ?= build/compact/final
+VIEWS_FIX_DB     ?= build/fix/eco/final
 VIEWS_OUT        ?= build/handoff
 
 # ---- Extraction rules -------------------------------------------------------
@@ -113,11 +114,13 @@ $(eval $(call view_set,frozen,$(VIEWS_FROZEN_DB),$(VIEWS_FROZEN_RCX_FILE),9.7656
 $(eval $(call view_set,eco,$(VIEWS_ECO_DB),$(VIEWS_ECO_RCX_FILE),9.765625))
 $(eval $(call view_set,compact,$(VIEWS_COMPACT_DB),$(VIEWS_COMPACT_RCX_FILE),9.765625))
 $(eval $(call view_set,fast,$(VIEWS_COMPACT_DB),$(VIEWS_COMPACT_RCX_FILE),8.680556))
+$(eval $(call view_set,compact_fix,$(VIEWS_FIX_DB),$(VIEWS_COMPACT_RCX_FILE),9.765625))
+$(eval $(call view_set,fast_fix,$(VIEWS_FIX_DB),$(VIEWS_COMPACT_RCX_FILE),8.680556))
 
 # ---- Targets ----------------------------------------------------------------
-views: views-frozen views-eco views-compact views-fast
+views: views-frozen views-eco views-compact views-fast views-compact_fix views-fast_fix
 
-.PHONY: views views-frozen views-eco views-compact views-fast
+.PHONY: views views-frozen views-eco views-compact views-fast views-compact_fix views-fast_fix
 
 # ---- Port timing --------------------------------------------------------------
 # The port timing and clock insertion delay that doc/integration.rst lists,
@@ -127,5 +130,7 @@ port-timing:
 	python3 flow/port_timing.py $(VIEWS_OUT)/eco
 	python3 flow/port_timing.py $(VIEWS_OUT)/compact
 	python3 flow/port_timing.py $(VIEWS_OUT)/fast
+	python3 flow/port_timing.py $(VIEWS_OUT)/compact_fix
+	python3 flow/port_timing.py $(VIEWS_OUT)/fast_fix
 
 .PHONY: port-timing

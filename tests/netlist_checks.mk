@@ -41,18 +41,21 @@ scan-sim:
 	$(write_layout_netlist)
 	@mkdir -p $(SCAN_DIR)
 	python3 tests/scan/scan_chains.py --def $(PLACE_DEF) --stitch-log $(STITCH_LOG) \
-	    --record $(SCAN_DIR)/chains.tsv --probes $(SCAN_DIR)/scan_chains.svh
+	    --record $(SCAN_DIR)/chains.tsv --probes $(SCAN_DIR)/scan_chains.svh --check-def $(CHECK_DEF)
 	bash tools/scan_sim.sh $(CHECK_NETLIST) $(SCAN_DIR) $(SCAN_DIR)/sim
 
 # ---- Equivalence ------------------------------------------------------------
 # Both netlists are proved even when the first fails.
 EQUIV_DIR := $(NETCHECK)/equiv
 
+# EQUIV_DESIGN names the design file of the RTL, such as the patched copy's.
+EQUIV_DESIGN ?= design.json
+
 equiv:
 	$(write_layout_netlist)
 	@status=0; \
-	bash tools/equiv.sh synth $(SYNTH_NETLIST) $(SYNTH_STAGES) $(EQUIV_DIR)/synth || status=1; \
-	bash tools/equiv.sh layout $(CHECK_NETLIST) $(SYNTH_STAGES) $(EQUIV_DIR)/layout || status=1; \
+	EQUIV_DESIGN=$(EQUIV_DESIGN) bash tools/equiv.sh synth $(SYNTH_NETLIST) $(SYNTH_STAGES) $(EQUIV_DIR)/synth || status=1; \
+	EQUIV_DESIGN=$(EQUIV_DESIGN) bash tools/equiv.sh layout $(CHECK_NETLIST) $(SYNTH_STAGES) $(EQUIV_DIR)/layout || status=1; \
 	exit $$status
 
 .PHONY: scan-sim equiv
