@@ -10,7 +10,7 @@
 # build folder), so from another layout they call make again with it.
 SPARES_CHECK_PARTS    := spares-field spares-banned spares-hold-share spares-equiv
 FIX_CHECK_PARTS       := fix-field fix-banned fix-hold-share fix-floorplan fix-scan-sim fix-equiv
-FIX_GRADE_CHECK_PARTS := fix-route-check fix-clock-report fix-current-density fix-paths
+FIX_GRADE_CHECK_PARTS := spares-route-check fix-route-check fix-clock-report fix-current-density fix-paths
 FIX_TARGETS           := fix-rtl fix-synth spares spares-route fix spares-checks fix-checks fix-grade-checks \
                          signoff-fix-grade signoff-spares $(SPARES_CHECK_PARTS) $(FIX_CHECK_PARTS) \
                          $(FIX_GRADE_CHECK_PARTS) spares-map spares-checks-test
@@ -81,7 +81,7 @@ klayout -zz -rd tech=$(STREAM_TECH) -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) 
 endef
 
 ECO_STAGE_SCRIPTS := eco/prune_routes.py eco/eco_route.sh eco/route_nets.tcl eco/splice_routes.py eco/finish_stage.tcl \
-                     eco/drc_blockages.py flow/route_layers.tcl flow/gds_merge.py eco/fix.mk
+                     eco/drc_blockages.py flow/route_layers.tcl flow/gds_merge.py
 
 # ---- Spare field ------------------------------------------------------------
 # Sown into release 1.2's routed compact layout, which make builds first.
@@ -188,6 +188,10 @@ fix-scan-sim: $(FIX_DEF)
 fix-equiv: $(FIX_DEF) $(FIX_SYNTH)
 	@$(MAKE) --no-print-directory equiv CHECK_DEF=$(FIX_DEF) NETCHECK=$(FIX_BUILD)/netcheck \
 	    SYNTH_NETLIST=$(FIX_SYNTH) EQUIV_DESIGN=$(FIX_DESIGN)
+
+spares-route-check: $(SPARES_DEF)
+	@$(MAKE) --no-print-directory route-check CHECK_ODB=$(SPARES_BUILD)/final/evp.odb \
+	    CHECK_DIR=$(SPARES_BUILD)/check_$(GRADE) CHECK_ROUTE_DRC=$(SPARES_BUILD)/final/drc.rpt
 
 fix-route-check: $(FIX_DEF)
 	@$(MAKE) --no-print-directory route-check CHECK_ODB=$(FIX_ODB) CHECK_DIR=$(FIX_BUILD)/check_$(GRADE) \

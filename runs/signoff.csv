@@ -44,6 +44,22 @@ evp_compact,setup_slack_ns,1.4921
 evp_compact,synth_cells,27967
 evp_compact,timed_endpoints,34041
 evp_compact,wire_length_um,2.89309e+06
+evp_compact_fix,bench_cycles,44469
+evp_compact_fix,bench_pixels_per_cycle,8
+evp_compact_fix,cell_area_um2,464898
+evp_compact_fix,core_area_um2,5.17417e+06
+evp_compact_fix,die_area_um2,5.28125e+06
+evp_compact_fix,excepted_endpoints,3564
+evp_compact_fix,exceptions,16
+evp_compact_fix,hold_slack_ns,0.078175
+evp_compact_fix,max_delays_ns,9.76562
+evp_compact_fix,period_ns,9.76562
+evp_compact_fix,power_mw,132.553
+evp_compact_fix,setup_slack_ns,1.49644
+evp_compact_fix,synth_cells,28007
+evp_compact_fix,timed_endpoints,34041
+evp_compact_fix,wire_length_um,2.89744e+06
+evp_compact_spares,synth_cells,27967
 evp_fast,bench_cycles,44469
 evp_fast,bench_pixels_per_cycle,8
 evp_fast,cell_area_um2,460895
@@ -60,3 +76,19 @@ evp_fast,setup_slack_ns,0.407034
 evp_fast,synth_cells,27967
 evp_fast,timed_endpoints,34041
 evp_fast,wire_length_um,2.89309e+06
+evp_fast_fix,bench_cycles,44469
+evp_fast_fix,bench_pixels_per_cycle,8
+evp_fast_fix,cell_area_um2,464898
+evp_fast_fix,core_area_um2,5.17417e+06
+evp_fast_fix,die_area_um2,5.28125e+06
+evp_fast_fix,excepted_endpoints,3564
+evp_fast_fix,exceptions,16
+evp_fast_fix,hold_slack_ns,0.078175
+evp_fast_fix,max_delays_ns,8.68056
+evp_fast_fix,period_ns,8.68056
+evp_fast_fix,pixel_rate_mpixel_s,921.6
+evp_fast_fix,power_mw,143.549
+evp_fast_fix,setup_slack_ns,0.411374
+evp_fast_fix,synth_cells,28007
+evp_fast_fix,timed_endpoints,34041
+evp_fast_fix,wire_length_um,2.89744e+06

@@ -41,6 +41,7 @@ rcx  = "$kit/rcx_min.rules"
 [frozen]
 start  = "$start/evp.def"
 keep   = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["via2", "met3", "via3", "met4", "via4", "met5"]
 reason = "a base-layer ECO sows spare gates with tied inputs and open outputs into free sites of the routed layout, and changes no function"
 
 # ---- Modes ------------------------------------------------------------------
