@@ -390,3 +390,64 @@ The findings are listed below, the most serious first.
        Release 1.1's layout and views stay rebuildable from the commit that
        the README names, and no 1.1 part is sold at 115.2 MHz.
      - the README's table of releases
+
+5 ABORT fix
+===========
+
+The findings on the ABORT fix of release 1.3 (specification, section 15)
+concern the tests that can show the defect, the sign-off of the two ECO
+stages and the layout rules of the spare field. Each finding below
+has a failing case, and the specification or the sign-off configurations
+carry its fix. The last column names the test or run that covers it, and
+runs/r30_abort_fix.rst holds the results of those runs.
+
+The findings are listed below, the most serious first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-24
+     - The fix's test cannot run on a netlist or in sign-off. The bench of
+       ``make abort-count`` reads internal scopes and prints a pass line of
+       its own. It runs core_clk at 10 ns and pclk at 16 ns, and the sweep
+       that placed its points told the original RTL and the survivor of
+       r28 apart at only 2 of 1,085 points. Sign-off leaves extra benches
+       out at a release.
+     - high
+     - tests/abort_fix drives and reads the ports alone, at 9.765625 and
+       40 ns, and sweeps the ABORT over at least five consecutive core_clk
+       cycles around an event that leaves the window. The project's
+       gate-level run takes it on the patched synthesized netlist and on
+       the fixed layout's netlist.
+     - tests/abort_fix on the patched RTL and both netlists (pass) and on
+       the released RTL (fail), in make ci and make signoff
+   * - DR-25
+     - A spare flop is a timing endpoint without a constraint, or a new
+       sink that changes the clock tree.
+     - medium
+     - The spare groups hold no flop.
+     - route check of both modes at both grades on the sown base and on the
+       fixed layout, and the frozen check of both fix configurations
+   * - DR-26
+     - Nothing in make signoff judges the sowing against release 1.2. A
+       spare field that moves a placed cell or changes a net of the
+       released function would reach the fix unseen.
+     - medium
+     - make signoff runs the logic group of
+       signoff/evp_compact_spares.toml, which must pass. The sowing locks
+       all cells of release 1.2 while it legalizes the field.
+     - that run in make signoff, with its frozen figures recorded
+   * - DR-27
+     - Tie cells sown between fixed cells can break npc.2. conb_1 and
+       and2_0 beside o21ai_0, and3_1, a21boi, buf_1 or clkbuf_1 leave a
+       notch under 0.27 um.
+     - low
+     - Each tie cell keeps a free site on each side, and the spare AND is
+       and2_1.
+     - DRC of sign-off for evp_compact_fix and evp_fast_fix

@@ -490,7 +490,111 @@ port budgets of section 6 keep their values in ns, so the block's share of
 each core_clk port path is 1.085 ns shorter than at 102.4 MHz
 (specification section 14.2).
 
-12 Open items
+12 Compact layout with the ABORT fix
+====================================
+
+From release 1.3 the compact die carries the ABORT fix (specification,
+section 15) in its metal and via layers, on a base that holds a field of
+spare cells. The fixed layout keeps the outline, pins, pin order, supply
+straps and clock tree of release 1.2's compact layout (section 11), and the
+[frozen] tables of signoff/evp_compact_fix.toml and signoff/evp_fast_fix.toml
+hold it to them against the sown base. It is signed off at 102.4 MHz as
+evp_compact_fix and at 115.2 MHz as evp_fast_fix, and its view sets are
+``build/handoff/compact_fix`` and ``build/handoff/fast_fix`` (``make
+views``), checked by the rules of section 2.2. The figures below come from
+runs/r30_abort_fix.rst and the views of that build.
+
+12.1 Spare field
+----------------
+
+The spare field stays on the base layers for later metal-only ECOs. It is
+made of 100 groups of the sky130_fd_sc_hd cells listed below, 4,003.8 um2
+in all (0.86% of the cell area).
+
+==========  ================  =========  ============  =======  =====
+Cell        Kind              Per group  In the field  Used     Free
+==========  ================  =========  ============  =======  =====
+nand2_1     nand2_0, nand2_1  2          200           0        200
+nor2_1      nor2_0, nor2_1    2          200           0        200
+and2_1      and2              1          100           8        92
+inv_1       inv               1          100           0        100
+mux2_1      mux2              1          100           0        100
+conb_1      tie               1          100           100      0
+==========  ================  =========  ============  =======  =====
+
+Each spare cell is named spare_gNNN_<kind>, with NNN the number of its
+group in three digits (spare_g017_and2, for example), and is marked
+dont_touch in the database. The inputs of a group's gates are tied low by
+the LO output of its conb_1 on the net spare_gNNN_lo, and their outputs are
+open. Each conb_1 has a free site (a fill cell) on each side. A group holds
+no flop, so the field adds no timing endpoint and no sink of the clock
+tree. The tie nets run on met1 and met2 alone.
+
+The groups are spread over the logic by cell count, with one at each
+lane's compare_valid. Every unit has a group within 34 um of its nearest
+cell, and within 75 um of its middle cell. The map of the field is
+runs/evp_compact_spares.png, in which the groups that the fix uses are red.
+
+A later metal-only ECO takes a spare gate by cutting its inputs from the
+tie net and routing its inputs and output, as make fix does. The spares
+lie on sites where each input pin kept a met1 track free of other wiring
+when the field was sown, so that their pins can be reached without moving
+other wires.
+
+12.2 Layers and masks
+---------------------
+
+The layers that each stage changed against release 1.2's compact layout
+are listed below. Those marked unchanged were held by the layers setting
+of the frozen check of the stage's configuration.
+
+==========================  ==========  =================  ===================
+Layer                       GDS         Sowing             Fix
+==========================  ==========  =================  ===================
+Base layers (to poly)                   changed            unchanged
+li1                         67/20       changed            changed
+mcon                        67/44       changed            changed
+met1                        68/20       changed            changed
+via                         68/44       changed            changed
+met2                        69/20       changed            changed
+via2                        69/44       unchanged          unchanged
+met3                        70/20       unchanged          unchanged
+via3                        70/44       unchanged          unchanged
+met4                        71/20       unchanged          unchanged
+via4                        71/44       unchanged          unchanged
+met5                        72/20       unchanged          unchanged
+==========================  ==========  =================  ===================
+
+Against the sown base, the fix needs new masks for li1, mcon, met1, via and
+met2 only. Every other mask of the compact die of release 1.3 is drawn from
+the sown base, and via2 to met5 are those of release 1.2's compact layout.
+The fix took no fill away and added no antenna jumper.
+
+12.3 Timing
+-----------
+
+The fix changes no clock net, and the views of both grades give the figures
+of section 11 within 3 ps. The port timing read from the fixed layout's
+models by ``make port-timing`` is listed below, equal at both grades.
+
+========================  =================  =================  ======================
+Ports                     Setup, ss (ns)     Hold, ff (ns)      Clock to output (ns)
+========================  =================  =================  ======================
+Pixel inputs              -2.847 to -1.684   0.997 to 1.262
+ro_ready                  -1.378             1.108
+APB inputs                0.294 to 4.740     -0.123 to 0.091
+ro_valid, ro_last,                                              1.813 (ff) to 5.654 (ss)
+ro_data
+APB outputs, irq                                                0.564 (ff) to 2.346 (ss)
+========================  =================  =================  ======================
+
+The late insertion delay of core_clk is 4.247 ns at ss_100C_1v60, 2.242 ns
+at tt_025C_1v80 and 1.486 ns at ff_n40C_1v95, and that of pclk 0.696,
+0.383 and 0.260 ns, at both grades. The worst paths through the new gates
+have +4.493 ns of setup slack at ss at 115.2 MHz and +0.291 ns of hold
+slack at ff (runs/r30_abort_fix.rst, section 3).
+
+13 Open items
 =============
 
 The following items stay open for the integration:
@@ -510,4 +614,7 @@ The following items stay open for the integration:
   block, on a pixel input register. Its core_clk insertion delay (4.248 ns
   at ss) differs from that of release 1.1's compact layout (4.321 ns), so
   a chip balanced against the 1.1 views must be balanced again against
-  those of release 1.2 (section 11).
+  those of release 1.2 (section 11). The fixed layout of release 1.3 has
+  the same hold slack and insertion delay (section 12.3).
+* Parts of release 1.0 (frozen die) keep the ABORT erratum E-1 of the
+  interface description, section 12.

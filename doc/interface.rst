@@ -589,9 +589,12 @@ is not set, and the access completes without pslverr.
        clears them again.
    * - Acquire
      - Tagging stops and the tags in the datapath are cleared. Events that
-       have already passed the window stage (about five cycles of them) may
-       still be written and counted. The counters then keep their values
-       until the next START.
+       left the window stage before the edge at which the core takes the
+       ABORT (about five cycles of them) may still be written and counted,
+       and each is counted by its own energy. The event of each lane that
+       leaves the window at that edge is dropped. The counters then keep
+       their values until the next START. Parts of release 1.0 differ here
+       (erratum E-1, section 12).
    * - Drain
      - No readout follows.
    * - Readout
@@ -738,3 +741,41 @@ behaviour is specified only with test_mode and scan_en low.
   described in section 3.
 * The pixel stream and core_clk are placed on the top edge, all other pins
   on the bottom edge.
+
+12 Errata
+=========
+
+12.1 E-1 Counters after an ABORT in acquire
+-------------------------------------------
+
+The erratum is described below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Description
+   * - Parts
+     - The frozen die of release 1.0, signed off as evp and evp-eco. The
+       compact layouts of releases 1.1 and 1.2 have the same RTL, and
+       release 1.3 replaces them.
+   * - Condition
+     - ABORT is taken in acquire (STATUS.STATE = 2) at the edge at which an
+       event leaves the window stage.
+   * - Effect
+     - That event of each lane is classified by the energy of the group
+       slot before it in the same lane, not by its own. An event in range
+       can be added to RANGE_COUNT and an event out of range to
+       EVENT_COUNT, and the event is written to a bank by that
+       classification. No readout follows an ABORT and the next START
+       clears the banks, so the histograms are not affected.
+   * - Affected registers
+     - EVENT_COUNT and RANGE_COUNT
+   * - Workaround
+     - EVENT_COUNT and RANGE_COUNT are not valid after an ABORT until the
+       next START clears them. Software that aborts an acquisition does not
+       use their values.
+   * - Fixed in
+     - The compact die from release 1.3, which drops the event as section
+       9.1 gives

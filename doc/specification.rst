@@ -454,16 +454,13 @@ interface description, section 4.3 (R-3). Configuration writes and commands
 other than ABORT are refused unless the controller is idle. A setting
 therefore cannot change in the middle of an acquisition (DR-4).
 
-Known weakness of the RTL of release 1.2: an ABORT in acquire drops run at
-the edge at which the last events may leave the window. Each bin takes its
-valid flag on the free clock but its compare register on the gated clock,
-so the event of each lane that leaves the window at that edge is counted in
-EVENT_COUNT or RANGE_COUNT, and written to a bank, by the compare of the
-slot before it. The banks are not read after an ABORT and the next START
-clears them; the two counters can split that event wrongly. Taking the
-bin's valid flag as ``ev_valid && run`` would drop the event instead, as
-the interface description allows (``runs/r28_mutant_contract.rst``,
-sections 5 and 6).
+An ABORT in acquire drops run at the edge at which the last event of each
+lane may leave the window. In the RTL of releases 1.0 to 1.2 the bins count
+that event by the compare of the slot before it, so EVENT_COUNT and
+RANGE_COUNT can split it wrongly (runs/r28_mutant_contract.rst, sections 5
+and 6). On the compact die from release 1.3 the event is dropped instead
+(section 15). On the frozen die the defect stays as an erratum
+(interface description, section 12).
 
 5.2 Frame tags and good flags
 -----------------------------
@@ -1659,3 +1656,267 @@ Current density of the grid, worst via      73.4%              79.6%
 Hold-buffer share                           1.05%              1.05%
 Pixel rate                                  819.2 Mpixel/s     921.6 Mpixel/s
 ==========================================  =================  =================
+
+15 ABORT fix
+============
+
+15.1 Defect
+-----------
+
+From release 1.3 the compact die is the part of record at both grades,
+102.4 MHz (evp_compact) and 115.2 MHz (evp_fast), and it carries a fix of
+the ABORT defect of section 5.1. In acquire, an ABORT drops run at the edge
+at which the last event of each lane can leave the window. evp_bin
+registers compare_valid on core_clk, but compare_above and upd_bin on the
+clock gated by run. At the next edge compare_valid is set while
+compare_above still holds the compare of the slot before the event, so the
+event is counted in EVENT_COUNT or RANGE_COUNT, and written to a bank, by
+that compare. No readout follows an ABORT and the next START clears the
+banks, so the histograms are not affected. Only the split of the event
+between the two counters can be wrong. ``make abort-count``
+shows the defect at the block's ports and fails on the released RTL
+(runs/r28_mutant_contract.rst, section 6).
+
+The frozen die of release 1.0 (configurations evp and evp-eco) holds no
+spare cells. It keeps the defect as an erratum with a workaround
+(interface description, section 12), and its layouts and figures do not
+change.
+
+15.2 Change
+-----------
+
+evp_bin takes compare_valid as ``ev_valid && run``, which is one two-input
+AND a lane and eight in the block. The event that leaves the window at the
+ABORT's edge is then dropped, which the interface description allows
+(section 9.1), and the events before it are counted by their own compare.
+Every register keeps its name.
+
+rtl/ stays frozen, because releases 1.0 to 1.2 are rebuilt from it
+(section 12). The change is kept as eco/abort_fix.patch. make applies it
+to a copy in build/fix/rtl, and the design file build/fix/design.json
+names that copy. ``make fix-synth`` synthesizes the copy with the
+settings of the compact layout. The failing test that gives the change its
+reason is ``make abort-count``.
+
+15.3 ECO stages
+---------------
+
+The compact die takes the fix in its metal and via layers, from spare
+cells, in two scripted ECO stages on the routed compact database of
+release 1.2. The first stage adds cells and changes no function, and the
+second changes the function and adds or moves no cell, so each stage is
+judged against the database before it for the one kind of change it
+makes. A fix in metal leaves the transistors, the placement and the clock
+tree of the signed-off layout as they are, and timing, power and the
+clock balance move only on the nets that it touches. The spare field stays
+on the base layers for later metal-only fixes.
+
+The two stages are listed below. The database that the first one writes
+is the sown base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - Stage
+     - Target
+     - Change
+     - Held
+   * - Sowing
+     - ``make spares``
+     - Base layers. The spare field of section 15.4 is placed in free
+       sites and legalized, and only its tie nets are routed.
+     - The placement of all cells of release 1.2, which are locked while
+       the field is legalized, the clock tree, the ports, pins, pin order
+       and outline, and the function of the released RTL
+   * - Fix
+     - ``make fix``
+     - Metal and via layers. For each lane k the spare and2 nearest to
+       g_bin[k].u_bin.compare_valid joins ev_valid[k] and run to the D pin
+       of that register. Only the touched nets are routed again.
+     - The base layers, clock tree, ports, pins, pin order and outline of
+       the sown base, with no cell added, removed, moved or resized
+
+The fix repairs antenna violations on its routes with jumpers to a higher
+layer, not with diodes, because a diode is a new cell on the base layers.
+Its routes are kept on the fewest metal layers, so that the fewest masks
+change.
+
+Both stages route their nets in a scratch session in which every other net
+is held: the wiring near the routed nets becomes fixed special wiring, and
+the rest is left out. The routes are then spliced into the layout, and the
+metal fill within 3 um of a new shape on its layer (the fill rules'
+distance to other shapes) is taken out. The layout's own DRC check follows,
+and a marker on a routed net becomes a blockage for another pass. A net
+that the fix only extends, or cuts, keeps its wiring. Its branch to a lost
+pin loses the pin's access via and every li1 or met1 piece that then
+reaches nothing, and a branch from the new pin to the kept wiring is
+routed, one branch of a net a pass, so that no new wire closes a loop. The
+new pins that later passes join keep met1 free above them meanwhile. Both
+stages route on met1 and met2 alone, so the fix changes li1, mcon, met1,
+via and met2, and holds via2 to met5, which the frozen check of both fix
+configurations confirms (its layers setting).
+
+15.4 Spare field
+----------------
+
+The spare field is made of groups of the cells listed below, placed in
+free sites. The sizes are those of the kit's LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Cell
+     - Count
+     - Sites
+     - Connection
+   * - sky130_fd_sc_hd__nand2_1
+     - 2
+     - 3 each
+     - inputs tied, output open
+   * - sky130_fd_sc_hd__nor2_1
+     - 2
+     - 3 each
+     - inputs tied, output open
+   * - sky130_fd_sc_hd__and2_1
+     - 1
+     - 5
+     - inputs tied, output open
+   * - sky130_fd_sc_hd__inv_1
+     - 1
+     - 3
+     - input tied, output open
+   * - sky130_fd_sc_hd__mux2_1
+     - 1
+     - 9
+     - inputs tied, output open
+   * - sky130_fd_sc_hd__conb_1
+     - 1
+     - 3, and one free site on each side
+     - ties the inputs of its group
+   * - Group
+     - 8
+     - 32, and two free
+     - 40.0 um2 of cells (32 x 0.46 x 2.72 um)
+
+The cells are named spare_gNNN_<kind>, with NNN the number of the group,
+and are marked dont_touch, so that no repair or resizing takes them. A
+group holds no flop (DR-25), because a spare flop would be a timing
+endpoint without a constraint or a new sink of the clock tree. The tie
+cell keeps a free site on each side, and the spare AND is and2_1 rather
+than and2_0, because conb_1 and and2_0 beside o21ai_0, and3_1, a21boi,
+buf_1 or clkbuf_1 leave a notch under the 0.27 um of rule npc.2 (DR-27).
+
+The field holds about 100 groups, spread over the logic in proportion to
+its cells. At least one group stands within 100 um of the bin of each lane,
+of the window and of common mode, and at least one near each other unit.
+One group is seeded at each lane's compare_valid, one at the middle cell of
+any unit that lies further than 80 um from every group, and the rest are
+shared out by cell count over 200 um tiles. A cell takes the free position
+nearest its group's target from which each input pin still has a met1
+track free of held wiring over it, since the held wiring cannot give way
+to the tie net. Where the tie nets of a field keep a DRC marker after three
+passes, the field is sown again with no spare within 10 um of the marker.
+About 100 groups take about 0.004 mm2, about 1% of the cell area and about
+0.1% of the placed area of the compact layout (68.3% of the 5.184 mm2
+core, 3.54 mm2). The utilization rises by less than 0.1 point and stays
+inside the band of section 13.2.
+
+15.5 Budgets
+------------
+
+The budgets of the fix are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Budget
+   * - ev_valid[k] to compare_valid
+     - The new AND lies between two registers of one lane in the centre
+       region, on a path that had no logic. It adds one gate and the wire
+       to a spare within 100 um, against the register-to-register budget
+       of about 6.5 ns at 115.2 MHz (section 14.2). The longer path can
+       only raise its hold slack.
+   * - run
+     - Gains eight loads in the centre region, where it already drives the
+       clock gate of each bin. Its paths to the clock gates are timed with
+       the rest at both grades.
+   * - Area
+     - The field adds about 0.1% to the placed area (section 15.4).
+   * - Power and IR drop
+     - The leakage of the field and the switching of the fix lie far below
+       the resolution of the power figure (0.1 mW) and of the static IR drop
+       (0.01%).
+
+15.6 Sign-off and tests
+-----------------------
+
+Each stage has its sign-off configurations, listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 18 50
+
+   * - Configuration
+     - Database
+     - Checks
+   * - signoff/evp_compact_spares.toml
+     - sown base
+     - The logic group only: the frozen check against release 1.2 keeping
+       placement, clock_tree, ports, pins, pin_order and outline, and the
+       equivalence with the released RTL. ``make signoff`` runs it, and it
+       must pass (DR-26).
+   * - signoff/evp_compact_fix.toml (evp_compact_fix, 102.4 MHz)
+     - fixed
+     - The whole sign-off, with a [frozen] table against the sown base
+       keeping base_layers, clock_tree, ports, pins, pin_order and outline,
+       and the locked goals cells_added, cells_removed, cells_moved and
+       cells_resized at most 0.
+   * - signoff/evp_fast_fix.toml (evp_fast_fix, 115.2 MHz)
+     - fixed
+     - As evp_compact_fix, at 8.680556 ns.
+
+The fix's test is tests/abort_fix, a testbench of the whole block that
+drives and reads the ports alone, with core_clk at 9.765625 ns and pclk at
+40 ns. It sweeps the ABORT over at least five consecutive core_clk cycles
+around an event that leaves the window, and reads EVENT_COUNT and
+RANGE_COUNT after each ABORT. The event must be counted by its own energy
+or not at all. Sign-off of both fix configurations runs it as an extra
+bench. The tests of the fix are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 48 26
+
+   * - Target
+     - Design
+     - Expected
+   * - ``make abort-fix-test``
+     - tests/abort_fix on the patched and on the released RTL, in
+       ``make ci``
+     - pass on the patched RTL, fail on the released RTL
+   * - ``make abort-fix-gates``
+     - tests/abort_fix on the patched synthesized netlist and on the fixed
+       layout's netlist
+     - pass
+   * - ``make abort-count``
+     - the probe of r28 on the released RTL, the evidence of the erratum
+     - fail
+   * - tests/abort_states
+     - ABORT in each controller state on the patched RTL
+       (runs/r29_abort_states.rst)
+     - pass
+
+runs/r30_abort_fix.rst gives the figures of both stages and of the sign-off
+of both grades.
+
+15.7 Fallback
+-------------
+
+If the metal-only fix still misses timing or leaves an antenna violation
+after three attempts, each aimed at a cause found in the one before, the
+same change is made from eight new and2 cells, placed with every other cell
+held where it stands.

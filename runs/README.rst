@@ -27,3 +27,8 @@ SIGNOFF PASS.
 (r27, commit 4649491), and ``evp_compact_grt_congestion.png`` the overflow
 of its global route after the tree, made by
 ``make LAYOUT=compact route-pictures``.
+
+``evp_compact_spares.png`` is the spare field of the fixed compact layout of
+release 1.3 (r30, scripts of commit e821fbf) over its placed cells, with
+the groups that the ABORT fix uses in red, made by ``make spares-map`` with
+flow/spares_map.py.
