@@ -440,8 +440,9 @@ The findings are listed below, the most serious first.
        released function would reach the fix unseen.
      - medium
      - make signoff runs the logic group of
-       signoff/evp_compact_spares.toml, which must pass. The sowing locks
-       all cells of release 1.2 while it legalizes the field.
+       signoff/evp_compact_spares.toml, which must pass. The sowing places
+       the field site by site on free sites, so that no cell of release 1.2
+       can move, and checks the placement's legality.
      - that run in make signoff, with its frozen figures recorded
    * - DR-27
      - Tie cells sown between fixed cells can break npc.2. conb_1 and

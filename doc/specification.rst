@@ -1724,10 +1724,12 @@ is the sown base.
      - Held
    * - Sowing
      - ``make spares``
-     - Base layers. The spare field of section 15.4 is placed in free
-       sites and legalized, and only its tie nets are routed.
-     - The placement of all cells of release 1.2, which are locked while
-       the field is legalized, the clock tree, the ports, pins, pin order
+     - Base layers. The spare field of section 15.4 is placed on free
+       sites, and only its tie nets are routed.
+     - The placement of all cells of release 1.2, which no step of the
+       stage moves (the field is placed site by site on free sites and
+       checked for legality, not legalized around them), the clock tree,
+       the ports, pins, pin order
        and outline, and the function of the released RTL
    * - Fix
      - ``make fix``
