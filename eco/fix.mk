@@ -101,7 +101,8 @@ SPARES_TILE   ?= 200
 # again with no spare near the markers.
 SPARES_ATTEMPTS ?= 3
 
-$(SPARES_DEF): $(FINAL_DEF) eco/spares.tcl flow/tie_padding.tcl $(ECO_STAGE_SCRIPTS) $(TECH_VIEW_LEF) $(SRAM_VIEW_LEFS)
+$(SPARES_DEF): $(FINAL_DEF) eco/spares.tcl flow/tie_padding.tcl $(ECO_STAGE_SCRIPTS) $(TECH_VIEW_LEF) $(SRAM_VIEW_LEFS) \
+              $(STREAM_TECH)
 	@mkdir -p $(SPARES_BUILD)
 	@rm -f $(SPARES_BUILD)/avoid.txt && touch $(SPARES_BUILD)/avoid.txt
 	@for attempt in $$(seq $(SPARES_ATTEMPTS)); do \
@@ -127,7 +128,7 @@ spares: $(SPARES_DEF)
 FIX_STAGE := $(FIX_BUILD)/eco
 FIX_DEF   := $(FIX_STAGE)/final/evp.def
 
-$(FIX_DEF): $(SPARES_DEF) eco/fix.tcl $(ECO_STAGE_SCRIPTS)
+$(FIX_DEF): $(SPARES_DEF) eco/fix.tcl $(ECO_STAGE_SCRIPTS) $(STREAM_TECH)
 	@mkdir -p $(FIX_STAGE)
 	FIX_BASE_ODB=$(SPARES_BUILD)/final/evp.odb FIX_OUT=$(FIX_STAGE) \
 	    $(call run_layout_script,eco/fix.tcl,$(FIX_STAGE)/fix.log)
