@@ -243,6 +243,87 @@ compare_valid D pin.
      - +0.453 ns
 
 The run-side paths start at u_control.state, through the buffers of run.
+Each lane's paths are listed below: setup at ss_100C_1v60 at each grade,
+and hold at ff_n40C_1v95, which is the same at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 12 12 12 12 12 12
+
+   * - Lane
+     - Spare
+     - A setup, 102.4
+     - A setup, 115.2
+     - A hold
+     - B setup, 102.4
+     - B setup, 115.2
+     - B hold
+   * - 0
+     - spare_g001_and2
+     - +7.018
+     - +5.933
+     - +0.323
+     - +5.797
+     - +4.712
+     - +0.690
+   * - 1
+     - spare_g000_and2
+     - +6.857
+     - +5.772
+     - +0.371
+     - +5.834
+     - +4.749
+     - +0.676
+   * - 2
+     - spare_g002_and2
+     - +6.674
+     - +5.589
+     - +0.383
+     - +5.578
+     - +4.493
+     - +0.606
+   * - 3
+     - spare_g003_and2
+     - +7.057
+     - +5.972
+     - +0.307
+     - +5.819
+     - +4.734
+     - +0.681
+   * - 4
+     - spare_g007_and2
+     - +7.036
+     - +5.950
+     - +0.325
+     - +6.347
+     - +5.262
+     - +0.468
+   * - 5
+     - spare_g005_and2
+     - +7.092
+     - +6.007
+     - +0.307
+     - +5.801
+     - +4.716
+     - +0.686
+   * - 6
+     - spare_g006_and2
+     - +6.979
+     - +5.894
+     - +0.359
+     - +6.298
+     - +5.213
+     - +0.488
+   * - 7
+     - spare_g004_and2
+     - +7.139
+     - +6.054
+     - +0.291
+     - +6.389
+     - +5.304
+     - +0.453
+
+All slacks are in ns.
 
 4 Project checks and tests
 --------------------------
@@ -266,6 +347,10 @@ released RTL at points 39 and 40, ``make abort-fix-gates`` passed on the
 patched synthesized netlist and on the fixed layout's netlist, and
 ``make abort-states`` passed (runs/r29_abort_states.rst). The view sets of
 both grades (``make views``) passed their check with 11 views each.
+
+The locked testbench passed on the patched RTL (bench) and on the patched
+synthesized netlist and the fixed layout's netlist (gatesim) in both
+sign-off runs, with the fix's bench as an extra bench of each.
 
 Not run: the extra bench is left out at a release by sign-off, so the
 netlist runs above are the only gate-level runs of the fix's test at a
