@@ -53,7 +53,8 @@ pass. The figures of the sown base are listed below.
      - 6 passed, equal to the released RTL
 
 A comparison of the NETS sections of the two DEFs found only the 100 tie
-nets changed. The 101st net of the frozen check's count was not traced.
+nets changed. The 101st entry of the frozen check's count is the met2
+fill, which the sowing's fill clearance changed (r31, section 4).
 
 2 Metal-only fix
 ----------------

@@ -87,3 +87,61 @@ on the four configurations:
 
 At a release, sign-off leaves out the extra bench (tests/abort_fix), whose
 runs on the patched RTL and on both netlists are the project's own (section 2).
+
+4 Frozen count of the sowing
+----------------------------
+
+The frozen check of evp_compact_spares counts 101 nets rerouted against
+release 1.2, and the sowing routed 100 tie nets (spare_g000_lo to
+spare_g099_lo). The 101st is the metal fill of met2. The fill clearance
+of the sowing took out the met2 fill within 3 um of the new tie wires and
+vias, the space_to_non_fill of the platform's fill rules. Apart from the
+100 tie nets, that fill is the only difference between the two layouts in
+any layer, and a frozen layer covers the wires, vias and fill on it, so the
+fill of met2 makes the 101st entry.
+
+::
+
+    spares/round_1_1.finish.log    [INFO UKN-0704] Fill shapes taken out near the new routes: 1 layers, 31 shapes.
+    spares/final/fill_removed.rpt  met2       31
+
+The two DEFs of this build (build/compact/final/evp.def and
+build/spares/final/evp.def, equal byte for byte to those that the check
+wrote) compare as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - Release 1.2
+     - Sown base
+   * - Nets (NETS section)
+     - 43,895
+     - 43,995
+   * - Nets whose statement differs
+     -
+     - the 100 tie nets, all new
+   * - SPECIALNETS (vccd1, vssd1)
+     - 2
+     - 2, unchanged
+   * - Fill shapes on met2
+     - 109,572
+     - 109,541
+   * - Fill shapes on met1, met3, met4 and met5
+     - 21,855, 94,911, 135,003, 83,538
+     - unchanged
+   * - Entries that differ on some layer
+     -
+     - 101, the 100 tie nets and the fill of met2
+
+Each of the 31 shapes lies within 3 um of the met2 wiring of one tie net:
+5 of spare_g010_lo, 5 of spare_g018_lo, 18 of spare_g049_lo and 3 of
+spare_g074_lo. No signal or supply net other than the tie nets changed, so
+nothing is to be fixed. The ABORT fix took out no fill, and its count of 26
+holds nets only.
+
+Whether each of the 31 shapes had to go was not checked against the DRC
+deck with the fill kept. The stage lists no shape that it takes out, so the
+shapes were matched to tie nets afterwards, by the width of a met2 wire
+(0.14 um) and of a via pad (0.32 um) widened by the 3 um clearance.
