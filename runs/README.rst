@@ -10,6 +10,12 @@ lines with sign-off's own extraction). Overflow is that of global route in
 tracks over the adjusted capacity, after the tree from r07 on. DRC counts
 the router's markers, and on sign-off lines those of the DRC deck. Area is the design area with
 the macros, and utilization counts cells, taps and macros over the core.
+On sign-off lines the area is sign-off's cell area (no fill, decap or tap)
+plus its macro area, cut to whole um2. The sign-off lines of r27 and r30
+took their area later from the release 1.3 build of r31. Its fixed layout
+equals that of r30 byte for byte, and the cell area of its compact layout,
+summed from the DEF as sign-off sums it, is the 460,895 um2 that r27
+recorded.
 Empty fields were not recorded in that run. The commit is filled in when the
 run's sources are committed.
 

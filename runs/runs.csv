@@ -89,11 +89,11 @@ r27b_port_buffer_refit,2026-12-24,,final,0.280,0.000,0.105,578,,,
 r27c_port_buffer_rooms,2026-12-24,4649491,final,0.280,0.000,0.105,578,,,
 r27_make_signoff_frozen,2026-12-24,4649491,signoff,1.003,0.000,0.114,,0,3477643,57.4
 r27_make_signoff_eco,2026-12-24,4649491,signoff,0.733,0.000,0.101,,0,3479396,57.4
-r27_make_signoff_compact,2026-12-24,4649491,signoff,1.492,0.000,0.078,578,0,,68.3
-r27_make_signoff_fast,2026-12-24,4649491,signoff,0.407,0.000,0.078,578,0,,68.3
-r30_signoff_compact_fix,2026-12-25,e821fbf,signoff,1.496,0.000,0.078,,0,,68.3
-r30_signoff_fast_fix,2026-12-25,e821fbf,signoff,0.411,0.000,0.078,,0,,68.3
-r31_make_signoff_frozen,2026-12-25,e821fbf,signoff,1.003,0.000,0.114,,0,,57.4
-r31_make_signoff_eco,2026-12-25,e821fbf,signoff,0.733,0.000,0.101,,0,,57.4
-r31_make_signoff_compact_fix,2026-12-25,e821fbf,signoff,1.496,0.000,0.078,,0,,68.3
-r31_make_signoff_fast_fix,2026-12-25,e821fbf,signoff,0.411,0.000,0.078,,0,,68.3
+r27_make_signoff_compact,2026-12-24,4649491,signoff,1.492,0.000,0.078,578,0,3500052,68.3
+r27_make_signoff_fast,2026-12-24,4649491,signoff,0.407,0.000,0.078,578,0,3500052,68.3
+r30_signoff_compact_fix,2026-12-25,e821fbf,signoff,1.496,0.000,0.078,,0,3504056,68.3
+r30_signoff_fast_fix,2026-12-25,e821fbf,signoff,0.411,0.000,0.078,,0,3504056,68.3
+r31_make_signoff_frozen,2026-12-25,e821fbf,signoff,1.003,0.000,0.114,,0,3477643,57.4
+r31_make_signoff_eco,2026-12-25,e821fbf,signoff,0.733,0.000,0.101,,0,3479396,57.4
+r31_make_signoff_compact_fix,2026-12-25,e821fbf,signoff,1.496,0.000,0.078,,0,3504056,68.3
+r31_make_signoff_fast_fix,2026-12-25,e821fbf,signoff,0.411,0.000,0.078,,0,3504056,68.3
