@@ -109,8 +109,21 @@ proc ::delay_loads {net loads pins offset} {
     set y [expr {$y / double([llength $loads] * $::dbu)}]
     estimate_parasitics -placement
     set before [::mean_arrival $pins]
+
+    # The buffer goes in front of every load, port clock buffers that are
+    # kept from the repairs too, which the insertion would refuse.
+    set kept {}
+    foreach load $loads {
+        if {[[$load getInst] isDoNotTouch]} {
+            [$load getInst] setDoNotTouch 0
+            lappend kept [$load getInst]
+        }
+    }
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_1 -load_pins [lmap load $loads {::pin_name $load}] \
         -location [list $x $y] -buffer_name routed_clock -net_name routed_clock
+    foreach inst $kept {
+        $inst setDoNotTouch 1
+    }
     set buffer [[lindex $loads 0] getNet]
     foreach iterm [$buffer getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -225,6 +238,48 @@ proc ::refit_port_buffer {buffer pins offset rooms max_loads} {
     return [list $best $gain]
 }
 
+# Moves the clock input of a macro port's gate whose macro pin comes late
+# (ns) to the tree net one level up, if that brings the macro pin closer on
+# placement estimates. An upper net of another branch once put a pin 0.37 ns
+# later, so the change is read with the pin on that net. The leaf net keeps
+# its other loads, and a buffer left without any goes with its net. Returns
+# the net taken or "", and the change of arrival.
+proc ::raise_gate {pin clock_pin late} {
+    set upper [::upper_net $pin]
+    if {$upper eq ""} {
+        return [list "" 0.0]
+    }
+    set own    [$pin getNet]
+    set feeder ""
+    foreach iterm [$own getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set feeder [$iterm getInst]
+        }
+    }
+    estimate_parasitics -placement
+    set before [::late_arrival $clock_pin]
+    $pin disconnect
+    $pin connect $upper
+    estimate_parasitics -placement
+    set change [expr {[::late_arrival $clock_pin] - $before}]
+    if {abs($late + $change) >= $late} {
+        $pin disconnect
+        $pin connect $own
+        return [list "" 0.0]
+    }
+    set loads 0
+    foreach iterm [$own getITerms] {
+        incr loads [$iterm isInputSignal]
+    }
+    if {!$loads} {
+        $feeder setDoNotTouch 0
+        $own setDoNotTouch 0
+        odb::dbInst_destroy $feeder
+        odb::dbNet_destroy $own
+    }
+    return [list $upper $change]
+}
+
 # ---- Rounds -----------------------------------------------------------------
 # Each round reads the arrivals of the last extraction, balances, routes the
 # changed nets again and extracts them, until a round changes nothing or the
@@ -245,6 +300,18 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     set times [lmap pin $registers {dict get $arrival $pin}]
     set clock_mean   [::mean $times]
+
+    # The leaf nets whose register clock pins take more than
+    # ROUTED_CLOCK_SLEW (ns) on the extraction, where a layout sets it
+    set slow_leaves {}
+    if {[info exists ::env(ROUTED_CLOCK_SLEW)]} {
+        foreach pin $registers {
+            if {[get_property [get_pins [::pin_name $pin]] slew_max_rise] > $::env(ROUTED_CLOCK_SLEW)} {
+                lappend slow_leaves [[$pin getNet] getName]
+            }
+        }
+        set slow_leaves [lsort -unique $slow_leaves]
+    }
     set clock_latest [tcl::mathfunc::max {*}$times]
     utl::info FLW 960 [format "Round %d, extracted core_clk arrivals: %d registers, mean %.3f ns, %.3f to %.3f ns." \
         $round [llength $registers] $clock_mean [tcl::mathfunc::min {*}$times] $clock_latest]
@@ -458,12 +525,31 @@ for {set round 1} {$round <= $rounds} {incr round} {
                 continue
             }
             set offset [expr {[::mean [lmap pin $related {dict get $arrival $pin}]] - [dict get $arrival $clock_pin]}]
+            # A gated pin moves and is buffered at its gate's clock input,
+            # which takes the same change of arrival.
+            set tree_pin [::tree_pin $clock_pin]
+            if {$tree_pin ne $clock_pin} {
+                dict set arrival $tree_pin [::late_arrival $tree_pin]
+            }
+            if {$offset < -$tolerance && $tree_pin ne $clock_pin} {
+                set own_name [[$tree_pin getNet] getName]
+                set label [format "%s late by %.3f ns against %d registers" [::pin_name $clock_pin] \
+                    [expr {-$offset}] [llength $related]]
+                lassign [::raise_gate $tree_pin $clock_pin [expr {-$offset}]] net change
+                if {$net ne ""} {
+                    utl::info FLW 962 [format "%s, gate moved from %s to %s for %.3f ns" $label $own_name \
+                        [$net getName] $change]
+                    lappend moved_pins $tree_pin $own_name
+                    incr delayed
+                    continue
+                }
+            }
             if {$offset < -$tolerance} {
-                set own [$clock_pin getNet]
+                set own [$tree_pin getNet]
                 set own_name [$own getName]
                 set label [format "%s late by %.3f ns against %d registers" [::pin_name $clock_pin] \
                     [expr {-$offset}] [llength $related]]
-                lassign [::move_clock_pin $clock_pin [expr {-$offset}] 300 $tolerance $arrival $max_loads "" $full] \
+                lassign [::move_clock_pin $tree_pin [expr {-$offset}] 300 $tolerance $arrival $max_loads "" $full] \
                     net change removed
                 if {$net eq ""} {
                     utl::warn FLW 961 "$label, kept: no tree net within reach is earlier"
@@ -471,7 +557,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
                 }
                 utl::info FLW 962 [format "%s, moved from %s to %s for %.3f ns" $label $own_name \
                     [$net getName] $change]
-                lappend moved_pins $clock_pin $own_name
+                lappend moved_pins $tree_pin $own_name
                 incr delayed
                 continue
             }
@@ -483,12 +569,50 @@ for {set round 1} {$round <= $rounds} {incr round} {
             if {$round > 1} {
                 continue
             }
-            lassign [::delay_loads [$clock_pin getNet] [list $clock_pin] [list $clock_pin] [expr {$offset - $tolerance / 2.0}]] cell gain
+            lassign [::delay_loads [$tree_pin getNet] [list $tree_pin] [list $clock_pin] [expr {$offset - $tolerance / 2.0}]] cell gain
             if {$cell eq ""} {
                 utl::warn FLW 961 "$label, kept: no buffer is closer"
                 continue
             }
             utl::info FLW 962 [format "%s, %s for %.3f ns" $label $cell $gain]
+            incr delayed
+        }
+    }
+
+    # ---- Leaf slew ----------------------------------------------------------
+    # The driver of a leaf net whose registers see too slow a clock edge
+    # becomes the next larger clock buffer. A repair had left a buf_2 on six
+    # readout registers, 0.162 ns at the typical corner against the clock
+    # report's 0.150.
+    # Nets are kept by name, since a move of this round can remove one.
+    foreach name $slow_leaves {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] || ![::is_repeater [$iterm getInst]]} {
+                continue
+            }
+            set driver [$iterm getInst]
+            set size 1
+            regexp {_(\d+)$} [[$driver getMaster] getName] -> size
+            set larger ""
+            foreach cell $::cells {
+                regexp {_(\d+)$} $cell -> cell_size
+                if {$larger eq "" && $cell_size > $size} {
+                    set larger $cell
+                }
+            }
+            if {$larger eq "" || [string match *inv* [[$driver getMaster] getName]]} {
+                utl::warn FLW 961 "[$net getName] has a slow clock edge, kept: no larger buffer"
+                continue
+            }
+            $driver setDoNotTouch 0
+            $driver swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$larger]
+            $driver setDoNotTouch 1
+            dict unset masters [$driver getName]
+            utl::info FLW 962 "[$net getName] has a slow clock edge, [$driver getName] sized up to $larger"
             incr delayed
         }
     }

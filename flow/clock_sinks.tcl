@@ -149,6 +149,51 @@ proc ::fanout_registers {net depth} {
     return $found
 }
 
+# The pin at which a macro clock pin joins the tree: the clock input of a
+# gate that drives that pin alone, or else the pin itself. A balance moves
+# and buffers this pin and reads the arrival at the macro pin.
+proc ::tree_pin {clock_pin} {
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} {
+        return $clock_pin
+    }
+    set gate  ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            if {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
+                set gate [$iterm getInst]
+            }
+        } elseif {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$gate eq "" || $loads != 1} {
+        return $clock_pin
+    }
+    return [$gate findITerm CLK]
+}
+
+# The core_clk tree net one level above a pin: the input net of the buffer
+# or inverter that drives the pin's net, or "".
+proc ::upper_net {pin} {
+    foreach iterm [[$pin getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        if {![regexp {__(clk)?(buf|inv)} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL" || [::clock_source [$input getNet]] ne "core_clk"} {
+            return ""
+        }
+        return [$input getNet]
+    }
+    return ""
+}
+
 # ---- Clock pin moves ---------------------------------------------------------
 # Moves a clock pin that comes late (positive offset, ns) or early (negative)
 # to the core_clk tree net within reach (um) that brings it closest to on

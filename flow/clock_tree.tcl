@@ -110,17 +110,17 @@ proc ::stage_outputs {net} {
 set ::delay_cells $::env(SRAM_CLOCK_DELAY_CELLS)
 
 proc ::delay_pin {clock_pin target} {
-    set own_net [$clock_pin getNet]
+    set tree_pin [::tree_pin $clock_pin]
     set before  [::late_arrival $clock_pin]
-    set box [$clock_pin getBBox]
+    set box [$tree_pin getBBox]
     set x   [expr {([$box xMin] + [$box xMax]) / 2}]
     set y   [expr {([$box yMin] + [$box yMax]) / 2}]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_1 -load_pins [list [::pin_name $clock_pin]] \
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_1 -load_pins [list [::pin_name $tree_pin]] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name clock_delay -net_name clock_delay
     set buffer ""
-    foreach iterm [[$clock_pin getNet] getITerms] {
+    foreach iterm [[$tree_pin getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
             set buffer [$iterm getInst]
         }
@@ -171,10 +171,11 @@ foreach macro $macros {
             continue
         }
 
-        set box [$clock_pin getBBox]
+        set tree_pin [::tree_pin $clock_pin]
+        set box [$tree_pin getBBox]
         set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
         set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set own_net [$clock_pin getNet]
+        set own_net [$tree_pin getNet]
         # The wire from a net to the pin is taken to cost what it costs on
         # the pin's own net.
         set penalty 0.0
@@ -196,14 +197,20 @@ foreach macro $macros {
             }
         }
 
+        # The gate of a gated pin adds its own delay behind the leaf net, so
+        # the net one level up is tried first.
+        set tried [lrange [lsort -real -index 0 $ranked] 0 4]
+        if {$tree_pin ne $clock_pin && [::upper_net $tree_pin] ne ""} {
+            set tried [linsert $tried 0 [list 0.0 [::upper_net $tree_pin]]]
+        }
         set best     $own_net
         set best_gap [expr {abs($before - $target)}]
-        foreach candidate [lrange [lsort -real -index 0 $ranked] 0 4] {
+        foreach candidate $tried {
             set net     [lindex $candidate 1]
             set outputs [::stage_outputs $net]
             set earlier [lmap iterm $outputs {::late_arrival $iterm}]
-            $clock_pin disconnect
-            $clock_pin connect $net
+            $tree_pin disconnect
+            $tree_pin connect $net
             estimate_parasitics -placement
             set gap [expr {abs([::late_arrival $clock_pin] - $target)}]
             set delay 0.0
@@ -215,8 +222,8 @@ foreach macro $macros {
                 set best_gap $gap
             }
         }
-        $clock_pin disconnect
-        $clock_pin connect $best
+        $tree_pin disconnect
+        $tree_pin connect $best
         estimate_parasitics -placement
         set after [::late_arrival $clock_pin]
         if {$best eq $own_net && $target - $after > $tolerance} {

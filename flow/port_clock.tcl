@@ -61,12 +61,17 @@ foreach inst [lsort -unique $port_registers] {
 # ---- Clock buffers ----------------------------------------------------------
 # Puts one buffer of the list in front of the clock pins, at their centre,
 # and keeps the one that brings their mean arrival closest to the target, or
-# none if none is closer. Returns the cell kept and the arrival after.
-proc ::buffer_clock_pins {pins target cells} {
+# none if none is closer. The arrival is read at the pins, or at the timed
+# pins where they differ, such as a macro pin behind its clock gate. Returns
+# the cell kept and the arrival after.
+proc ::buffer_clock_pins {pins target cells {timed ""}} {
     set block  [ord::get_db_block]
     set dbu    [$block getDbUnitsPerMicron]
     set db     [ord::get_db]
-    set before [::mean [lmap pin $pins {::late_arrival $pin}]]
+    if {$timed eq ""} {
+        set timed $pins
+    }
+    set before [::mean [lmap pin $timed {::late_arrival $pin}]]
     set x 0
     set y 0
     foreach pin $pins {
@@ -93,7 +98,7 @@ proc ::buffer_clock_pins {pins target cells} {
     foreach cell $cells {
         $buffer swapMaster [$db findMaster sky130_fd_sc_hd__$cell]
         estimate_parasitics -global_routing
-        set gap [expr {abs([::mean [lmap pin $pins {::late_arrival $pin}]] - $target)}]
+        set gap [expr {abs([::mean [lmap pin $timed {::late_arrival $pin}]] - $target)}]
         if {$gap < $best_gap} {
             set best     $cell
             set best_gap $gap
@@ -107,7 +112,7 @@ proc ::buffer_clock_pins {pins target cells} {
     $buffer swapMaster [$db findMaster sky130_fd_sc_hd__$best]
     set_dont_touch [get_cells [$buffer getName]]
     estimate_parasitics -global_routing
-    return [list $best [::mean [lmap pin $pins {::late_arrival $pin}]]]
+    return [list $best [::mean [lmap pin $timed {::late_arrival $pin}]]]
 }
 
 global_route -start_incremental
@@ -153,7 +158,7 @@ foreach macro [$block getInsts] {
         }
         set label [format "%s at %6.3f ns against %6.3f ns of %d registers" \
             [::pin_name $clock_pin] $before $target [llength $related]]
-        lassign [::buffer_clock_pins [list $clock_pin] $target $port_cells] cell after
+        lassign [::buffer_clock_pins [list [::tree_pin $clock_pin]] $target $port_cells [list $clock_pin]] cell after
         if {$cell eq ""} {
             utl::warn FLW 974 "$label, kept: no buffer is closer"
             continue
