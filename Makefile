@@ -81,6 +81,33 @@ export PLATFORM_DIR CELL_DIR SRAM_DIR TECH_LEF CELL_LEF SLOW_LIB FAST_LIB \
 
 # ---- Design -----------------------------------------------------------------
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+DESIGN_FILE := design.json
+
+# ---- Patched design ---------------------------------------------------------
+# A layout that names DESIGN_PATCHES is built from a copy of rtl/ with the
+# patches applied in order, and a design file that names the copy, for
+# sign-off and the project's checks. Both are written again whenever rtl/,
+# a patch or design.json changes.
+ifneq ($(DESIGN_PATCHES),)
+DESIGN_FILE    := $(BUILD)/design.json
+DESIGN_RTL_DIR := $(BUILD)/rtl
+RELEASED_FILES := $(RTL_FILES)
+RTL_FILES      := $(patsubst rtl/%,$(DESIGN_RTL_DIR)/%,$(RTL_FILES))
+
+$(DESIGN_FILE): $(RELEASED_FILES) $(DESIGN_PATCHES) design.json
+	@rm -rf $(DESIGN_RTL_DIR) && mkdir -p $(DESIGN_RTL_DIR)
+	cp $(RELEASED_FILES) $(DESIGN_RTL_DIR)/
+	for patch in $(DESIGN_PATCHES); do patch --no-backup-if-mismatch --fuzz=0 -s -p1 -d $(BUILD) < $$patch || exit 1; done
+	python3 -c 'import json,sys; d=json.load(open("design.json")); \
+	    d["files"]=[f.replace("rtl/","$(DESIGN_RTL_DIR)/",1) for f in d["files"]]; \
+	    json.dump(d,open(sys.argv[1],"w"),indent=2)' $@
+
+$(RTL_FILES): $(DESIGN_FILE)
+endif
+
+design-rtl: $(DESIGN_FILE)
+
+.PHONY: design-rtl
 FLOW_SDC  := constraints/evp_flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
@@ -147,7 +174,7 @@ kit-views: $(SRAM_VIEW_LIBS) $(SRAM_VIEW_LEFS) $(STREAM_TECH) $(TECH_VIEW_LEF)
 # ---- Synthesis --------------------------------------------------------------
 SYNTH_NETLIST := $(BUILD)/synth/evp.v
 
-$(STAMPS)/synth.sum: always
+$(STAMPS)/synth.sum: always $(filter-out design.json,$(DESIGN_FILE))
 	$(call stamp,$(wildcard design.json) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES) $(SRAM_LIBS) \
 	    $(LAYOUT_FILES) $(if $(LAYOUT_KIT),eco/banned_patterns.txt))
 
@@ -496,9 +523,22 @@ ci-compact:
 	    $(MAKE) --no-print-directory LAYOUT=compact $$part || { status=1; echo "== compact $$part failed"; }; \
 	done; exit $$status
 
+# The low-power revision through detailed route, fill and its spare field,
+# with its early sign-off, floorplan check, route check in both modes and
+# the equivalence of its netlists with the revision's RTL; then its own
+# benches on that RTL.
+LOWPOWER_CI_PARTS := ci-flow lowpower spares-route-check spares-equiv port-clock-test abort-reset-test
+
+ci-lowpower:
+	@status=0; \
+	for part in $(LOWPOWER_CI_PARTS); do \
+	    echo "== lowpower $$part"; \
+	    $(MAKE) --no-print-directory LAYOUT=lowpower $$part || { status=1; echo "== lowpower $$part failed"; }; \
+	done; exit $$status
+
 # Every part runs even when an earlier one fails; the last line counts them.
 CI_PARTS := lint model-test unit mutant-tests mutant-formal mutant-kill abort-fix-test xcheck bench ci-flow ci-route \
-            scan-sim equiv ci-compact
+            scan-sim equiv ci-compact ci-lowpower
 
 ci:
 	@mkdir -p $(BUILD); passed=0; failed=0; \
@@ -510,7 +550,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: lint model-test unit xcheck bench ci ci-compact
+.PHONY: lint model-test unit xcheck bench ci ci-compact ci-lowpower
 
 # ---- Sign-off ---------------------------------------------------------------
 # A clean rebuild of evp to GDS, the sign-off command on it, and the
@@ -518,8 +558,9 @@ ci:
 # the ECO on that frozen database, its own sign-off configuration and
 # checks; then the compact layout of release 1.2, the spare field sown into
 # it with the logic group of its own configuration, the metal-only ABORT fix,
-# its checks and tests, its sign-off and checks at each grade, and the
-# hand-off views. The compact layout itself keeps the sign-off of release
+# its checks and tests, its sign-off and checks at each grade; then the
+# low-power revision with its spare field, its checks and benches, its
+# sign-off and checks at each grade; and the hand-off views. The compact layout itself keeps the sign-off of release
 # 1.2 and is not signed again. It runs outside CI, takes about two hours and
 # needs about 40 GB under build/. Every part runs even when an earlier one
 # fails, and the last line counts them. SIGNOFF_ARGS adds options, such as
@@ -531,12 +572,17 @@ ECO_SIGNOFF_PARTS     := kit-test eco-checks eco-current-density
 FIX_SIGNOFF_PARTS     := spares signoff-spares spares-checks spares-checks-test fix fix-checks abort-fix-test \
                          abort-fix-gates abort-states spares-map
 GRADE_SIGNOFF_PARTS   := signoff-fix-grade fix-grade-checks
+LP_SIGNOFF_PARTS      := lowpower lowpower-checks port-clock-test port-clock-gates abort-reset-test \
+                         abort-reset-gates abort-fix-gates lowpower-map
+LP_GRADE_SIGNOFF_PARTS := signoff-lp-grade lowpower-grade-checks
+LP_GATE_NETLISTS      := build/lowpower/synth/evp.v build/lowpower/spares/final/evp.v
 COMPACT_GRADES        := compact fast
 
 signoff:
 	@rm -rf build/evp build/eco build/compact build/spares build/fix build/netcheck build/handoff build/release \
-	    build/abort_fix build/signoff $(ECO_SIGNOFF_OUT) build/signoff_spares \
-	    $(foreach grade,$(COMPACT_GRADES),build/signoff_$(grade) build/signoff_$(grade)_fix)
+	    build/abort_fix build/signoff $(ECO_SIGNOFF_OUT) build/signoff_spares build/lowpower build/port_clocks \
+	    build/abort_reset \
+	    $(foreach grade,$(COMPACT_GRADES),build/signoff_$(grade) build/signoff_$(grade)_fix build/signoff_$(grade)_lp)
 	@passed=0; failed=0; \
 	echo "==== gds"; \
 	if $(MAKE) --no-print-directory gds; then passed=$$((passed + 1)); \
@@ -579,6 +625,19 @@ signoff:
 	        else failed=$$((failed + 1)); echo "==== $$grade $$part failed"; fi; \
 	    done; \
 	done; \
+	for part in $(LP_SIGNOFF_PARTS); do \
+	    echo "==== lowpower $$part"; \
+	    if $(MAKE) --no-print-directory LAYOUT=lowpower $$part LP_GATE_NETLISTS="$(LP_GATE_NETLISTS)" \
+	        FIX_GATE_NETLISTS="$(LP_GATE_NETLISTS)"; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "==== lowpower $$part failed"; fi; \
+	done; \
+	for grade in $(COMPACT_GRADES); do \
+	    for part in $(LP_GRADE_SIGNOFF_PARTS); do \
+	        echo "==== lowpower $$grade $$part"; \
+	        if $(MAKE) --no-print-directory LAYOUT=lowpower GRADE=$$grade $$part; then passed=$$((passed + 1)); \
+	        else failed=$$((failed + 1)); echo "==== lowpower $$grade $$part failed"; fi; \
+	    done; \
+	done; \
 	echo "==== views"; \
 	if $(MAKE) --no-print-directory views; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "==== views failed"; fi; \
@@ -593,7 +652,7 @@ signoff-grade:
 # ---- Release ----------------------------------------------------------------
 # The release bars of every configuration, on the build that make signoff
 # left, one run at a time.
-RELEASE_CONFIGS := evp evp_eco evp_compact_fix evp_fast_fix
+RELEASE_CONFIGS := evp evp_eco evp_compact_fix evp_fast_fix evp_compact_lp evp_fast_lp
 
 signoff-release:
 	@rm -rf build/release; mkdir -p build/release
@@ -621,5 +680,6 @@ include eco/kit.mk
 include eco/eco.mk
 include flow/views.mk
 include eco/fix.mk
+include eco/lowpower.mk
 include tests/abort_fix.mk
 include tests/abort_states.mk

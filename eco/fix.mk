@@ -11,50 +11,41 @@
 SPARES_CHECK_PARTS    := spares-field spares-banned spares-hold-share spares-equiv
 FIX_CHECK_PARTS       := fix-field fix-banned fix-hold-share fix-floorplan fix-scan-sim fix-equiv
 FIX_GRADE_CHECK_PARTS := spares-route-check fix-route-check fix-clock-report fix-current-density fix-paths
-FIX_TARGETS           := fix-rtl fix-synth spares spares-route fix spares-checks fix-checks fix-grade-checks \
-                         signoff-fix-grade signoff-spares $(SPARES_CHECK_PARTS) $(FIX_CHECK_PARTS) \
-                         $(FIX_GRADE_CHECK_PARTS) spares-map spares-checks-test
+SPARES_TARGETS        := spares spares-route spares-checks $(SPARES_CHECK_PARTS) spares-route-check
+FIX_TARGETS           := fix-rtl fix-synth fix fix-checks fix-grade-checks signoff-fix-grade signoff-spares \
+                         $(FIX_CHECK_PARTS) $(filter-out spares-route-check,$(FIX_GRADE_CHECK_PARTS)) \
+                         spares-map spares-checks-test
+
+# Every part runs even when an earlier one fails.
+define run_parts
+@passed=0; failed=0; \
+for part in $(1); do \
+    echo "== $$part"; \
+    if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
+    else failed=$$((failed + 1)); echo "== $$part failed"; fi; \
+done; \
+echo "$(2): $$passed passed, $$failed failed"; \
+[ $$failed -eq 0 ]
+endef
+
+# The low-power revision sows a field of its own into its routed layout, by
+# the same stage. Every other target reaches the compact layout.
+SPARES_LAYOUTS := compact lowpower
+ifeq ($(filter $(LAYOUT),$(SPARES_LAYOUTS)),)
+$(SPARES_TARGETS):
+	@$(MAKE) --no-print-directory LAYOUT=compact $@
+
+.PHONY: $(SPARES_TARGETS)
+endif
 
 ifneq ($(LAYOUT),compact)
 $(FIX_TARGETS):
 	@$(MAKE) --no-print-directory LAYOUT=compact $@
 
 .PHONY: $(FIX_TARGETS)
-else
+endif
 
-FIX_BUILD     ?= build/fix
-FIX_RTL_DIR   := $(FIX_BUILD)/rtl
-FIX_DESIGN    := $(FIX_BUILD)/design.json
-FIX_PATCH     := eco/abort_fix.patch
-FIX_RTL_FILES := $(patsubst rtl/%,$(FIX_RTL_DIR)/%,$(RTL_FILES))
-
-# ---- Patched RTL ------------------------------------------------------------
-# The copy, and a design file that names it in place of rtl/, for sign-off
-# and the project's checks. Both are written again whenever rtl/, the patch
-# or design.json changes.
-$(FIX_DESIGN): $(RTL_FILES) $(FIX_PATCH) design.json
-	@rm -rf $(FIX_RTL_DIR) && mkdir -p $(FIX_RTL_DIR)
-	cp $(RTL_FILES) $(FIX_RTL_DIR)/
-	patch --no-backup-if-mismatch -p1 -d $(FIX_BUILD) < $(FIX_PATCH)
-	python3 -c 'import json,sys; d=json.load(open("design.json")); \
-	    d["files"]=[f.replace("rtl/","$(FIX_RTL_DIR)/",1) for f in d["files"]]; \
-	    json.dump(d,open(sys.argv[1],"w"),indent=2)' $@
-	@! grep -q 'compare_valid <= ev_valid;' $(FIX_RTL_DIR)/evp_bin.sv
-	@grep -q 'compare_valid <= ev_valid && run;' $(FIX_RTL_DIR)/evp_bin.sv
-
-fix-rtl: $(FIX_DESIGN)
-
-# ---- Patched synthesis ------------------------------------------------------
-# With the settings of the compact layout: the kit update's banned cells left
-# out, and the same constraints.
-FIX_SYNTH     := $(FIX_BUILD)/synth/evp.v
-
-$(FIX_SYNTH): $(FIX_DESIGN) tools/synth.tcl tools/tools.mk $(SDC_FILES) $(SRAM_VIEW_LIBS) $(LAYOUT_FILES) \
-              eco/banned_patterns.txt
-	@mkdir -p $(dir $@)
-	$(call run_synthesis,$@,$(FLOW_SDC),$(FIX_RTL_FILES))
-
-fix-synth: $(FIX_SYNTH)
+ifneq ($(filter $(LAYOUT),$(SPARES_LAYOUTS)),)
 
 # ---- ECO routing ------------------------------------------------------------
 # Both stages route their changed nets in a scratch session with the other
@@ -85,7 +76,7 @@ ECO_STAGE_SCRIPTS := eco/prune_routes.py eco/eco_route.sh eco/route_nets.tcl eco
 
 # ---- Spare field ------------------------------------------------------------
 # Sown into release 1.2's routed compact layout, which make builds first.
-SPARES_BUILD  ?= build/spares
+SPARES_BUILD  ?= $(if $(filter lowpower,$(LAYOUT)),$(BUILD)/spares,build/spares)
 SPARES_DEF    := $(SPARES_BUILD)/final/evp.def
 
 # About 1% of the cell area in groups of about 40 um2. They are shared out
@@ -124,6 +115,65 @@ spares-route:
 
 spares: $(SPARES_DEF)
 
+$(SPARES_DEF) spares-route: private THREADS := 4
+
+# ---- Checks of the sown base ------------------------------------------------
+# The field itself against the layout that it was sown into, its banned
+# cells and hold share, and its netlist against the RTL of that layout.
+
+spares-field: $(SPARES_DEF)
+	python3 eco/check_spares.py --def $(SPARES_DEF) --stage spares --reference $(FINAL_DEF) \
+	    --lef $(CELL_LEF) $(SRAM_VIEW_LEFS)
+
+spares-banned: $(SPARES_DEF)
+	python3 eco/check_banned.py --patterns eco/banned_patterns.txt --netlist $(SPARES_BUILD)/final/evp.v \
+	    --def $(SPARES_DEF)
+
+spares-hold-share: $(SPARES_DEF)
+	@$(MAKE) --no-print-directory hold-share HOLD_DEF=$(SPARES_DEF)
+
+spares-equiv: $(SPARES_DEF)
+	@$(MAKE) --no-print-directory equiv CHECK_DEF=$(SPARES_DEF) NETCHECK=$(SPARES_BUILD)/netcheck
+
+.PHONY: $(SPARES_TARGETS)
+endif
+
+ifeq ($(LAYOUT),compact)
+
+FIX_BUILD     ?= build/fix
+FIX_RTL_DIR   := $(FIX_BUILD)/rtl
+FIX_DESIGN    := $(FIX_BUILD)/design.json
+FIX_PATCH     := eco/abort_fix.patch
+FIX_RTL_FILES := $(patsubst rtl/%,$(FIX_RTL_DIR)/%,$(RTL_FILES))
+
+# ---- Patched RTL ------------------------------------------------------------
+# The copy, and a design file that names it in place of rtl/, for sign-off
+# and the project's checks. Both are written again whenever rtl/, the patch
+# or design.json changes.
+$(FIX_DESIGN): $(RTL_FILES) $(FIX_PATCH) design.json
+	@rm -rf $(FIX_RTL_DIR) && mkdir -p $(FIX_RTL_DIR)
+	cp $(RTL_FILES) $(FIX_RTL_DIR)/
+	patch --no-backup-if-mismatch -p1 -d $(FIX_BUILD) < $(FIX_PATCH)
+	python3 -c 'import json,sys; d=json.load(open("design.json")); \
+	    d["files"]=[f.replace("rtl/","$(FIX_RTL_DIR)/",1) for f in d["files"]]; \
+	    json.dump(d,open(sys.argv[1],"w"),indent=2)' $@
+	@! grep -q 'compare_valid <= ev_valid;' $(FIX_RTL_DIR)/evp_bin.sv
+	@grep -q 'compare_valid <= ev_valid && run;' $(FIX_RTL_DIR)/evp_bin.sv
+
+fix-rtl: $(FIX_DESIGN)
+
+# ---- Patched synthesis ------------------------------------------------------
+# With the settings of the compact layout: the kit update's banned cells left
+# out, and the same constraints.
+FIX_SYNTH     := $(FIX_BUILD)/synth/evp.v
+
+$(FIX_SYNTH): $(FIX_DESIGN) tools/synth.tcl tools/tools.mk $(SDC_FILES) $(SRAM_VIEW_LIBS) $(LAYOUT_FILES) \
+              eco/banned_patterns.txt
+	@mkdir -p $(dir $@)
+	$(call run_synthesis,$@,$(FLOW_SDC),$(FIX_RTL_FILES))
+
+fix-synth: $(FIX_SYNTH)
+
 # ---- Metal-only fix ---------------------------------------------------------
 FIX_STAGE := $(FIX_BUILD)/eco
 FIX_DEF   := $(FIX_STAGE)/final/evp.def
@@ -142,25 +192,7 @@ $(FIX_DEF): $(SPARES_DEF) eco/fix.tcl $(ECO_STAGE_SCRIPTS) $(STREAM_TECH)
 
 fix: $(FIX_DEF)
 
-$(SPARES_DEF) $(FIX_DEF) spares-route: private THREADS := 4
-
-# ---- Checks of the sown base ------------------------------------------------
-# The field itself against release 1.2, its banned cells and hold share, and
-# its netlist against the released RTL.
-
-spares-field: $(SPARES_DEF)
-	python3 eco/check_spares.py --def $(SPARES_DEF) --stage spares --reference $(FINAL_DEF) \
-	    --lef $(CELL_LEF) $(SRAM_VIEW_LEFS)
-
-spares-banned: $(SPARES_DEF)
-	python3 eco/check_banned.py --patterns eco/banned_patterns.txt --netlist $(SPARES_BUILD)/final/evp.v \
-	    --def $(SPARES_DEF)
-
-spares-hold-share: $(SPARES_DEF)
-	@$(MAKE) --no-print-directory hold-share HOLD_DEF=$(SPARES_DEF)
-
-spares-equiv: $(SPARES_DEF)
-	@$(MAKE) --no-print-directory equiv CHECK_DEF=$(SPARES_DEF) NETCHECK=$(SPARES_BUILD)/netcheck
+$(FIX_DEF): private THREADS := 4
 
 # ---- Checks of the fixed layout ---------------------------------------------
 # Those that do not depend on the grade, then those of one grade (GRADE).
@@ -189,10 +221,6 @@ fix-scan-sim: $(FIX_DEF)
 fix-equiv: $(FIX_DEF) $(FIX_SYNTH)
 	@$(MAKE) --no-print-directory equiv CHECK_DEF=$(FIX_DEF) NETCHECK=$(FIX_BUILD)/netcheck \
 	    SYNTH_NETLIST=$(FIX_SYNTH) EQUIV_DESIGN=$(FIX_DESIGN)
-
-spares-route-check: $(SPARES_DEF)
-	@$(MAKE) --no-print-directory route-check CHECK_ODB=$(SPARES_BUILD)/final/evp.odb \
-	    CHECK_DIR=$(SPARES_BUILD)/check_$(GRADE) CHECK_ROUTE_DRC=$(SPARES_BUILD)/final/drc.rpt
 
 fix-route-check: $(FIX_DEF)
 	@$(MAKE) --no-print-directory route-check CHECK_ODB=$(FIX_ODB) CHECK_DIR=$(FIX_BUILD)/check_$(GRADE) \
@@ -228,20 +256,6 @@ spares-map: $(FIX_DEF)
 	python3 flow/spares_map.py --def $(FIX_DEF) --lef $(CELL_LEF) $(SRAM_VIEW_LEFS) \
 	    --out $(FIX_BUILD)/pictures/evp_compact_spares.png --scale 2.5
 
-# Every part runs even when an earlier one fails.
-define run_parts
-@passed=0; failed=0; \
-for part in $(1); do \
-    echo "== $$part"; \
-    if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
-    else failed=$$((failed + 1)); echo "== $$part failed"; fi; \
-done; \
-echo "$(2): $$passed passed, $$failed failed"; \
-[ $$failed -eq 0 ]
-endef
-
-spares-checks:
-	$(call run_parts,$(SPARES_CHECK_PARTS),spares checks)
 
 fix-checks:
 	$(call run_parts,$(FIX_CHECK_PARTS),fix checks)

@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # views.mk
-# Hand-off views of the frozen, ECO and compact layouts
+# Hand-off views of the frozen, ECO, compact and low-power layouts
 # -----------------------------------------------------------------------------
 # Included by the Makefile after its final stage, whose kit paths, memory
 # views and layout call it uses.
@@ -11,6 +11,7 @@ VIEWS_FROZEN_DB  ?= $(FINAL)
 VIEWS_ECO_DB     ?= build/eco/final
 VIEWS_COMPACT_DB ?= build/compact/final
 VIEWS_FIX_DB     ?= build/fix/eco/final
+VIEWS_LP_DB      ?= build/lowpower/spares/final
 VIEWS_OUT        ?= build/handoff
 
 # ---- Extraction rules -------------------------------------------------------
@@ -22,6 +23,8 @@ VIEWS_ECO_RCX_DIR      ?= build/eco/kit
 VIEWS_ECO_RCX_FILE      = $(VIEWS_ECO_RCX_DIR)/rcx_%.rules
 VIEWS_COMPACT_RCX_DIR  ?= build/compact/kit
 VIEWS_COMPACT_RCX_FILE  = $(VIEWS_COMPACT_RCX_DIR)/rcx_%.rules
+VIEWS_LP_RCX_DIR       ?= build/lowpower/kit
+VIEWS_LP_RCX_FILE       = $(VIEWS_LP_RCX_DIR)/rcx_%.rules
 
 # ---- Corners and modes ------------------------------------------------------
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -116,11 +119,15 @@ $(eval $(call view_set,compact,$(VIEWS_COMPACT_DB),$(VIEWS_COMPACT_RCX_FILE),9.7
 $(eval $(call view_set,fast,$(VIEWS_COMPACT_DB),$(VIEWS_COMPACT_RCX_FILE),8.680556))
 $(eval $(call view_set,compact_fix,$(VIEWS_FIX_DB),$(VIEWS_COMPACT_RCX_FILE),9.765625))
 $(eval $(call view_set,fast_fix,$(VIEWS_FIX_DB),$(VIEWS_COMPACT_RCX_FILE),8.680556))
+$(eval $(call view_set,compact_lp,$(VIEWS_LP_DB),$(VIEWS_LP_RCX_FILE),9.765625))
+$(eval $(call view_set,fast_lp,$(VIEWS_LP_DB),$(VIEWS_LP_RCX_FILE),8.680556))
 
 # ---- Targets ----------------------------------------------------------------
-views: views-frozen views-eco views-compact views-fast views-compact_fix views-fast_fix
+views: views-frozen views-eco views-compact views-fast views-compact_fix views-fast_fix views-compact_lp \
+       views-fast_lp
 
-.PHONY: views views-frozen views-eco views-compact views-fast views-compact_fix views-fast_fix
+.PHONY: views views-frozen views-eco views-compact views-fast views-compact_fix views-fast_fix \
+        views-compact_lp views-fast_lp
 
 # ---- Port timing --------------------------------------------------------------
 # The port timing and clock insertion delay that doc/integration.rst lists,
@@ -132,5 +139,7 @@ port-timing:
 	python3 flow/port_timing.py $(VIEWS_OUT)/fast
 	python3 flow/port_timing.py $(VIEWS_OUT)/compact_fix
 	python3 flow/port_timing.py $(VIEWS_OUT)/fast_fix
+	python3 flow/port_timing.py $(VIEWS_OUT)/compact_lp
+	python3 flow/port_timing.py $(VIEWS_OUT)/fast_lp
 
 .PHONY: port-timing

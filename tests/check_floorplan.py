@@ -125,6 +125,11 @@ def read_config(path, root, layout, settings=None, files=None):
             if found:
                 included = os.path.join(root, found.group(1).replace("$(EVP_LAYOUT)", layout))
                 read_config(included, root, layout, settings, files)
+            # A layout that builds on another names it beside itself.
+            found = re.match(r"^\s*include\s+(.+?)\s*$", line)
+            if found and MAKEFILE_DIR.match(found.group(1)):
+                included = MAKEFILE_DIR.sub(os.path.dirname(os.path.abspath(path)), found.group(1))
+                read_config(included, root, layout, settings, files)
     return settings, files
 
 

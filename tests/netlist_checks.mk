@@ -49,7 +49,7 @@ scan-sim:
 EQUIV_DIR := $(NETCHECK)/equiv
 
 # EQUIV_DESIGN names the design file of the RTL, such as the patched copy's.
-EQUIV_DESIGN ?= design.json
+EQUIV_DESIGN ?= $(DESIGN_FILE)
 
 equiv:
 	$(write_layout_netlist)

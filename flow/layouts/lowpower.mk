@@ -1,0 +1,35 @@
+# -----------------------------------------------------------------------------
+# lowpower.mk
+# Layout settings of the low-power revision
+# -----------------------------------------------------------------------------
+
+# ---- Base -------------------------------------------------------------------
+# The compact die's outline, pins, macros, regions, grades and kit update.
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/compact.mk
+
+GRADE_CONFIG_compact = evp_compact_lp
+GRADE_CONFIG_fast    = evp_fast_lp
+
+# ---- Design -----------------------------------------------------------------
+# rtl/ stays as released. The revision is built from a copy with the ABORT
+# fix and the gated macro clocks applied in this order.
+DESIGN_PATCHES = eco/abort_fix.patch eco/lowpower.patch
+
+# ---- Placement --------------------------------------------------------------
+# Each macro port's clock gate stands at its clock pin (flow/macro_gates.tcl),
+# which places the read capture registers too.
+LOWPOWER_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export POST_GLOBAL_PLACE_TCL := $(LOWPOWER_FLOW)/macro_gates.tcl
+
+LAYOUT_FILES += flow/layouts/compact.mk flow/macro_gates.tcl \
+                flow/clock_sinks.tcl
+
+# ---- Clock balance ----------------------------------------------------------
+# The balance on the extracted route also sizes up the driver of a leaf net
+# whose register clock pins take more than this at ss_100C_1v60 (ns), which
+# keeps them under the clock report's 0.150 ns at the typical corner.
+export ROUTED_CLOCK_SLEW = 0.25
+
+# ---- Sign-off ---------------------------------------------------------------
+# Each grade's run has a folder of its own beside the compact layout's.
+SIGNOFF_OUT = build/signoff_$(GRADE)_lp
