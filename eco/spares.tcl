@@ -109,13 +109,20 @@ proc ::nearest {targets point} {
     return $best
 }
 
+# Synthesis names the register by its flop type, whose reset polarity
+# depends on how the reset reaches it, so any type is taken.
+set compare_valid [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^g_bin\\?\[(\d)\\?\]\.u_bin\.compare_valid\$_DFF} [$inst getName] -> lane]} {
+        dict set compare_valid $lane $inst
+    }
+}
 set lane_targets {}
 for {set lane 0} {$lane < 8} {incr lane} {
-    set register [$block findInst "g_bin\\\[$lane\\\].u_bin.compare_valid\$_DFF_PP0_"]
-    if {$register eq "NULL"} {
+    if {![dict exists $compare_valid $lane]} {
         utl::error EVP 502 "No compare_valid register of lane $lane."
     }
-    lappend lane_targets [::centre $register]
+    lappend lane_targets [::centre [dict get $compare_valid $lane]]
 }
 
 # ---- Groups in proportion to the cells --------------------------------------
