@@ -29,7 +29,7 @@ done
 kit=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd
 for file in "$kit/verilog/primitives.v" "$kit/verilog/sky130_fd_sc_hd.v" "$kit/lib/sky130_fd_sc_hd__tt_025C_1v80.lib" \
             tests/abort_fix/abort_fix_tb.sv tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
-            tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v; do
+            tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tests/gate_cells.py; do
   [[ -s $file ]] || { echo "$label FAIL: missing $file"; exit 1; }
 done
 
@@ -37,15 +37,16 @@ mkdir -p "$work" || { echo "$label FAIL: cannot make $work"; exit 1; }
 
 # ---- Build and run ----------------------------------------------------------
 
-# build NAME SOURCES...
+# build NAME SOURCES...: the sources name the cell models, as the kit's
+# library for RTL or one model of each cell for a netlist. A module defined
+# twice fails the build.
 build() {
   local name=$1
   shift
   rm -rf "${work:?}/$name"
   mkdir -p "$work/$name"
-  if ! timeout 1200 verilator --binary --timing -Wno-fatal -Wno-MODDUP -j 4 --x-initial unique --x-assign unique \
+  if ! timeout 1200 verilator --binary --timing -Wno-fatal -Werror-MODDUP -j 4 --x-initial unique --x-assign unique \
          --top-module abort_fix_tb -DFUNCTIONAL -DUNIT_DELAY= "$@" \
-         -v "$kit/verilog/primitives.v" -v "$kit/verilog/sky130_fd_sc_hd.v" \
          tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
          tests/abort_fix/abort_fix_tb.sv --Mdir "$work/$name/obj" -o bench > "$work/$name/build.log" 2>&1; then
     echo "$label FAIL: $name does not build, log in $work/$name/build.log"
@@ -112,8 +113,9 @@ case $mode in
     mapfile -t released_files < <(rtl_files "$released_design")
     (( ${#patched_files[@]} > 0 && ${#released_files[@]} > 0 )) || { echo "$label FAIL: no RTL files"; exit 1; }
 
-    build patched "${patched_files[@]}"
-    build released "${released_files[@]}"
+    kit_library=(-v "$kit/verilog/primitives.v" -v "$kit/verilog/sky130_fd_sc_hd.v")
+    build patched "${kit_library[@]}" "${patched_files[@]}"
+    build released "${kit_library[@]}" "${released_files[@]}"
     run patched
     patched_verdict=$verdict
     run released
@@ -136,14 +138,18 @@ case $mode in
   # flop of the kit's models can pass the value of its neighbour on in the
   # same edge. Cells are therefore modelled from the Liberty file, and only
   # the cells that it leaves out (the clock gates, fill and tap) come from the
-  # kit's models.
+  # kit's models, one definition of each (tests/gate_cells.py).
   gates)
-    cells=$work/cells/sky130_fd_sc_hd_liberty.v
+    cells=$work/cells/gate_cells.v
     mkdir -p "$work/cells"
-    rm -f "$cells"
-    if ! yosys -q -p "read_liberty -ignore_miss_func $kit/lib/sky130_fd_sc_hd__tt_025C_1v80.lib; write_verilog -noattr $cells" \
-           > "$work/cells/yosys.log" 2>&1 || [[ ! -s $cells ]]; then
-      echo "$label FAIL: no cell models from Liberty, log in $work/cells/yosys.log"
+    present=()
+    for netlist in "$@"; do
+      [[ -s $netlist ]] && present+=("$netlist")
+    done
+    if ! python3 tests/gate_cells.py --liberty "$kit/lib/sky130_fd_sc_hd__tt_025C_1v80.lib" \
+           --kit "$kit/verilog/primitives.v" "$kit/verilog/sky130_fd_sc_hd.v" --out "$cells" \
+           ${present[0]:+--netlist "${present[@]}"} > "$work/cells/gate_cells.log" 2>&1; then
+      echo "$label FAIL: no cell models, log in $work/cells/gate_cells.log"
       exit 1
     fi
 
