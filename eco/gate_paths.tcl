@@ -63,16 +63,15 @@ foreach entry $ports {
     set gate_in  [get_property [get_pins $gate_name/CLK] arrival_max_rise]
     set pin_time [::late_arrival $clock_pin]
 
+    # The capture registers are the first behind the read data pins, since
+    # the repairs buffered some of those nets.
     set capture {}
+    array unset ::fanout_seen
     foreach iterm [$macro getITerms] {
         if {![regexp "^dout$port" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
             continue
         }
-        foreach load [[$iterm getNet] getITerms] {
-            if {[$load isInputSignal] && [::is_register [$load getInst]]} {
-                lappend capture [$load getInst]
-            }
-        }
+        lappend capture {*}[::fanout_registers [$iterm getNet] 0]
     }
     set kind capture
     if {![llength $capture]} {
