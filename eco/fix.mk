@@ -100,6 +100,7 @@ $(SPARES_DEF): $(FINAL_DEF) eco/spares.tcl flow/tie_padding.tcl $(ECO_STAGE_SCRI
 	    echo "spares: attempt $$attempt"; \
 	    SPARES_START_ODB=$(FINAL_ODB) SPARES_OUT=$(SPARES_BUILD) SPARES_GROUPS=$(SPARES_GROUPS) \
 	    SPARES_REACH=$(SPARES_REACH) SPARES_TILE=$(SPARES_TILE) SPARES_AVOID=$(SPARES_BUILD)/avoid.txt \
+	    $(if $(SPARES_SEED_SHARE),SPARES_SEED_SHARE=$(SPARES_SEED_SHARE)) \
 	        $(call run_layout_script,eco/spares.tcl,$(SPARES_BUILD)/spares.log) || exit 1; \
 	    grep -h -E '^\[(INFO|WARNING) (UKN|EVP)-' $(SPARES_BUILD)/spares.log; \
 	    if $(MAKE) --no-print-directory spares-route; then break; fi; \

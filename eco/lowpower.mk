@@ -24,7 +24,11 @@ $(LP_TARGETS):
 else
 
 # ---- Layout -----------------------------------------------------------------
-# The routed revision with its spare field, the part that is signed off
+# The routed revision with its spare field, the part that is signed off. The
+# seeded groups at each lane's compare_valid count within the share of their
+# tile, so that the centre region takes no more of the field than its
+# cells' share (eco/spares.tcl).
+SPARES_SEED_SHARE := 1
 LP_LAYOUT := $(SPARES_BUILD)/final
 LP_ODB    := $(LP_LAYOUT)/evp.odb
 

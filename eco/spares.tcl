@@ -135,11 +135,34 @@ foreach inst $logic {
     dict lappend tiles [list [expr {$x / $tile}] [expr {$y / $tile}]] [list $x $y]
 }
 
-proc ::proportional {tiles count total} {
-    set shares {}
-    set given  0
+# With seeds given, as SPARES_SEED_SHARE asks, the quota of a tile is its
+# share of the whole field less the seeds that lie in it, and the groups
+# left are shared over those quotas. A region then takes no more groups
+# than its cells' share, seeds included, but for the rounding.
+proc ::proportional {tiles count total {seeds {}}} {
+    set quotas [dict create]
+    set sum    0.0
     dict for {key points} $tiles {
         set quota [expr {double($count) * [llength $points] / $total}]
+        if {[llength $seeds]} {
+            set quota [expr {double($count + [llength $seeds]) * [llength $points] / $total}]
+            foreach seed $seeds {
+                lassign $seed x y
+                if {[list [expr {$x / $::tile}] [expr {$y / $::tile}]] eq $key} {
+                    set quota [expr {$quota - 1.0}]
+                }
+            }
+            set quota [expr {max($quota, 0.0)}]
+        }
+        dict set quotas $key $quota
+        set sum [expr {$sum + $quota}]
+    }
+    set shares {}
+    set given  0
+    dict for {key quota} $quotas {
+        if {[llength $seeds] && $sum > 0} {
+            set quota [expr {$quota * $count / $sum}]
+        }
         set whole [expr {int($quota)}]
         incr given $whole
         lappend shares [list $key $whole [expr {$quota - $whole}]]
@@ -170,7 +193,12 @@ proc ::proportional {tiles count total} {
 # centre, and the rest of the field is shared out again, until none is left.
 set seeds $lane_targets
 for {set round 0} {$round < 8} {incr round} {
-    set targets [concat $seeds [::proportional $tiles [expr {$group_count - [llength $seeds]}] [llength $logic]]]
+    if {[info exists ::env(SPARES_SEED_SHARE)] && $::env(SPARES_SEED_SHARE) eq "1"} {
+        set targets [concat $seeds [::proportional $tiles [expr {$group_count - [llength $seeds]}] [llength $logic] \
+            $seeds]]
+    } else {
+        set targets [concat $seeds [::proportional $tiles [expr {$group_count - [llength $seeds]}] [llength $logic]]]
+    }
     set missed 0
     foreach unit [lsort [dict keys $unit_points]] {
         set point [::middle_cell [dict get $unit_points $unit]]
