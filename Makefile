@@ -527,7 +527,8 @@ ci-compact:
 # with its early sign-off, floorplan check, route check in both modes and
 # the equivalence of its netlists with the revision's RTL; then its own
 # benches on that RTL.
-LOWPOWER_CI_PARTS := ci-flow lowpower spares-route-check spares-equiv port-clock-test abort-reset-test
+LOWPOWER_CI_PARTS := ci-flow lowpower spares-route-check spares-equiv port-clock-test abort-reset-test \
+                     gate-cells-test
 
 ci-lowpower:
 	@status=0; \
@@ -536,9 +537,18 @@ ci-lowpower:
 	    $(MAKE) --no-print-directory LAYOUT=lowpower $$part || { status=1; echo "== lowpower $$part failed"; }; \
 	done; exit $$status
 
+# The compact die and the low-power revision build side by side, each in
+# its own folders, and their output follows when both have ended.
+ci-dies:
+	@mkdir -p build; status=0; \
+	$(MAKE) --no-print-directory ci-compact > build/ci_compact.log 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory ci-lowpower > build/ci_lowpower.log 2>&1 & lowpower=$$!; \
+	wait $$compact || status=1; wait $$lowpower || status=1; \
+	cat build/ci_compact.log build/ci_lowpower.log; exit $$status
+
 # Every part runs even when an earlier one fails; the last line counts them.
 CI_PARTS := lint model-test unit mutant-tests mutant-formal mutant-kill abort-fix-test xcheck bench ci-flow ci-route \
-            scan-sim equiv ci-compact ci-lowpower
+            scan-sim equiv ci-dies
 
 ci:
 	@mkdir -p $(BUILD); passed=0; failed=0; \
@@ -550,7 +560,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: lint model-test unit xcheck bench ci ci-compact ci-lowpower
+.PHONY: lint model-test unit xcheck bench ci ci-compact ci-lowpower ci-dies
 
 # ---- Sign-off ---------------------------------------------------------------
 # A clean rebuild of evp to GDS, the sign-off command on it, and the
@@ -560,13 +570,16 @@ ci:
 # it with the logic group of its own configuration, the metal-only ABORT fix,
 # its checks and tests, its sign-off and checks at each grade; then the
 # low-power revision with its spare field, its checks and benches, its
-# sign-off and checks at each grade; and the hand-off views. The compact layout itself keeps the sign-off of release
-# 1.2 and is not signed again. It runs outside CI, takes about two hours and
-# needs about 40 GB under build/. Every part runs even when an earlier one
-# fails, and the last line counts them. SIGNOFF_ARGS adds options, such as
-# --record after a change of figures.
+# sign-off and checks at each grade and its acquisition power; and the
+# hand-off views. The compact layout itself keeps the sign-off of release
+# 1.2 and is not signed again. It runs outside CI, takes about three and a
+# half hours and needs about 50 GB under build/. Every part runs even when an
+# earlier one fails, and the last line counts them. SIGNOFF_ARGS adds
+# options, such as --record after a change of figures, and LP_SIGNOFF_ARGS
+# adds them to the low-power revision's runs alone.
 ECO_SIGNOFF_OUT       := build/signoff_eco
 SIGNOFF_ARGS          ?=
+LP_SIGNOFF_ARGS       ?=
 SIGNOFF_PARTS         := xcheck check-floorplan scan-sim equiv route-check clock-report hold-share current-density
 ECO_SIGNOFF_PARTS     := kit-test eco-checks eco-current-density
 FIX_SIGNOFF_PARTS     := spares signoff-spares spares-checks spares-checks-test fix fix-checks abort-fix-test \
@@ -581,7 +594,7 @@ COMPACT_GRADES        := compact fast
 signoff:
 	@rm -rf build/evp build/eco build/compact build/spares build/fix build/netcheck build/handoff build/release \
 	    build/abort_fix build/signoff $(ECO_SIGNOFF_OUT) build/signoff_spares build/lowpower build/port_clocks \
-	    build/abort_reset \
+	    build/abort_reset build/acq_power \
 	    $(foreach grade,$(COMPACT_GRADES),build/signoff_$(grade) build/signoff_$(grade)_fix build/signoff_$(grade)_lp)
 	@passed=0; failed=0; \
 	echo "==== gds"; \
@@ -634,10 +647,14 @@ signoff:
 	for grade in $(COMPACT_GRADES); do \
 	    for part in $(LP_GRADE_SIGNOFF_PARTS); do \
 	        echo "==== lowpower $$grade $$part"; \
-	        if $(MAKE) --no-print-directory LAYOUT=lowpower GRADE=$$grade $$part; then passed=$$((passed + 1)); \
+	        if $(MAKE) --no-print-directory LAYOUT=lowpower GRADE=$$grade $$part \
+	            SIGNOFF_ARGS="$(strip $(SIGNOFF_ARGS) $(LP_SIGNOFF_ARGS))"; then passed=$$((passed + 1)); \
 	        else failed=$$((failed + 1)); echo "==== lowpower $$grade $$part failed"; fi; \
 	    done; \
 	done; \
+	echo "==== lowpower acquisition-power"; \
+	if $(MAKE) --no-print-directory LAYOUT=lowpower acquisition-power; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "==== lowpower acquisition-power failed"; fi; \
 	echo "==== views"; \
 	if $(MAKE) --no-print-directory views; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "==== views failed"; fi; \
@@ -683,3 +700,6 @@ include eco/fix.mk
 include eco/lowpower.mk
 include tests/abort_fix.mk
 include tests/abort_states.mk
+include tests/port_clocks.mk
+include tests/abort_reset.mk
+include tests/acquisition_power.mk
