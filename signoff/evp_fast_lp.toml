@@ -44,12 +44,16 @@ start  = "$part/evp.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the low-power revision is a new base-layer revision that the chip top takes as a drop-in for the fixed compact die"
 
-# ---- Fix test ---------------------------------------------------------------
+# ---- Fix test and port clocks ---------------------------------------------
 # The revision carries the ABORT fix, so the fix's sweep of the whole
-# block at ABORT, on its ports alone, runs on it too (tests/abort_fix).
+# block at ABORT, on its ports alone, runs on it too (tests/abort_fix). The
+# port clock check is bound to the macro models in that run, because a gate
+# enable that opens too often changes nothing at the ports and the wrapper's
+# own check is left out of synthesized netlists (tests/port_clocks).
 [[extra_bench]]
 top       = "abort_fix_tb"
-files     = ["tests/abort_fix/abort_fix_tb.sv"]
+files     = ["tests/abort_fix/abort_fix_tb.sv", "tests/port_clocks/port_clock_check.sv",
+             "tests/port_clocks/port_clock_bind.sv"]
 timescale = "1ns/1ps"
 
 # ---- Modes ------------------------------------------------------------------
