@@ -452,3 +452,90 @@ The findings are listed below, the most serious first.
      - Each tie cell keeps a free site on each side, and the spare AND is
        and2_1.
      - DRC of sign-off for evp_compact_fix and evp_fast_fix
+
+6 Low-power revision
+====================
+
+The findings on the low-power revision (specification, section 16) concern
+the clocking of the macros behind their gates, the tests that can see a
+gating fault, the power goals, the gating of other registers and the place
+of the spare field. The review covered section 16 of the specification,
+with the power record of the fixed compact die (runs/r32_power_reason.rst)
+and the macros' SPICE netlists in the PDK. Each finding below has a
+failing case, and the specification or the sign-off configurations carry
+its fix. The last column names the test or run that covers it.
+
+The findings are listed below, the most serious first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-28
+     - A port clock gated by its select alone stays low after the access.
+       The macro registers its select on its own clock and opens the word
+       line from the low phase of that clock and the registered select, so
+       the row stays open until the port is next selected. Port 1 of a bank
+       reads word W at edge n and still holds its row at edge n + 2, when
+       port 0 writes W, on every histogram update. A table port holds its
+       last row through the next table load. No Liberty view, timing
+       analysis or behavioural model shows it.
+     - high
+     - Each port is clocked in every selected cycle and in the cycle after
+       it, with the enable select OR its registered copy. The edge after
+       the access samples csb high and closes the row. A core reset sets
+       the registered copy, so that an access cut short by the reset still
+       gets that edge.
+     - the check in each SRAM wrapper, seen failing on an enable that drops
+       the cycle after (make port-clock-test), and tests/port_clocks on the
+       revision's netlists in the bench (make port-clock-gates)
+   * - DR-29
+     - Only the locked testbench judges the revision. Its macro models
+       neither keep a row open nor charge power, so it passes with a gate
+       that closes an edge early or never closes.
+     - medium
+     - The fix's sweep (tests/abort_fix) is an extra bench of both
+       configurations and runs on the revision's synthesized and routed
+       netlists. A new sweep on the ports alone takes ABORT and core reset
+       through clear, readout and a table write (tests/abort_reset). The
+       wrapper check judges every port clock edge, and sign-off's mutants
+       and coverage run on the revision.
+     - make abort-fix-gates, make abort-reset-test and abort-reset-gates,
+       make port-clock-test, and the mutants and coverage of
+       evp_compact_lp and evp_fast_lp
+   * - DR-30
+     - Power goals of 92 and 100 mW pass a revision whose table gates never
+       close. Its tables keep their 15.8 and 17.8 mW, and it draws about
+       89.5 and 94.9 mW.
+     - medium
+     - power_mw at most 84.0 mW at 102.4 MHz and 88.0 mW at 115.2 MHz, and
+       macro_power_mw at most 40.0 mW at both grades, against estimates of
+       about 76, 79 and 36 mW.
+     - the power goals of evp_compact_lp and evp_fast_lp, and the power
+       table of the revision's run record
+   * - DR-31
+     - Gating further register groups puts a clock gate, 0.4 to 0.6 ns at
+       ss, ahead of port registers that the clock report holds within 2% of
+       the period (0.174 ns at 115.2 MHz).
+     - low
+     - Only the macro ports are gated. The metadata flops stay ungated and
+       no stage stalls.
+     - the clock report of both grades (make lowpower-clock-report,
+       GRADE=compact and GRADE=fast)
+   * - DR-32
+     - A spare field sown before the tree passes through the repairs and
+       legalizations of the flow, which keep neither the free site on each
+       side of a tie cell nor the groups at their targets. The field then
+       loses release 1.3's make-up.
+     - low
+     - The field is sown by release 1.3's sowing stage after the tree, the
+       repairs and the route, site by site on free sites and never
+       legalized around other cells.
+     - eco/check_spares.py on the revision (make spares-field
+       LAYOUT=lowpower), the DRC of sign-off, and the route check of both
+       modes

@@ -742,6 +742,21 @@ behaviour is specified only with test_mode and scan_en low.
 * The pixel stream and core_clk are placed on the top edge, all other pins
   on the bottom edge.
 
+11.1 Low-power revision
+-----------------------
+
+The low-power revision of the compact die (specification, section 16),
+signed off as evp_compact_lp at 102.4 MHz and evp_fast_lp at 115.2 MHz,
+changes nothing that is seen at the ports or in the registers. Its ports,
+pin order, port timing, register map and the outcomes of sections 3 to 10
+are those of the fixed compact die of release 1.3. It carries the ABORT
+fix, and erratum E-1 does not apply to it.
+
+The clock of each macro port is gated inside the block, and a port is
+clocked in every cycle in which it is selected and in the cycle after.
+Only the power differs. Scan shift (scan_en high) opens every gate, and the
+macros are clocked in every shift cycle as before.
+
 12 Errata
 =========
 

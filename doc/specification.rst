@@ -1922,3 +1922,392 @@ If the metal-only fix still misses timing or leaves an antenna violation
 after three attempts, each aimed at a cause found in the one before, the
 same change is made from eight new and2 cells, placed with every other cell
 held where it stands.
+
+16 Low-power revision
+=====================
+
+16.1 Reason
+-----------
+
+The low-power revision is the fixed compact die of release 1.3 with the
+clock of each macro port gated by its select. It keeps the function, the
+ports, the pins and both grades of that die, and it is signed off as
+evp_compact_lp at 102.4 MHz and evp_fast_lp at 115.2 MHz.
+
+The fixed compact die draws 132.6 mW at 102.4 MHz and 143.5 mW at
+115.2 MHz on the power workload, and its 12 macros take 93.2 and 100.8 mW
+of it (runs/r32_power_reason.rst). The Liberty models of both macros charge
+a fixed energy on every rising and falling edge of each port clock, whether
+the port is selected or not. Both port clocks of every macro toggle in every
+cycle on the free core_clk, while the workload selects the ports in few of
+them. The figures at 102.4 MHz are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Macros
+     - Energy per clock edge
+     - Liberty power (mW)
+     - Cycles deselected
+   * - 8 banks
+     - 13.81 pJ
+     - 45.4
+     - 97.6%, both ports
+   * - 4 tables
+     - 9.59 pJ
+     - 15.8
+     - 86.3% on port 0, 86.9% on port 1
+
+The other 32.0 mW of the macro figure are the macro powers of the limits
+(3 mW a bank, 2 mW a table), which do not depend on the clock. At
+115.2 MHz the same selected cycles spread over a longer workload, and the
+ports are deselected in 97.8% (banks) and 87.4 to 87.9% (tables) of the
+cycles.
+
+16.2 Gated port clocks
+----------------------
+
+Each SRAM wrapper (evp_sram_256x32, evp_sram_512x32) passes the clock of
+each macro port through an evp_clock_gate of its own, a
+sky130_fd_sc_hd__sdlclkp_4 with SCE on scan_en. The enable of a port is its
+select (!csb) OR the select of the cycle before, held in a flop on the free
+core_clk that the core reset sets asynchronously (select0_q, select1_q).
+A port is therefore clocked in every selected cycle and in the cycle after
+it (section 16.3). In shift mode scan_en opens every gate, and the macros
+are clocked in every cycle as before. Nothing that is seen at the ports or
+in the registers changes.
+
+The 24 gates are listed below. The bank instances lie under
+g_bank[k].u_bank.u_sram and the table instances under
+u_tables.g_table[t].u_sram.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 16 50
+
+   * - Macro
+     - Port
+     - Gates
+     - Instance
+     - Select, ORed with its registered copy
+   * - Bank
+     - 0
+     - 8
+     - u_gate0
+     - write_update OR write_clear, from the last stage registers of
+       evp_bank
+   * - Bank
+     - 1
+     - 8
+     - u_gate1
+     - stage_update[1] OR fetch_read, from the first stage registers of
+       evp_bank
+   * - Table
+     - 0
+     - 4
+     - u_gate0
+     - the register csb0_q of evp_tables, inverted
+   * - Table
+     - 1
+     - 4
+     - u_gate1
+     - the register csb1_q of evp_tables, inverted
+
+Each enable is thus a register and at most one gate away from its clock
+gate (section 16.5). No other register group is gated. The metadata flops
+stay ungated as section 4.1 requires, no stage stalls, and the data flops
+keep their clock gates. A gate in the clock path of port registers, such
+as those of the readout stream, would add 0.4 to 0.6 ns to their arrival,
+against the clock report's bound of 2% of the period, 0.174 ns at
+115.2 MHz (DR-31).
+
+The patch makes one more change. The test bypass of each reset synchronizer
+(evp_reset_sync) becomes a sky130_fd_sc_hd__mux2_1 instance of its own.
+Synthesis of the revision had merged the bypass of presetn into an a222oi
+whose consensus term (presetn AND release_n) left the pin on a path to the
+pclk flops with test_mode low, which the crossing check of sign-off fails.
+The function is the same.
+
+rtl/ stays frozen (section 12). The change is kept as eco/lowpower.patch,
+and make applies eco/abort_fix.patch and then eco/lowpower.patch to a copy
+in build/lowpower/rtl, named by the design file build/lowpower/design.json
+(``make LAYOUT=lowpower design-rtl``). Run r32 gives the change its reason.
+
+16.3 The deselect edge
+----------------------
+
+A macro port registers its select on its own clock. In the kit's SPICE
+netlists of both macros, the word-line enable wl_en is the buffered AND of
+the inverted clock and the registered select (control_logic_rw of port 0,
+control_logic_r of port 1), and the write enable w_en of port 0 also takes
+the registered write enable. The row of an access is open while the clock
+is low after the edge that sampled the select. With a free clock, the next
+edge samples csb high and closes the row.
+
+A gate that passed only the selected edges would hold the port clock low
+after the access, with the registered select still high, and the row would
+stay open until the port is next selected. On a bank, an update reads word W
+on port 1 at edge n and writes W on port 0 at edge n + 2, so port 1 would
+still hold the row of W open during every histogram write. A table port
+would hold its last row through the next table load over APB. No Liberty
+view, timing analysis or behavioural model of the macros shows this, and
+the testbench passes either way (DR-28).
+
+The enable therefore keeps each gate open for the cycle after a selected
+cycle, and that edge samples csb high and closes the row. A core reset sets
+the csb registers high at once, so a reset that falls between an access and
+its deselect edge would take that edge away if it cleared the registered
+selects. The reset therefore sets select0_q and select1_q, which holds both
+gates open while the reset lasts. The macros then sample csb high during
+the reset and close any row, and the first edge after the release closes
+the gates again. A check in each
+wrapper, for simulation only, requires that every rising edge at a macro
+clock pin falls in a selected cycle or in the cycle after one, and that
+every such cycle gets exactly one. tests/port_clocks binds the same rule to
+the macro models for the netlist runs.
+
+16.4 Layout
+-----------
+
+The revision has a layout of its own, lowpower (flow/layouts/lowpower.mk),
+which takes the settings of the compact layout: the outline, the pins and
+their order, the macro places, the regions, the supply grid, both grades
+and the kit update. The revision's RTL is synthesized and laid out afresh on
+that floorplan, and the layout is closed with the flow timed at
+8.680556 ns, as in section 14.1.
+
+After global placement each clock gate is placed just outside the 10 um
+halo of its macro, in front of the clock pin and on the macro edge nearest
+to it (flow/macro_gates.tcl). The script finds the macros by query and
+takes as the gate of a pin the sdlclkp that drives that pin alone. It fails
+unless it places all 24, and detailed placement legalizes them. The read
+capture registers are placed at their pins first, as in the compact layout.
+A gate's output wire is then a few microns long, and no gate wiring crosses
+the centre gap.
+
+The clock-tree scripts handle a gated macro clock pin at its gate's clock
+input. The tree stage, the hook after global route and the balance after
+detailed route move or buffer the gate's clock input and read the arrival
+at the macro pin. The gate adds its own delay behind the leaf net, so a
+late gate takes the tree net one level up. The tree thereby balances each
+gated pin through its gate against the registers that capture its read data,
+and the half-cycle read of the banks keeps its timing.
+
+The revision carries a spare field of release 1.3's make-up (section 15.4):
+about 100 groups of two nand2_1, two nor2_1, an and2_1, an inv_1, a mux2_1
+and a conb_1, with no flop, each tie cell with a free site on each side,
+and every cell named spare_g*. Release 1.3's sowing stage (eco/fix.mk,
+targets of LAYOUT=lowpower) sows it into the routed layout, after the tree,
+the repairs and the route, site by site on free sites and never legalized
+around other cells (DR-32). ``make lowpower`` builds the sown layout, which
+is the part that is signed off.
+
+The revision is a drop-in for the fixed compact die. It keeps the
+3,250 x 1,625 um outline and the ports, pin shapes, edges and order of that
+die, which the [frozen] table of both sign-off configurations holds against
+its layout.
+
+16.5 Budgets
+------------
+
+The power estimate scales the Liberty power of each macro port by the share
+of cycles in which the gate passes its clock, on the typical-only views of
+the macros, and keeps all other groups of r32. A bank port is counted
+clocked for two cycles in each selected cycle, an access and the deselect
+edge after it. Clear and readout select a bank port for 512 cycles in a row,
+and the bank figure is therefore an upper bound. Run r32, which counts one
+deselect edge for each selection, gives 74.9 and 78.3 mW for the block
+without the gates. A table port is counted clocked in its selected cycles
+and one more for each selection. The 24 gates add about 0.2 mW. The
+estimate is listed below with the figures of the fixed compact die, each
+rounded on its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Group (mW)
+     - Fixed, 102.4 MHz
+     - Revision, 102.4 MHz
+     - Fixed, 115.2 MHz
+     - Revision, 115.2 MHz
+   * - Bank macros, Liberty power
+     - 45.4
+     - 2.1
+     - 51.1
+     - 2.2
+   * - Table macros, Liberty power
+     - 15.8
+     - 2.2
+     - 17.8
+     - 2.2
+   * - Macro powers of the limits
+     - 32.0
+     - 32.0
+     - 32.0
+     - 32.0
+   * - Clock gates of the macro ports
+     -
+     - 0.2
+     -
+     - 0.2
+   * - Flops, clock tree and other logic
+     - 39.4
+     - 39.4
+     - 42.7
+     - 42.7
+   * - Macros (macro_power_mw)
+     - 93.2
+     - 36.3
+     - 100.8
+     - 36.5
+   * - Block (power_mw)
+     - 132.6
+     - 75.9
+     - 143.5
+     - 79.4
+
+The block comes to about 76 mW at 102.4 MHz and about 79 mW at 115.2 MHz,
+and the macros to about 36 mW at both. The limits set power_mw to at most
+84.0 and 88.0 mW, about 10% above the estimate, and macro_power_mw to at
+most 40.0 mW at both grades. The fixed compact layout fails both goals
+(132.55 and 93.18 mW at 102.4 MHz). A revision whose table gates never
+close would draw about 89.5 and 94.9 mW, with about 50 and 52 mW of
+macros, and fail them too (DR-30).
+
+The workload acquires in about 13% of its cycles, the share in which table
+port 1 is selected. In a continuous acquisition both table ports are
+selected in every cycle and their gates save nothing, while the banks are
+clocked only for the updates, about 0.11 nJ for each event written. The figures of the acquisition alone are
+estimated below, with the logic taken at its workload figure. That likely
+understates the logic, since the data flops are clocked only while the
+controller is not idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Continuous acquisition (mW)
+     - 102.4 MHz
+     - 115.2 MHz
+   * - Macros, fixed compact die
+     - 93.2
+     - 100.8
+   * - Macros, revision, before the updates
+     - about 48
+     - about 50
+   * - Block, revision, before the updates
+     - about 87
+     - about 93
+
+The power goals judge the workload, not this case. The supply grid is that
+of the compact layout, and its IR drop and current density fall with the
+power.
+
+The enable of each gate is timed by the setup and hold checks of its GATE
+pin. The table selects are registers, and the bank selects come from their
+stage registers through one OR. Every enable path is therefore a register
+and at most one gate. At ss_100C_1v60 and 8.680556 ns the path may take
+8.68 - 0.30 (uncertainty) - 0.83 (clock to output) - about 0.5 (setup of
+the gate) = 7.05 ns, about 6.7 ns after the 5% derate, for one gate and its
+wire. The gate's clock input lies ahead of the registers in the tree, which
+costs a little of that setup room and adds to the hold slack at
+ff_n40C_1v95. The macro pins keep the budgets of sections 9.3 and 14.2,
+since the tree balances each gated clock pin against its registers.
+
+The revision adds the cells listed below, with the sizes of the kit's LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Item
+     - Count
+     - Each (um2)
+     - Total (um2)
+   * - Clock gates, sdlclkp_4
+     - 24
+     - 22.5
+     - 540
+   * - Select registers, as scan flops (sdfrtp_1)
+     - 24
+     - 31.3
+     - 751
+   * - Enable gates
+     - 24
+     - about 6
+     - about 150
+   * - Spare field
+     - about 100 groups
+     - 40.0
+     - about 4,000
+   * - All
+     -
+     -
+     - about 5,400
+
+Together they add about 0.1 point to the placed area of the compact
+layout (3.54 mm2, section 15.4), which comes to about 68.4% of the same
+5.184 mm2 core, inside the band of 64 to 70%.
+
+16.6 Sign-off and tests
+-----------------------
+
+The revision has two sign-off configurations, one for each grade, listed
+below. Both judge the design file build/lowpower/design.json, its synthesis
+and the sown layout build/lowpower/spares/final.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Configuration
+     - Grade
+     - Checks
+   * - signoff/evp_compact_lp.toml (evp_compact_lp)
+     - 102.4 MHz
+     - The whole sign-off, with the limits of evp_compact and the goals
+       power_mw at most 84.0 mW and macro_power_mw at most 40.0 mW. A
+       [frozen] table against the fixed compact die keeps ports, pins,
+       pin_order and outline, and tests/abort_fix runs as an extra bench.
+   * - signoff/evp_fast_lp.toml (evp_fast_lp)
+     - 115.2 MHz
+     - As evp_compact_lp at 8.680556 ns, with the workload at that period,
+       the limits of evp_fast and power_mw at most 88.0 mW.
+
+The locked testbench runs unchanged on the revision's RTL and netlists, and
+sign-off's mutants and coverage run on the revision's RTL. The tests added
+for the revision are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Target
+     - Design
+     - Expected
+   * - ``make port-clock-test``
+     - the check in each SRAM wrapper, in the benches on the revision's RTL
+     - pass, and fail on an enable held high and on one that drops the
+       cycle after
+   * - ``make port-clock-gates``
+     - tests/port_clocks, bound to the macro models, on the revision's
+       synthesized and routed netlists
+     - pass
+   * - ``make abort-reset-test``, ``make abort-reset-gates``
+     - tests/abort_reset, a sweep on the ports alone of ABORT and of core
+       reset during clear, readout and a table write, on the revision's
+       RTL and netlists
+     - pass
+   * - ``make abort-fix-gates``, with the revision's netlists in
+       FIX_GATE_NETLISTS
+     - tests/abort_fix on the revision's synthesized and routed netlists
+     - pass
+
+The project's checks of the sown layout are ``make lowpower-checks`` (the
+spare field, banned cells, hold share, floorplan, scan simulation and
+equivalence with the revision's RTL) and, for each grade,
+``make lowpower-grade-checks`` (route check in both modes, clock report,
+current density, and the setup, hold and insertion delay at each clock gate
+of ``make lowpower-gate-paths``). ``make signoff`` runs them all.
