@@ -594,7 +594,69 @@ at tt_025C_1v80 and 1.486 ns at ff_n40C_1v95, and that of pclk 0.696,
 have +4.493 ns of setup slack at ss at 115.2 MHz and +0.291 ns of hold
 slack at ff (runs/r30_abort_fix.rst, section 3).
 
-13 Open items
+13 Low-power revision
+=====================
+
+The low-power revision (specification, section 16) is a new base-layer
+revision of the compact die and takes its place at both grades. Its abstract
+has the outline, pin shapes, pin layers, edges and order of the fixed
+compact die of section 12, which the [frozen] tables of
+signoff/evp_compact_lp.toml and signoff/evp_fast_lp.toml hold it to, so a
+chip top takes it as a drop-in. Only its views change. It is signed off at
+102.4 MHz as evp_compact_lp and at 115.2 MHz as evp_fast_lp, and its view
+sets are ``build/handoff/compact_lp`` and ``build/handoff/fast_lp``
+(``make views``), checked by the rules of section 2.2. The figures below
+come from runs/r33_lowpower.rst and the views of that build.
+
+The function, ports, modes, constraints and port budgets are those of
+sections 5 to 8. Every macro port's clock passes through a clock gate of its
+own, which the block's own tree balances, and scan shift opens every gate,
+so the chip sees no new clock, pin or test mode. The block draws about
+73 mW at 102.4 MHz and 77 mW at 115.2 MHz on the workload, against 133 and
+144 mW for the fixed compact die, and about twice that during an
+acquisition, when the tables are read in every cycle (specification,
+section 16.5). The supply grid is that of section 11, and the static IR
+drop is 0.15% at most.
+
+13.1 Timing
+-----------
+
+The port timing read from the revision's models by ``make port-timing`` is
+listed below, equal at both grades.
+
+========================  =================  =================  ======================
+Ports                     Setup, ss (ns)     Hold, ff (ns)      Clock to output (ns)
+========================  =================  =================  ======================
+Pixel inputs              -2.575 to -1.691   0.926 to 1.145
+ro_ready                  -1.339             1.079
+APB inputs                0.491 to 6.110     -0.157 to 0.060
+ro_valid, ro_last,                                              1.703 (ff) to 5.564 (ss)
+ro_data
+APB outputs, irq                                                0.672 (ff) to 2.530 (ss)
+========================  =================  =================  ======================
+
+The late insertion delay of core_clk is 4.148 ns at ss_100C_1v60, 2.171 ns
+at tt_025C_1v80 and 1.414 ns at ff_n40C_1v95, and that of pclk 0.748,
+0.413 and 0.280 ns, at both grades. The core_clk insertion delay is about
+0.1 ns less than that of the fixed compact die (section 12.3), so a chip
+balanced against the release 1.3 views must be balanced again against
+these.
+
+13.2 Spare field
+----------------
+
+The revision has a spare field of the same make-up as that of section 12.1:
+100 groups of 2 nand2_1, 2 nor2_1, and2_1, inv_1, mux2_1 and conb_1, named
+spare_gNNN_<kind>, 800 cells and 4,003.8 um2 (0.86% of the cell area), with
+a free site on each side of every conb_1 and the tie nets on met1 and met2.
+It was sown by the stage of release 1.3 into the routed, filled layout, so
+no spare was legalized around other cells. The seeded groups (one at each
+lane's compare_valid, and one at each unit that no group reached within
+80 um) count within the share of their tile, and the centre region holds 54
+of the 100 groups for 53.9% of the logic cells. All of the field is free
+for a later metal-only ECO, as section 12.1 describes.
+
+14 Open items
 =============
 
 The following items stay open for the integration:
@@ -618,3 +680,6 @@ The following items stay open for the integration:
   the same hold slack and insertion delay (section 12.3).
 * Parts of release 1.0 (frozen die) keep the ABORT erratum E-1 of the
   interface description, section 12.
+* The low-power revision's timing through its macro clock gates, and its
+  power, rest on typical-only SRAM views like every other figure of the
+  macros.
