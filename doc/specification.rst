@@ -2311,3 +2311,36 @@ equivalence with the revision's RTL) and, for each grade,
 ``make lowpower-grade-checks`` (route check in both modes, clock report,
 current density, and the setup, hold and insertion delay at each clock gate
 of ``make lowpower-gate-paths``). ``make signoff`` runs them all.
+
+16.7 Results
+------------
+
+The first sign-off of the revision at both grades is run r33
+(runs/r33_lowpower.rst), on the development build of commit 3c36763. Its
+figures are listed below against the fixed compact die of release 1.3
+(r31).
+
+==========================  =============  =============  =============  =============
+Figure                      Fixed, 102.4   Low-power      Fixed, 115.2   Low-power
+==========================  =============  =============  =============  =============
+power_mw (mW)               132.55         73.45          143.55         76.72
+macro_power_mw (mW)         93.18          35.53          100.81         35.65
+Clock tree (mW)             16.50          14.83          18.18          16.27
+Setup slack, ss (ns)        +1.496         +1.553         +0.411         +0.468
+Hold slack, ff (ns)         +0.078         +0.106         +0.078         +0.106
+Static IR drop              0.23%          0.14%          0.25%          0.15%
+==========================  =============  =============  =============  =============
+
+Both power goals are met at both grades, with the macros at 35.5 and
+35.7 mW against the estimate of about 36 mW. The workload came to 73.4 mW,
+below the estimate of section 16.5, because the flops and the other logic
+kept their power while the clock tree lost 1.7 mW with the branches that
+drove the macro pins on every cycle. The enable of every gate meets its
+clock-gating setup by 4.0 ns at ss_100C_1v60 and its hold by 0.32 ns at
+ff_n40C_1v95, and every gated macro pin lies within 0.132 ns of the
+registers that capture its read data or drive its inputs, against the
+clock report's bound of 0.174 ns at 115.2 MHz. The power of the acquisition
+alone, read by ``make acquisition-power`` on an earlier layout of the
+revision, is 144.6 mW at 102.4 MHz and 158.6 mW at 115.2 MHz, over the 4,096
+cycles of the workload's tagged frames. A clean-clone run of make signoff
+on the revision has not yet ended.
