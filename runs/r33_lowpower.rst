@@ -108,7 +108,8 @@ eco/check_spares.py passed. The project's checks of the revision passed::
     floorplan check: PASS, 0 failed and 0 open items
     lowpower checks at compact: 4 passed, 0 failed
 
-Both configurations then signed off on that build with ``--record``::
+Both configurations then signed off on that build with ``--record``, whose
+rows were set aside so that the release run records its own::
 
     SIGNOFF PASS evp_compact_lp: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS evp_fast_lp: 30 passed; not applicable: rebuilt, levels, faults, record
