@@ -136,6 +136,13 @@ spares-hold-share: $(SPARES_DEF)
 spares-equiv: $(SPARES_DEF)
 	@$(MAKE) --no-print-directory equiv CHECK_DEF=$(SPARES_DEF) NETCHECK=$(SPARES_BUILD)/netcheck
 
+spares-route-check: $(SPARES_DEF)
+	@$(MAKE) --no-print-directory route-check CHECK_ODB=$(SPARES_BUILD)/final/evp.odb \
+	    CHECK_DIR=$(SPARES_BUILD)/check_$(GRADE) CHECK_ROUTE_DRC=$(SPARES_BUILD)/final/drc.rpt
+
+spares-checks:
+	$(call run_parts,$(SPARES_CHECK_PARTS),spares checks)
+
 .PHONY: $(SPARES_TARGETS)
 endif
 
