@@ -108,6 +108,20 @@ eco/check_spares.py passed. The project's checks of the revision passed::
     floorplan check: PASS, 0 failed and 0 open items
     lowpower checks at compact: 4 passed, 0 failed
 
+One of those four, the route check of the sown layout, ran nothing: when
+eco/fix.mk was split so that both layouts could sow a field, the
+definitions of spares-route-check and spares-checks were dropped, and make
+counted the empty targets as passed. That held from commit e7bff32 to
+commit fdfc45a, which defines them again. Run then, the route check of the
+sown layout passed in both modes::
+
+    slack: setup func 0.288 ns
+    slack: hold func 0.113 ns
+    route check func: pass
+    slack: setup shift 0.780 ns
+    slack: hold shift 0.113 ns
+    route check shift: pass
+
 Both configurations then signed off on that build with ``--record``, whose
 rows were set aside so that the release run records its own::
 
