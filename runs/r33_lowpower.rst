@@ -176,6 +176,17 @@ Other logic     5.00            5.15         5.23            5.39
 Total           132.55          73.45        143.55          76.72
 ==============  ==============  ===========  ==============  ===========
 
+The macro groups include the macro powers of the limits (24 mW for the
+banks, 8 mW for the tables). The macros' own Liberty power, from the
+instance table of each run, is listed below.
+
+==============  ==============  ===========  ==============  ===========
+Liberty (mW)    Fixed, 102.4    Low-power    Fixed, 115.2    Low-power
+==============  ==============  ===========  ==============  ===========
+8 banks         45.40           1.28         51.06           1.33
+4 tables        15.79           2.24         17.75           2.33
+==============  ==============  ===========  ==============  ===========
+
 The bank ports are now clocked in 2.5 to 2.6% of the cycles and the table
 ports in 13.2 to 14.4%, against 100% before, for selects of 2.3% and 13.1
 to 13.7%. The clock tree saves 1.7 mW, since the 24 gates end the branches
