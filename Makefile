@@ -591,12 +591,17 @@ LP_GRADE_SIGNOFF_PARTS := signoff-lp-grade lowpower-grade-checks
 LP_GATE_NETLISTS      := build/lowpower/synth/evp.v build/lowpower/spares/final/evp.v
 COMPACT_GRADES        := compact fast
 
+# The low-power revision depends on no other layout, so its layout, checks
+# and benches run in the background from the start, beside the frozen, ECO
+# and compact parts, and its sign-off runs follow theirs, one at a time.
 signoff:
 	@rm -rf build/evp build/eco build/compact build/spares build/fix build/netcheck build/handoff build/release \
 	    build/abort_fix build/signoff $(ECO_SIGNOFF_OUT) build/signoff_spares build/lowpower build/port_clocks \
-	    build/abort_reset build/acq_power \
+	    build/abort_reset build/acq_power build/abort_fix_lp build/signoff_lowpower.log \
 	    $(foreach grade,$(COMPACT_GRADES),build/signoff_$(grade) build/signoff_$(grade)_fix build/signoff_$(grade)_lp)
-	@passed=0; failed=0; \
+	@mkdir -p build; \
+	$(MAKE) --no-print-directory signoff-lowpower > build/signoff_lowpower.log 2>&1 & lowpower=$$!; \
+	passed=0; failed=0; \
 	echo "==== gds"; \
 	if $(MAKE) --no-print-directory gds; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "==== gds failed"; fi; \
@@ -638,12 +643,11 @@ signoff:
 	        else failed=$$((failed + 1)); echo "==== $$grade $$part failed"; fi; \
 	    done; \
 	done; \
-	for part in $(LP_SIGNOFF_PARTS); do \
-	    echo "==== lowpower $$part"; \
-	    if $(MAKE) --no-print-directory LAYOUT=lowpower $$part LP_GATE_NETLISTS="$(LP_GATE_NETLISTS)" \
-	        FIX_GATE_NETLISTS="$(LP_GATE_NETLISTS)"; \
-	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "==== lowpower $$part failed"; fi; \
-	done; \
+	wait $$lowpower; \
+	grep -E '^(==== |[A-Z ]+ (PASS|FAIL)|lowpower checks|lowpower parts)' build/signoff_lowpower.log; \
+	counts=$$(sed -n 's/^lowpower parts: \([0-9]*\) passed, \([0-9]*\) failed$$/\1 \2/p' build/signoff_lowpower.log); \
+	if [ -z "$$counts" ]; then failed=$$((failed + 1)); echo "==== lowpower parts: no count in build/signoff_lowpower.log"; \
+	else set -- $$counts; passed=$$((passed + $$1)); failed=$$((failed + $$2)); fi; \
 	for grade in $(COMPACT_GRADES); do \
 	    for part in $(LP_GRADE_SIGNOFF_PARTS); do \
 	        echo "==== lowpower $$grade $$part"; \
@@ -659,6 +663,19 @@ signoff:
 	if $(MAKE) --no-print-directory views; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "==== views failed"; fi; \
 	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# The low-power revision's layout, spare field, checks and benches, with its
+# own work folder for the fix's sweep on its netlists
+signoff-lowpower:
+	@passed=0; failed=0; \
+	for part in $(LP_SIGNOFF_PARTS); do \
+	    echo "==== lowpower $$part"; \
+	    if $(MAKE) --no-print-directory LAYOUT=lowpower $$part LP_GATE_NETLISTS="$(LP_GATE_NETLISTS)" \
+	        FIX_GATE_NETLISTS="$(LP_GATE_NETLISTS)" ABORT_FIX_WORK=build/abort_fix_lp; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "==== lowpower $$part failed"; fi; \
+	done; \
+	echo "lowpower parts: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # The sign-off run of one grade of the layout, into its own folder
@@ -688,7 +705,7 @@ signoff-release:
 eco-current-density:
 	$(MAKE) --no-print-directory current-density IR_DIR=$(ECO_SIGNOFF_OUT)/ir DENSITY_DEF=build/eco/final/evp.def
 
-.PHONY: signoff signoff-grade signoff-release eco-current-density
+.PHONY: signoff signoff-lowpower signoff-grade signoff-release eco-current-density
 
 include tests/netlist_checks.mk
 include tests/power_checks.mk
