@@ -104,3 +104,9 @@ r33d_lowpower_leaf_slew,2026-12-25,,route,,,,,,,
 r33e_lowpower_final,2026-12-25,3c36763,final,0.288,0.000,0.113,735,0,,68.3
 r33_signoff_compact_lp,2026-12-25,3c36763,signoff,1.553,0.000,0.106,,0,3503798,68.3
 r33_signoff_fast_lp,2026-12-25,3c36763,signoff,0.468,0.000,0.106,,0,3503798,68.3
+r34_make_signoff_frozen,2026-12-25,06324fe,signoff,1.003,0.000,0.114,,0,3477643,57.4
+r34_make_signoff_eco,2026-12-25,06324fe,signoff,0.733,0.000,0.101,,0,3479396,57.4
+r34_make_signoff_compact_fix,2026-12-25,06324fe,signoff,1.496,0.000,0.078,,0,3504056,68.3
+r34_make_signoff_fast_fix,2026-12-25,06324fe,signoff,0.411,0.000,0.078,,0,3504056,68.3
+r34_make_signoff_compact_lp,2026-12-25,06324fe,signoff,1.553,0.000,0.106,,0,3503798,68.3
+r34_make_signoff_fast_lp,2026-12-25,06324fe,signoff,0.468,0.000,0.106,,0,3503798,68.3

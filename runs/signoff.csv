@@ -59,6 +59,21 @@ evp_compact_fix,setup_slack_ns,1.49644
 evp_compact_fix,synth_cells,28007
 evp_compact_fix,timed_endpoints,34041
 evp_compact_fix,wire_length_um,2.89744e+06
+evp_compact_lp,bench_cycles,44469
+evp_compact_lp,bench_pixels_per_cycle,8
+evp_compact_lp,cell_area_um2,464641
+evp_compact_lp,core_area_um2,5.17417e+06
+evp_compact_lp,die_area_um2,5.28125e+06
+evp_compact_lp,excepted_endpoints,3616
+evp_compact_lp,exceptions,16
+evp_compact_lp,hold_slack_ns,0.106139
+evp_compact_lp,max_delays_ns,9.76562
+evp_compact_lp,period_ns,9.76562
+evp_compact_lp,power_mw,73.4455
+evp_compact_lp,setup_slack_ns,1.55297
+evp_compact_lp,synth_cells,28164
+evp_compact_lp,timed_endpoints,34235
+evp_compact_lp,wire_length_um,2.95093e+06
 evp_compact_spares,synth_cells,27967
 evp_fast,bench_cycles,44469
 evp_fast,bench_pixels_per_cycle,8
@@ -92,3 +107,19 @@ evp_fast_fix,setup_slack_ns,0.411374
 evp_fast_fix,synth_cells,28007
 evp_fast_fix,timed_endpoints,34041
 evp_fast_fix,wire_length_um,2.89744e+06
+evp_fast_lp,bench_cycles,44469
+evp_fast_lp,bench_pixels_per_cycle,8
+evp_fast_lp,cell_area_um2,464641
+evp_fast_lp,core_area_um2,5.17417e+06
+evp_fast_lp,die_area_um2,5.28125e+06
+evp_fast_lp,excepted_endpoints,3616
+evp_fast_lp,exceptions,16
+evp_fast_lp,hold_slack_ns,0.106139
+evp_fast_lp,max_delays_ns,8.68056
+evp_fast_lp,period_ns,8.68056
+evp_fast_lp,pixel_rate_mpixel_s,921.6
+evp_fast_lp,power_mw,76.7235
+evp_fast_lp,setup_slack_ns,0.467902
+evp_fast_lp,synth_cells,28164
+evp_fast_lp,timed_endpoints,34235
+evp_fast_lp,wire_length_um,2.95093e+06
