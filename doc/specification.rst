@@ -2340,7 +2340,7 @@ clock-gating setup by 4.0 ns at ss_100C_1v60 and its hold by 0.32 ns at
 ff_n40C_1v95, and every gated macro pin lies within 0.132 ns of the
 registers that capture its read data or drive its inputs, against the
 clock report's bound of 0.174 ns at 115.2 MHz. The power of the acquisition
-alone, read by ``make acquisition-power`` on an earlier layout of the
-revision, is 144.6 mW at 102.4 MHz and 158.6 mW at 115.2 MHz, over the 4,096
-cycles of the workload's tagged frames. A clean-clone run of make signoff
-on the revision has not yet ended.
+alone, read by ``make acquisition-power`` in run r34, is 145.4 mW at
+102.4 MHz and 159.6 mW at 115.2 MHz over the 4,096 cycles of the workload's
+tagged frames. Run r34, make signoff on a clean clone, gave the same
+sign-off figures at both grades.
