@@ -492,8 +492,11 @@ The findings are listed below, the most serious first.
        the registered copy, so that an access cut short by the reset still
        gets that edge.
      - the check in each SRAM wrapper, seen failing on an enable that drops
-       the cycle after (make port-clock-test), and tests/port_clocks on the
-       revision's netlists in the bench (make port-clock-gates)
+       the cycle after (make port-clock-test), tests/port_clocks on the
+       revision's netlists in the bench (make port-clock-gates), and its
+       held-access check through a core reset in the ABORT and reset
+       sweep, seen failing on a reset that clears the registered selects
+       (make abort-reset-test)
    * - DR-29
      - Only the locked testbench judges the revision. Its macro models
        neither keep a row open nor charge power, so it passes with a gate

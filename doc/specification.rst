@@ -2065,7 +2065,10 @@ the gates again. A check in each
 wrapper, for simulation only, requires that every rising edge at a macro
 clock pin falls in a selected cycle or in the cycle after one, and that
 every such cycle gets exactly one. tests/port_clocks binds the same rule to
-the macro models for the netlist runs.
+the macro models for the netlist runs, and there also requires that the
+select that each macro registered is registered again as deselected at the
+first edge after the selects end, through a core reset too, so that a reset
+that closed the gates with a row open is reported.
 
 16.4 Layout
 -----------
@@ -2298,8 +2301,9 @@ for the revision are listed below.
    * - ``make abort-reset-test``, ``make abort-reset-gates``
      - tests/abort_reset, a sweep on the ports alone of ABORT and of core
        reset during clear, readout and a table write, on the revision's
-       RTL and netlists
-     - pass
+       RTL and netlists, with tests/port_clocks bound to the macro models
+     - pass, and on the RTL an access held open reported for a reset that
+       clears the registered selects
    * - ``make abort-fix-gates``, with the revision's netlists in
        FIX_GATE_NETLISTS
      - tests/abort_fix on the revision's synthesized and routed netlists

@@ -28,9 +28,10 @@ done
 [[ -n ${PDK_ROOT:-} ]] || { echo "$label FAIL: PDK_ROOT is not set"; exit 1; }
 kit=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd
 bench=tests/abort_reset/abort_reset_tb.sv
+checker=(tests/port_clocks/port_clock_check.sv tests/port_clocks/port_clock_bind.sv)
 for file in "$kit/verilog/primitives.v" "$kit/verilog/sky130_fd_sc_hd.v" "$kit/lib/sky130_fd_sc_hd__tt_025C_1v80.lib" \
             "$bench" tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
-            tests/gate_cells.py; do
+            tests/gate_cells.py "${checker[@]}"; do
   [[ -s $file ]] || { echo "$label FAIL: missing $file"; exit 1; }
 done
 
@@ -40,7 +41,9 @@ mkdir -p "$work" || { echo "$label FAIL: cannot make $work"; exit 1; }
 
 # build NAME SOURCES...: the sources name the cell models, as the kit's
 # library for RTL or one model of each cell for a netlist. A module defined
-# twice fails the build.
+# twice fails the build. The port clock checker of tests/port_clocks is bound
+# to every macro model, so that an access that a core reset leaves open is
+# reported, which the ports do not show.
 build() {
   local name=$1 start=$SECONDS
   shift
@@ -49,7 +52,7 @@ build() {
   if ! timeout 1200 verilator --binary --timing -Wno-fatal -Werror-MODDUP -j 4 --x-initial unique --x-assign unique \
          --top-module abort_reset_tb -DFUNCTIONAL -DUNIT_DELAY= "$@" \
          tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
-         "$bench" --Mdir "$work/$name/obj" -o bench > "$work/$name/build.log" 2>&1; then
+         "${checker[@]}" "$bench" --Mdir "$work/$name/obj" -o bench > "$work/$name/build.log" 2>&1; then
     echo "$label FAIL: $name does not build, log in $work/$name/build.log"
     exit 1
   fi
@@ -72,8 +75,9 @@ run() {
   esac
   points=$(grep -c '^point .* FAIL$' "$log")
   messages=$(grep -c '%Error' "$log")
-  printf "%-34s %-4s  sweep %-13s %3d points failing, %d design errors, %3d s, log in %s\n" "$name" "$verdict" \
-    "$sweep" "$points" "$messages" $((SECONDS - start)) "$log"
+  held=$(grep -c 'port clock check: .* access held open at' "$log")
+  printf "%-34s %-4s  sweep %-13s %3d points failing, %d design errors (%d held open), %3d s, log in %s\n" \
+    "$name" "$verdict" "$sweep" "$points" "$messages" "$held" $((SECONDS - start)) "$log"
 }
 
 # outcomes NAME: the outcome of each sweep over its offsets, runs of equal
@@ -130,6 +134,9 @@ case $mode in
   #   gate_after    port clocks enabled by the select alone, without the
   #                 cycle after, in both wrappers
   #   abort_clear   ABORT ignored in the clear state
+  # and one must give the checker's held-access message in the sweep named:
+  #   reset_clears_select  the core reset clears the registered selects of
+  #                 the port clock gates, which closes the gates in reset
   test)
     design=$1
     [[ -s $design ]] || { echo "$label FAIL: missing $design"; exit 1; }
@@ -158,6 +165,12 @@ case $mode in
     run abort_clear clear-abort
     grep -m 3 '^BENCH FAIL' "$work/abort_clear/run.log"
     [[ $verdict == fail ]] || { echo "$label FAIL: abort_clear gives no failing verdict ($verdict)"; status=1; }
+
+    doctor reset_clears_select "s/select\([01]\)_q <= 1'b1;/select\1_q <= 1'b0;/" evp_sram_256x32.sv evp_sram_512x32.sv
+    build reset_clears_select "${kit_library[@]}" "${doctored_files[@]}"
+    run reset_clears_select clear-reset
+    grep -m 3 'port clock check: .* access held open at' "$work/reset_clears_select/run.log"
+    (( held > 0 )) || { echo "$label FAIL: reset_clears_select gives no held-access message"; status=1; }
     ;;
 
   # ---- Netlists ---------------------------------------------------------------

@@ -48,6 +48,8 @@ MACROS=12
 wrapper_message='port [01] clock +(rose|did not rise) at [0-9]+, selected [01]{2} in the last two cycles'
 bound_message='port clock check: .* port [01] clock rose [0-9]+ time\(s\) at [0-9]+, selected [01]{2} in the last'
 bound_message+=' two cycles'
+held_message='port clock check: .* port [01] access held open at [0-9]+, core reset [01], selected [01]{2} in the'
+held_message+=' last two cycles'
 declare -A wrapper_expected=(
   [enable_high]='port [01] clock +rose at [0-9]+, selected 00 in the last two cycles'
   [no_hold]='port [01] clock +did not rise at [0-9]+, selected 10 in the last two cycles'
@@ -110,8 +112,9 @@ build_all() {
 }
 
 # run NAME PLUSARGS...: sets bench to pass, fail or none, the counts of
-# wrapper and bound checker messages, of other errors, and of macros whose
-# ports were both checked and selected.
+# wrapper and bound checker messages, of the checker's held-access
+# messages, of other errors, and of macros whose ports were both checked and
+# selected.
 run() {
   local name=$1 log=$work/$1/run.log start=$SECONDS
   shift
@@ -124,12 +127,14 @@ run() {
   esac
   wrapper=$(grep -E "$wrapper_message" "$log" | grep -vc 'port clock check:')
   bound=$(grep -cE "$bound_message" "$log")
-  others=$(grep -E '%Error|BENCH FAIL' "$log" | grep -vE "$wrapper_message|$bound_message" | grep -vc 'Verilog \$stop')
+  held=$(grep -cE "$held_message" "$log")
+  others=$(grep -E '%Error|BENCH FAIL' "$log" | grep -vE "$wrapper_message|$bound_message|$held_message" \
+    | grep -vc 'Verilog \$stop')
   covered=$(grep -cE 'port clock check: .* checked [1-9][0-9]* and [1-9][0-9]* cycles, selected [1-9][0-9]* and [1-9]' \
     "$log")
-  printf "%-30s bench %-4s  wrapper %4d  bound %4d  other errors %3d  macros covered %2d  build %3s s  run %2d s\n" \
-    "$name" "$bench" "$wrapper" "$bound" "$others" "$covered" "$(cat "$work/$name/build_seconds")" \
-    $((SECONDS - start))
+  printf "%-30s bench %-4s  wrapper %4d  bound %4d  held %4d  other errors %3d  macros covered %2d  build %3s s" \
+    "$name" "$bench" "$wrapper" "$bound" "$held" "$others" "$covered" "$(cat "$work/$name/build_seconds")"
+  printf "  run %2d s\n" $((SECONDS - start))
 }
 
 # expect NAME [BROKEN]: a clean pass with every macro covered, or for a
@@ -137,7 +142,7 @@ run() {
 expect() {
   local name=$1 broken=${2:-} log=$work/$1/run.log message
   if [[ -z $broken ]]; then
-    if [[ $bench != pass ]] || (( wrapper + bound + others > 0 )); then
+    if [[ $bench != pass ]] || (( wrapper + bound + held + others > 0 )); then
       echo "$label FAIL: $name does not pass cleanly, log in $log"
       status=1
     fi
