@@ -2347,4 +2347,5 @@ clock report's bound of 0.174 ns at 115.2 MHz. The power of the acquisition
 alone, read by ``make acquisition-power`` in run r34, is 145.4 mW at
 102.4 MHz and 159.6 mW at 115.2 MHz over the 4,096 cycles of the workload's
 tagged frames. Run r34, make signoff on a clean clone, gave the same
-sign-off figures at both grades.
+sign-off figures at both grades, and run r35, the release bars of sign-off
+on that build, passed at both grades with the record check holding them.
