@@ -517,10 +517,13 @@ bench:
 COMPACT_CI_PARTS := ci-flow final route-check check-banned spares fix fix-route-check fix-equiv
 
 ci-compact:
-	@status=0; \
+	@mkdir -p $(CI_LOG_DIR); status=0; \
 	for part in $(COMPACT_CI_PARTS); do \
-	    echo "== compact $$part"; \
-	    $(MAKE) --no-print-directory LAYOUT=compact $$part || { status=1; echo "== compact $$part failed"; }; \
+	    log=$(CI_LOG_DIR)/compact-$$part.log; start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory LAYOUT=compact $$part > $$log 2>&1; then verdict=passed; \
+	    else verdict=failed; fi; \
+	    $(CI_REPORT) "== compact $$part" $$verdict $$start $$log 40 || verdict=failed; \
+	    [ $$verdict = passed ] || status=1; \
 	done; exit $$status
 
 # The low-power revision through detailed route, fill and its spare field,
@@ -531,31 +534,46 @@ LOWPOWER_CI_PARTS := ci-flow lowpower spares-route-check spares-equiv port-clock
                      gate-cells-test
 
 ci-lowpower:
-	@status=0; \
+	@mkdir -p $(CI_LOG_DIR); status=0; \
 	for part in $(LOWPOWER_CI_PARTS); do \
-	    echo "== lowpower $$part"; \
-	    $(MAKE) --no-print-directory LAYOUT=lowpower $$part || { status=1; echo "== lowpower $$part failed"; }; \
+	    log=$(CI_LOG_DIR)/lowpower-$$part.log; start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory LAYOUT=lowpower $$part > $$log 2>&1; then verdict=passed; \
+	    else verdict=failed; fi; \
+	    $(CI_REPORT) "== lowpower $$part" $$verdict $$start $$log 40 || verdict=failed; \
+	    [ $$verdict = passed ] || status=1; \
 	done; exit $$status
 
 # The compact die and the low-power revision build side by side, each in
 # its own folders, and their output follows when both have ended.
 ci-dies:
-	@mkdir -p build; status=0; \
-	$(MAKE) --no-print-directory ci-compact > build/ci_compact.log 2>&1 & compact=$$!; \
-	$(MAKE) --no-print-directory ci-lowpower > build/ci_lowpower.log 2>&1 & lowpower=$$!; \
+	@mkdir -p $(CI_LOG_DIR); status=0; \
+	$(MAKE) --no-print-directory ci-compact > $(CI_LOG_DIR)/ci-compact.log 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory ci-lowpower > $(CI_LOG_DIR)/ci-lowpower.log 2>&1 & lowpower=$$!; \
 	wait $$compact || status=1; wait $$lowpower || status=1; \
-	cat build/ci_compact.log build/ci_lowpower.log; exit $$status
+	cat $(CI_LOG_DIR)/ci-compact.log $(CI_LOG_DIR)/ci-lowpower.log; exit $$status
+
+# CI_REPORT TITLE VERDICT START LOG LINES: a part's line, its verdict lines
+# and, when it failed, the last LINES lines of its log
+CI_LOG_DIR := build/ci
+CI_REPORT  := bash tests/ci_report.sh
 
 # Every part runs even when an earlier one fails; the last line counts them.
+# Each part writes its whole output to its own log under build/ci, and the
+# console gets a line per part with its verdict, time and log, the part's
+# verdict lines, and for a failing part the end of its log (ci-dies keeps
+# the report of each of its own parts), so that a console view of limited
+# length still shows what failed and why.
 CI_PARTS := lint model-test unit mutant-tests mutant-formal mutant-kill abort-fix-test xcheck bench ci-flow ci-route \
             scan-sim equiv ci-dies
 
 ci:
-	@mkdir -p $(BUILD); passed=0; failed=0; \
+	@mkdir -p $(BUILD) $(CI_LOG_DIR); passed=0; failed=0; \
 	for part in $(CI_PARTS); do \
-	    echo "==== $$part"; \
-	    if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "==== $$part failed"; fi; \
+	    log=$(CI_LOG_DIR)/$$part.log; start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$part > $$log 2>&1; then verdict=passed; else verdict=failed; fi; \
+	    lines=80; [ $$part = ci-dies ] && lines=300; \
+	    $(CI_REPORT) "==== $$part" $$verdict $$start $$log $$lines || verdict=failed; \
+	    if [ $$verdict = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
