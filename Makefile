@@ -501,7 +501,8 @@ unit:
 	    script=$${test%%:*}; unit=$${test#*:}; [ "$$unit" = "$$test" ] && unit=; \
 	    echo "== unit $$test"; \
 	    bash tests/unit/run_$$script.sh $$unit > $(BUILD)/../unit_$${test/:/_}.log 2>&1 || status=1; \
-	    tail -n 1 $(BUILD)/../unit_$${test/:/_}.log; \
+	    grep -E '^BENCH (PASS|FAIL)' $(BUILD)/../unit_$${test/:/_}.log | tail -n 1 | grep . \
+	        || echo "no BENCH verdict in $(BUILD)/../unit_$${test/:/_}.log"; \
 	done; exit $$status
 
 xcheck:
