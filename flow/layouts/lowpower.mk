@@ -12,8 +12,9 @@ GRADE_CONFIG_fast    = evp_fast_lp
 
 # ---- Design -----------------------------------------------------------------
 # rtl/ stays as released. The revision is built from a copy with the ABORT
-# fix and the gated macro clocks applied in this order.
-DESIGN_PATCHES = eco/abort_fix.patch eco/lowpower.patch
+# fix, the gated macro clocks and the presetn synchronizer fix applied in
+# this order.
+DESIGN_PATCHES = eco/abort_fix.patch eco/lowpower.patch eco/presetn_fix.patch
 
 # ---- Placement --------------------------------------------------------------
 # Each macro port's clock gate stands at its clock pin (flow/macro_gates.tcl),
