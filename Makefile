@@ -564,8 +564,8 @@ CI_REPORT  := bash tests/ci_report.sh
 # verdict lines, and for a failing part the end of its log (ci-dies keeps
 # the report of each of its own parts), so that a console view of limited
 # length still shows what failed and why.
-CI_PARTS := lint model-test unit mutant-tests mutant-formal mutant-kill abort-fix-test xcheck bench ci-flow ci-route \
-            scan-sim equiv ci-dies
+CI_PARTS := lint model-test unit mutant-tests mutant-formal mutant-kill abort-fix-test presetn-test xcheck bench \
+            ci-flow ci-route scan-sim equiv ci-dies
 
 ci:
 	@mkdir -p $(BUILD) $(CI_LOG_DIR); passed=0; failed=0; \
@@ -739,3 +739,4 @@ include tests/abort_states.mk
 include tests/port_clocks.mk
 include tests/abort_reset.mk
 include tests/acquisition_power.mk
+include tests/presetn.mk

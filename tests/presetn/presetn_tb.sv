@@ -1,0 +1,472 @@
+// -----------------------------------------------------------------------------
+// presetn_tb.sv
+// APB reset against a stopped or resetting core
+// -----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module presetn_tb;
+
+  // ---- Timing -----------------------------------------------------------------
+  localparam real PCLK_PERIOD    = 40.0;
+  localparam real PCLK_OFFSET    = 7.3;
+  localparam real PCLK_SKEW      = 1.0;
+  localparam real CORE_PERIOD    = 9.765625;
+  localparam int  START_RESET    = 10;
+  localparam int  START_SETTLE   = 8;
+  localparam int  PRESETN_CYCLES = 10;
+  localparam int  BOTH_CYCLES    = 8;
+  localparam int  HOLD_CYCLES    = 24;
+  localparam int  SETTLE_CYCLES  = 8;
+  localparam int  APB_WAIT_LIMIT = 64;
+  localparam real POINT_LIMIT_US = 100.0;
+
+  // The core raises ack at the third core_clk edge after the setup edge of a
+  // register access. The clock is held low from the falling edge after it, so
+  // ack stays high and the core never sees req fall.
+  localparam int ACK_EDGES = 3;
+
+  // ---- Registers --------------------------------------------------------------
+  localparam logic [12:0] FRAMES_ADDR = 13'h00C;
+  localparam logic [12:0] MODE_ADDR   = 13'h010;
+  localparam logic [12:0] EDGE3_ADDR  = 13'h02C;
+  localparam logic [12:0] EDGE5_ADDR  = 13'h034;
+
+  localparam logic [31:0] FRAMES_RESET = 32'h1;
+  localparam logic [31:0] MODE_RESET   = 32'h0;
+  localparam logic [31:0] FRAMES_VALUE = 32'hFC96;
+  localparam logic [31:0] MODE_VALUE   = 32'h1;
+  localparam logic [31:0] EDGE3_VALUE  = 32'h1111;
+  localparam logic [31:0] EDGE5_VALUE  = 32'h5555;
+  localparam logic [31:0] EDGE5_NEW    = 32'h7777;
+
+  // ---- Sweeps -----------------------------------------------------------------
+  // presetn rises 1 ns after a pclk edge, so the delays leave out 39 and 79 ns,
+  // which would put core_rst_n on a pclk edge.
+  localparam int  SETUP_CYCLES = 4;
+  localparam int  DELAYS       = 15;
+  localparam real DELAY_NS [DELAYS] = '{0.0, 6.0, 13.0, 20.0, 27.0, 33.0, 38.0, 41.0, 47.0, 53.0, 60.0, 67.0,
+                                         73.0, 78.0, 80.0};
+
+  // ---- Ports ------------------------------------------------------------------
+  logic         core_clk   = 1'b0;
+  logic         pclk       = 1'b0;
+  logic         core_rst_n = 1'b1;
+  logic         presetn    = 1'b1;
+  logic         ro_valid;
+  logic         ro_last;
+  logic [31:0]  ro_data;
+  logic         psel       = 1'b0;
+  logic         penable    = 1'b0;
+  logic         pwrite     = 1'b0;
+  logic [12:0]  paddr      = '0;
+  logic [31:0]  pwdata     = '0;
+  logic [31:0]  prdata;
+  logic         pready;
+  logic         pslverr;
+  logic         irq;
+  logic [15:0]  scan_out;
+
+  evp dut (
+    .core_clk   (core_clk),
+    .pclk       (pclk),
+    .core_rst_n (core_rst_n),
+    .presetn    (presetn),
+    .pix_valid  (1'b0),
+    .pix_sof    (1'b0),
+    .pix_sor    (1'b0),
+    .pix_data   (112'h0),
+    .ro_valid   (ro_valid),
+    .ro_last    (ro_last),
+    .ro_data    (ro_data),
+    .ro_ready   (1'b1),
+    .psel       (psel),
+    .penable    (penable),
+    .pwrite     (pwrite),
+    .paddr      (paddr),
+    .pwdata     (pwdata),
+    .prdata     (prdata),
+    .pready     (pready),
+    .pslverr    (pslverr),
+    .irq        (irq),
+    .scan_en    (1'b0),
+    .test_mode  (1'b0),
+    .scan_in    (16'h0000),
+    .scan_out   (scan_out)
+  );
+
+  // ---- Run state --------------------------------------------------------------
+  bit    clocks_on      = 1'b0;
+  real   pclk_edge_time = 0.0;
+  real   core_origin    = 0.0;
+  int    core_cycle     = 0;
+  real   stop_after     = 0.0;
+  int    stop_edges     = 0;
+  bit    core_hold      = 1'b0;
+  bit    core_stopped   = 1'b0;
+  real   point_started  = 0.0;
+  string point_name     = "start";
+  string reasons        = "";
+  int    run_points     = 0;
+  int    bad_points     = 0;
+  int    failures       = 0;
+  int    seen_performed = 0;
+  int    seen_refused   = 0;
+
+  event pclk_drive;
+  event pclk_sample;
+
+  task automatic note(input string reason);
+    reasons = reasons == "" ? reason : {reasons, "; ", reason};
+  endtask
+
+  // ---- Clocks -----------------------------------------------------------------
+  // The bench drives 1 ns after a pclk edge and samples 1 ns before one.
+  initial begin : apb_clock
+    wait (clocks_on);
+    #(PCLK_OFFSET);
+    forever begin
+      pclk           = 1'b1;
+      pclk_edge_time = $realtime;
+      #(PCLK_SKEW);
+      -> pclk_drive;
+      #(PCLK_PERIOD / 2.0 - PCLK_SKEW);
+      pclk = 1'b0;
+      #(PCLK_PERIOD / 2.0 - PCLK_SKEW);
+      -> pclk_sample;
+      #(PCLK_SKEW);
+    end
+  end
+
+  // Edge times are taken from the origin, not summed, so that rounding to the
+  // time precision does not build up. Once stop_edges edges later than
+  // stop_after have passed, the clock is held low until core_hold is cleared.
+  function automatic real core_time(input int cycle);
+    return core_origin + (cycle - 1) * CORE_PERIOD;
+  endfunction
+
+  initial begin : core_clock
+    real edge_time;
+    wait (clocks_on);
+    core_origin = $realtime + CORE_PERIOD / 2.0;
+    forever begin
+      #(core_time(core_cycle + 1) - $realtime);
+      core_clk = 1'b1;
+      core_cycle++;
+      edge_time = $realtime;
+      if (stop_edges > 0 && edge_time > stop_after) begin
+        stop_edges--;
+        if (stop_edges == 0)
+          core_hold = 1'b1;
+      end
+      #(edge_time + CORE_PERIOD / 2.0 - $realtime);
+      core_clk = 1'b0;
+      if (core_hold) begin
+        core_stopped = 1'b1;
+        wait (!core_hold);
+        core_stopped = 1'b0;
+        core_origin  = $realtime + CORE_PERIOD / 2.0 - core_cycle * CORE_PERIOD;
+      end
+    end
+  end
+
+  // ---- APB master -------------------------------------------------------------
+  // With now set, the caller stands at a pclk drive point. An access that gets
+  // no pready within limit cycles is dropped with done clear. stopped tells
+  // whether core_clk was held when pready came.
+  task automatic apb_access(input  bit          write,
+                            input  logic [12:0] address,
+                            input  logic [31:0] wdata,
+                            input  bit          now,
+                            input  int          limit,
+                            output logic [31:0] rdata,
+                            output bit          error,
+                            output bit          done,
+                            output bit          stopped,
+                            output int          waits);
+    if (!now)
+      @(pclk_drive);
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = write;
+    paddr   = address;
+    pwdata  = wdata;
+    @(pclk_drive);
+    penable = 1'b1;
+    waits   = 0;
+    done    = 1'b0;
+    stopped = 1'b0;
+    rdata   = '0;
+    error   = 1'b0;
+    forever begin
+      @(pclk_sample);
+      if (pready) begin
+        done    = 1'b1;
+        stopped = core_stopped;
+        rdata   = prdata;
+        error   = pslverr;
+        break;
+      end
+      waits++;
+      if (waits >= limit)
+        break;
+      @(pclk_drive);
+    end
+    @(pclk_drive);
+    psel    = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [12:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit          error;
+    bit          done;
+    bit          stopped;
+    int          waits;
+    apb_access(1'b1, address, data, 1'b0, APB_WAIT_LIMIT, rdata, error, done, stopped, waits);
+    if (!done)
+      note($sformatf("write of %h to %h got no pready", data, address));
+    else if (error)
+      note($sformatf("write of %h to %h refused", data, address));
+  endtask
+
+  task automatic expect_read(input logic [12:0] address, input logic [31:0] value);
+    logic [31:0] rdata;
+    bit          error;
+    bit          done;
+    bit          stopped;
+    int          waits;
+    apb_access(1'b0, address, '0, 1'b0, APB_WAIT_LIMIT, rdata, error, done, stopped, waits);
+    if (!done)
+      note($sformatf("read of %h got no pready", address));
+    else if (error)
+      note($sformatf("read of %h refused", address));
+    else if (rdata !== value)
+      note($sformatf("%h reads %h, expected %h", address, rdata, value));
+  endtask
+
+  // ---- Points -----------------------------------------------------------------
+  task automatic begin_point(input string name);
+    point_name    = name;
+    point_started = $realtime;
+    reasons       = "";
+  endtask
+
+  task automatic end_point(input string outcome);
+    run_points++;
+    if (reasons == "") begin
+      $display("point %s %s PASS", point_name, outcome);
+    end
+    else begin
+      bad_points++;
+      failures++;
+      $display("point %s %s FAIL: %s", point_name, outcome, reasons);
+    end
+  endtask
+
+  // Both resets, released together, and the bus idle after them
+  task automatic fresh_start();
+    @(pclk_drive);
+    core_hold  = 1'b0;
+    stop_edges = 0;
+    psel       = 1'b0;
+    penable    = 1'b0;
+    presetn    = 1'b0;
+    core_rst_n = 1'b0;
+    repeat (START_RESET) @(pclk_drive);
+    presetn    = 1'b1;
+    core_rst_n = 1'b1;
+    repeat (START_SETTLE) @(pclk_drive);
+  endtask
+
+  // ---- Clock stopped ----------------------------------------------------------
+  // A reads EDGE3 and core_clk stops with its ack high. presetn then falls for
+  // PRESETN_CYCLES, and B is set up in cycle k after presetn rises, which is
+  // at a drive point. core_clk runs again HOLD_CYCLES after that.
+  task automatic stopped_point(input bit write, input int k);
+    logic [31:0] rdata;
+    bit          error;
+    bit          done;
+    bit          stopped;
+    int          waits;
+    string       outcome;
+
+    begin_point($sformatf("clock-stopped %s k=%0d", write ? string'("write") : string'("read"), k));
+    fresh_start();
+    reg_write(EDGE3_ADDR, EDGE3_VALUE);
+    reg_write(EDGE5_ADDR, EDGE5_VALUE);
+
+    // Access A
+    @(pclk_drive);
+    stop_after = pclk_edge_time + PCLK_PERIOD;
+    stop_edges = ACK_EDGES;
+    apb_access(1'b0, EDGE3_ADDR, '0, 1'b1, APB_WAIT_LIMIT, rdata, error, done, stopped, waits);
+    if (!done)
+      note("A got no pready with core_clk stopped");
+    else if (!stopped)
+      note("core_clk still ran when A completed");
+    else if (error || rdata !== EDGE3_VALUE)
+      note($sformatf("A read %h with pslverr %b, expected %h", rdata, error, EDGE3_VALUE));
+
+    // presetn
+    repeat (2) @(pclk_drive);
+    presetn = 1'b0;
+    repeat (PRESETN_CYCLES) @(pclk_drive);
+    presetn = 1'b1;
+
+    // Access B, and core_clk again
+    fork
+      begin
+        repeat (HOLD_CYCLES) @(pclk_drive);
+        core_hold = 1'b0;
+      end
+      begin
+        repeat (k - 1) @(pclk_drive);
+        apb_access(write, EDGE5_ADDR, write ? EDGE5_NEW : '0, 1'b1, HOLD_CYCLES + APB_WAIT_LIMIT, rdata, error,
+                   done, stopped, waits);
+      end
+    join
+
+    if (!done) begin
+      outcome = "hung";
+      note($sformatf("B got no pready within %0d cycles of core_clk running again", APB_WAIT_LIMIT));
+    end
+    else begin
+      outcome = $sformatf("waits=%0d", waits);
+      if (stopped)
+        note($sformatf("B completed with core_clk stopped, after %0d waits", waits));
+      if (error)
+        note("B got pslverr");
+      if (write && rdata !== '0)
+        note($sformatf("B write gave prdata %h", rdata));
+      if (!write && rdata !== EDGE5_VALUE)
+        note($sformatf("B read %h, expected %h", rdata, EDGE5_VALUE));
+    end
+
+    repeat (SETTLE_CYCLES) @(pclk_drive);
+    expect_read(EDGE3_ADDR, EDGE3_VALUE);
+    expect_read(EDGE5_ADDR, write ? EDGE5_NEW : EDGE5_VALUE);
+    end_point(outcome);
+  endtask
+
+  // ---- Both resets ------------------------------------------------------------
+  // Both resets fall together for BOTH_CYCLES. presetn rises at a drive point
+  // and core_rst_n delay ns later, and the write is set up in cycle k after
+  // presetn rises.
+  task automatic both_point(input bit mode, input real delay, input int k);
+    logic [12:0] address;
+    logic [31:0] value;
+    logic [31:0] reset_value;
+    logic [12:0] other_address;
+    logic [31:0] other_reset;
+    logic [31:0] rdata;
+    bit          error;
+    bit          done;
+    bit          stopped;
+    int          waits;
+    string       outcome;
+
+    address       = mode ? MODE_ADDR : FRAMES_ADDR;
+    value         = mode ? MODE_VALUE : FRAMES_VALUE;
+    reset_value   = mode ? MODE_RESET : FRAMES_RESET;
+    other_address = mode ? FRAMES_ADDR : MODE_ADDR;
+    other_reset   = mode ? FRAMES_RESET : MODE_RESET;
+
+    begin_point($sformatf("both-resets %s d=%0.0f k=%0d", mode ? string'("MODE") : string'("FRAMES"), delay, k));
+    @(pclk_drive);
+    presetn    = 1'b0;
+    core_rst_n = 1'b0;
+    repeat (BOTH_CYCLES) @(pclk_drive);
+    presetn = 1'b1;
+
+    fork
+      begin
+        if (delay > 0.0)
+          #(delay);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (k - 1) @(pclk_drive);
+        apb_access(1'b1, address, value, 1'b1, APB_WAIT_LIMIT, rdata, error, done, stopped, waits);
+      end
+    join
+
+    repeat (SETTLE_CYCLES) @(pclk_drive);
+    if (!done) begin
+      outcome = "hung";
+      note($sformatf("write got no pready in %0d cycles", APB_WAIT_LIMIT));
+      expect_read(other_address, other_reset);
+    end
+    else begin
+      outcome = error ? "refused" : "performed";
+      if (rdata !== '0)
+        note($sformatf("write gave prdata %h", rdata));
+      expect_read(address, error ? reset_value : value);
+      expect_read(other_address, other_reset);
+      if (error)
+        seen_refused++;
+      else
+        seen_performed++;
+    end
+    end_point(outcome);
+  endtask
+
+  // ---- Main -------------------------------------------------------------------
+  initial begin : main
+    string only;
+    if (!$value$plusargs("case=%s", only))
+      only = "all";
+    $display("presetn_tb: core_clk %0.6f ns, pclk %0.1f ns, case %s", CORE_PERIOD, PCLK_PERIOD, only);
+
+    // Both resets fall after time 0, so every asynchronous reset sees an edge
+    // whatever the start state.
+    #(1.0);
+    core_rst_n = 1'b0;
+    presetn    = 1'b0;
+    #(1.0);
+    clocks_on = 1'b1;
+
+    if (only == "all" || only == "clock-stopped")
+      for (int write = 0; write < 2; write++)
+        for (int k = 1; k <= SETUP_CYCLES; k++)
+          stopped_point(write[0], k);
+
+    if (only == "all" || only == "both-resets") begin
+      for (int mode = 0; mode < 2; mode++)
+        for (int delay = 0; delay < DELAYS; delay++)
+          for (int k = 1; k <= SETUP_CYCLES; k++)
+            both_point(mode[0], DELAY_NS[delay], k);
+
+      // The sweep must reach past the release of the core on the APB side.
+      if (seen_performed == 0 || seen_refused == 0) begin
+        failures++;
+        $display("span both-resets FAIL: %0d writes performed and %0d refused, expected some of each",
+                 seen_performed, seen_refused);
+      end
+    end
+
+    if (run_points == 0) begin
+      failures++;
+      $display("presetn_tb: no point in case %s", only);
+    end
+
+    $display("presetn_tb: %0d of %0d points failing", bad_points, run_points);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d", failures);
+    $finish;
+  end
+
+  initial begin : watchdog
+    wait (clocks_on);
+    forever begin
+      #(1000.0);
+      if ($realtime - point_started > POINT_LIMIT_US * 1000.0) begin
+        $display("BENCH FAIL watchdog, point %s ran for more than %0.0f us", point_name, POINT_LIMIT_US);
+        $finish;
+      end
+    end
+  end
+
+endmodule
