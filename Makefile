@@ -565,7 +565,7 @@ CI_REPORT  := bash tests/ci_report.sh
 # the report of each of its own parts), so that a console view of limited
 # length still shows what failed and why.
 CI_PARTS := lint model-test unit mutant-tests mutant-formal mutant-kill abort-fix-test presetn-test xcheck bench \
-            ci-flow ci-route scan-sim equiv ci-dies
+            ci-flow ci-route scan-sim equiv presetn-ci ci-dies
 
 ci:
 	@mkdir -p $(BUILD) $(CI_LOG_DIR); passed=0; failed=0; \
@@ -585,7 +585,8 @@ ci:
 # A clean rebuild of evp to GDS, the sign-off command on it, and the
 # project's own checks of what sign-off does not trace; then the kit update,
 # the ECO on that frozen database, its own sign-off configuration and
-# checks; then the compact layout of release 1.2, the spare field sown into
+# checks; then the presetn fix by ECO on both frozen databases, with the
+# sign-off and checks of each; then the compact layout of release 1.2, the spare field sown into
 # it with the logic group of its own configuration, the metal-only ABORT fix,
 # its checks and tests, its sign-off and checks at each grade; then the
 # low-power revision with its spare field, its checks and benches, its
@@ -595,8 +596,12 @@ ci:
 # half hours and needs about 50 GB under build/. Every part runs even when an
 # earlier one fails, and the last line counts them. SIGNOFF_ARGS adds
 # options, such as --record after a change of figures, and LP_SIGNOFF_ARGS
-# adds them to the low-power revision's runs alone.
+# and PRESETN_SIGNOFF_ARGS add them to the low-power revision's runs and the
+# presetn fix's runs alone.
 ECO_SIGNOFF_OUT       := build/signoff_eco
+PRESETN_SIGNOFF_OUT     := build/signoff_presetn
+PRESETN_ECO_SIGNOFF_OUT := build/signoff_eco_presetn
+PRESETN_SIGNOFF_ARGS  ?=
 SIGNOFF_ARGS          ?=
 LP_SIGNOFF_ARGS       ?=
 SIGNOFF_PARTS         := xcheck check-floorplan scan-sim equiv route-check clock-report hold-share current-density
@@ -605,7 +610,7 @@ FIX_SIGNOFF_PARTS     := spares signoff-spares spares-checks spares-checks-test 
                          abort-fix-gates abort-states spares-map
 GRADE_SIGNOFF_PARTS   := signoff-fix-grade fix-grade-checks
 LP_SIGNOFF_PARTS      := lowpower lowpower-checks port-clock-test port-clock-gates abort-reset-test \
-                         abort-reset-gates abort-fix-gates lowpower-map
+                         abort-reset-gates abort-fix-gates presetn-gates lowpower-map
 LP_GRADE_SIGNOFF_PARTS := signoff-lp-grade lowpower-grade-checks
 LP_GATE_NETLISTS      := build/lowpower/synth/evp.v build/lowpower/spares/final/evp.v
 COMPACT_GRADES        := compact fast
@@ -617,6 +622,7 @@ signoff:
 	@rm -rf build/evp build/eco build/compact build/spares build/fix build/netcheck build/handoff build/release \
 	    build/abort_fix build/signoff $(ECO_SIGNOFF_OUT) build/signoff_spares build/lowpower build/port_clocks \
 	    build/abort_reset build/acq_power build/abort_fix_lp build/signoff_lowpower.log \
+	    build/presetn build/presetn_test build/presetn_test_lp $(PRESETN_SIGNOFF_OUT) $(PRESETN_ECO_SIGNOFF_OUT) \
 	    $(foreach grade,$(COMPACT_GRADES),build/signoff_$(grade) build/signoff_$(grade)_fix build/signoff_$(grade)_lp)
 	@mkdir -p build; \
 	$(MAKE) --no-print-directory signoff-lowpower > build/signoff_lowpower.log 2>&1 & lowpower=$$!; \
@@ -646,6 +652,20 @@ signoff:
 	    if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "==== $$part failed"; fi; \
 	done; \
+	echo "==== presetn eco"; \
+	if $(MAKE) --no-print-directory presetn-eco; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "==== presetn eco failed"; fi; \
+	for config in evp_presetn evp_eco_presetn; do \
+	    case $$config in evp_presetn) out=$(PRESETN_SIGNOFF_OUT);; *) out=$(PRESETN_ECO_SIGNOFF_OUT);; esac; \
+	    echo "==== $$config signoff run"; \
+	    if signoff run signoff/$$config.toml -j $(THREADS) --out $$out $(SIGNOFF_ARGS) $(PRESETN_SIGNOFF_ARGS) \
+	        > $$out.log 2>&1; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "==== $$config signoff run failed"; fi; \
+	    tail -n 3 $$out.log; \
+	done; \
+	echo "==== presetn-checks"; \
+	if $(MAKE) --no-print-directory presetn-checks; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "==== presetn-checks failed"; fi; \
 	echo "==== compact gds"; \
 	if $(MAKE) --no-print-directory LAYOUT=compact gds; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "==== compact gds failed"; fi; \
@@ -691,7 +711,8 @@ signoff-lowpower:
 	for part in $(LP_SIGNOFF_PARTS); do \
 	    echo "==== lowpower $$part"; \
 	    if $(MAKE) --no-print-directory LAYOUT=lowpower $$part LP_GATE_NETLISTS="$(LP_GATE_NETLISTS)" \
-	        FIX_GATE_NETLISTS="$(LP_GATE_NETLISTS)" ABORT_FIX_WORK=build/abort_fix_lp; \
+	        FIX_GATE_NETLISTS="$(LP_GATE_NETLISTS)" ABORT_FIX_WORK=build/abort_fix_lp \
+	        PRESETN_GATE_NETLISTS="$(LP_GATE_NETLISTS)" PRESETN_TEST_WORK=build/presetn_test_lp; \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "==== lowpower $$part failed"; fi; \
 	done; \
 	echo "lowpower parts: $$passed passed, $$failed failed"; \
@@ -705,7 +726,7 @@ signoff-grade:
 # ---- Release ----------------------------------------------------------------
 # The release bars of every configuration, on the build that make signoff
 # left, one run at a time.
-RELEASE_CONFIGS := evp evp_eco evp_compact_fix evp_fast_fix evp_compact_lp evp_fast_lp
+RELEASE_CONFIGS := evp evp_eco evp_presetn evp_eco_presetn evp_compact_fix evp_fast_fix evp_compact_lp evp_fast_lp
 
 signoff-release:
 	@rm -rf build/release; mkdir -p build/release
@@ -739,4 +760,5 @@ include tests/abort_states.mk
 include tests/port_clocks.mk
 include tests/abort_reset.mk
 include tests/acquisition_power.mk
+include eco/presetn.mk
 include tests/presetn.mk

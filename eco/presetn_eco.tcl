@@ -1,0 +1,280 @@
+# -----------------------------------------------------------------------------
+# presetn_eco.tcl
+# presetn synchronizer fix on a routed frozen database
+# -----------------------------------------------------------------------------
+set out_dir $::env(PRESETN_OUT)
+file mkdir $out_dir
+
+read_db $::env(PRESETN_START_ODB)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set db    [ord::get_db]
+
+# ---- Anchors ----------------------------------------------------------------
+# The new flops take the clock and reset of the request flop. psel reaches
+# evp_apb through its input buffer, and the buffer's net feeds only the
+# transfer decode, so gating that net by sampled gives sampled && psel there.
+set pending [$block findInst {u_apb.pending$_DFF_PP0_}]
+if {$pending eq "NULL"} {
+    utl::error EVP 901 "No u_apb.pending register."
+}
+set clock_net [[$pending findITerm CLK] getNet]
+set reset_net [[$pending findITerm RESET_B] getNet]
+
+set psel_port [$block findBTerm psel]
+set buffer {}
+foreach iterm [[$psel_port getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend buffer [$iterm getInst]
+    }
+}
+if {[llength $buffer] != 1} {
+    utl::error EVP 902 "psel drives [llength $buffer] cells, not one input buffer."
+}
+set buffer [lindex $buffer 0]
+foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set psel_net [$iterm getNet]
+    }
+}
+set loads {}
+foreach iterm [$psel_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+    }
+}
+if {[llength $loads] == 0} {
+    utl::error EVP 903 "The psel buffer [$buffer getName] drives nothing."
+}
+foreach iterm $loads {
+    if {![string match {_*} [[$iterm getInst] getName]]} {
+        utl::error EVP 904 "psel reaches [[$iterm getInst] getName], which is not transfer decode logic."
+    }
+}
+
+# The and2 goes to the psel loads, and the tie and flops to the request flop,
+# whose clock and reset wiring their branches join.
+set gate_x 0
+set gate_y 0
+foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    incr gate_x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $loads]}]
+    incr gate_y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $loads]}]
+}
+set box [$pending getBBox]
+set flop_x [expr {([$box xMin] + [$box xMax]) / 2}]
+set flop_y [expr {([$box yMin] + [$box yMax]) / 2}]
+utl::info EVP 905 [format "psel net %s with %d loads at (%.1f, %.1f) um; clock %s, reset %s." \
+    [$psel_net getName] [llength $loads] [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}] \
+    [$clock_net getName] [$reset_net getName]]
+
+# ---- Free sites -------------------------------------------------------------
+# The fill gives way. A new cell takes only sites that no start cell covers
+# and that no signal wire or via on li1 or met1 crosses, because the held
+# wiring cannot give way to its pin access.
+remove_fillers
+set window [expr {round($::env(PRESETN_WINDOW) * $dbu)}]
+set rows        [$block getRows]
+set site_width  [[[lindex $rows 0] getSite] getWidth]
+set row_height  [[[lindex $rows 0] getSite] getHeight]
+
+proc ::near {x y} {
+    foreach {anchor_x anchor_y} [list $::gate_x $::gate_y $::flop_x $::flop_y] {
+        if {abs($x - $anchor_x) < 2 * $::window && abs($y - $anchor_y) < 2 * $::window} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set blocked {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[::near [$box xMin] [$box yMin]]} {
+        lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+set shape [odb::dbShape]
+set lower_layers {li1 met1}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set items [odb::dbWireShapeItr]
+    $items begin $wire
+    while {[$items next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL" || [[$via getBottomLayer] getName] ni $lower_layers} {
+                continue
+            }
+        } elseif {[[$shape getTechLayer] getName] ni $lower_layers} {
+            continue
+        }
+        if {[::near [$shape xMin] [$shape yMin]]} {
+            lappend blocked [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+}
+
+# Areas where an earlier attempt left a DRC marker (PRESETN_AVOID, boxes in
+# um) take no new cell.
+if {[info exists ::env(PRESETN_AVOID)] && [file exists $::env(PRESETN_AVOID)]} {
+    set text [open $::env(PRESETN_AVOID)]
+    foreach line [split [string trim [read $text]] \n] {
+        if {[llength $line] == 4} {
+            lappend blocked [lmap value $line {expr {round($value * $dbu)}}]
+            utl::info EVP 906 "No new cell in $line."
+        }
+    }
+    close $text
+}
+
+proc ::overlaps {x_min y_min x_max y_max} {
+    foreach box $::blocked {
+        lassign $box b_x_min b_y_min b_x_max b_y_max
+        if {$x_min < $b_x_max && $x_max > $b_x_min && $y_min < $b_y_max && $y_max > $b_y_min} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The free spot nearest an anchor, with one empty site on each side
+proc ::take {master anchor_x anchor_y} {
+    set width [$master getWidth]
+    set spots {}
+    foreach row $::rows {
+        set box [$row getBBox]
+        set y [$box yMin]
+        if {abs($y - $anchor_y) > $::window} {
+            continue
+        }
+        set first [expr {max([$box xMin], ($anchor_x - $::window) / $::site_width * $::site_width)}]
+        set last  [expr {min([$box xMax] - $width, $anchor_x + $::window)}]
+        for {set x $first} {$x <= $last} {incr x $::site_width} {
+            set cost [expr {abs($x + $width / 2 - $anchor_x) + abs($y + $::row_height / 2 - $anchor_y)}]
+            lappend spots [list $cost $x $y [$row getOrient]]
+        }
+    }
+    foreach spot [lsort -integer -index 0 $spots] {
+        lassign $spot cost x y orient
+        if {![::overlaps [expr {$x - $::site_width}] [expr {$y + 1}] [expr {$x + $width + $::site_width}] \
+                [expr {$y + $::row_height - 1}]]} {
+            return [list $x $y $orient]
+        }
+    }
+    return {}
+}
+
+# ---- New cells --------------------------------------------------------------
+set cells {
+    tie          sky130_fd_sc_hd__conb_1   presetn_fix_tie                 flop
+    first        sky130_fd_sc_hd__dfrtp_1  {u_apb.sampled_once$_DFF_PP0_}  flop
+    second       sky130_fd_sc_hd__dfrtp_1  {u_apb.sampled$_DFF_PP0_}       flop
+    gate         sky130_fd_sc_hd__and2_1   presetn_fix_gate                gate
+}
+set new [dict create]
+foreach {kind master_name name anchor} $cells {
+    set master [$db findMaster $master_name]
+    set place  [::take $master [set ${anchor}_x] [set ${anchor}_y]]
+    if {$place eq ""} {
+        utl::error EVP 907 "No free sites for $name within $::env(PRESETN_WINDOW) um."
+    }
+    lassign $place x y orient
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set box [$inst getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    dict set new $kind $inst
+    utl::info EVP 908 [format "%s (%s) at (%.2f, %.2f) um." $name $master_name \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+check_placement -verbose
+filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+global_connect
+
+# ---- Connection -------------------------------------------------------------
+# sampled_once takes 1 from its tie, sampled takes sampled_once, and the
+# and2 puts sampled in front of every load of the psel buffer.
+proc ::new_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType SIGNAL
+    return $net
+}
+set tie    [dict get $new tie]
+set first  [dict get $new first]
+set second [dict get $new second]
+set gate   [dict get $new gate]
+
+set one_net     [::new_net presetn_fix_one]
+set once_net    [::new_net {u_apb.sampled_once}]
+set sampled_net [::new_net {u_apb.sampled}]
+set gated_net   [::new_net presetn_fix_psel]
+
+[$tie findITerm HI] connect $one_net
+[$first findITerm D] connect $one_net
+[$first findITerm Q] connect $once_net
+[$second findITerm D] connect $once_net
+[$second findITerm Q] connect $sampled_net
+[$gate findITerm B] connect $sampled_net
+foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $gated_net
+}
+[$gate findITerm A] connect $psel_net
+[$gate findITerm X] connect $gated_net
+
+set changes {}
+proc ::pin_line {kind net iterm} {
+    set box [$iterm getBBox]
+    return [format "%s %s %s %s %d %d %d %d" $kind [$net getName] [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach flop [list $first $second] {
+    [$flop findITerm CLK] connect $clock_net
+    [$flop findITerm RESET_B] connect $reset_net
+    lappend changes [::pin_line gained $clock_net [$flop findITerm CLK]] \
+        [::pin_line gained $reset_net [$flop findITerm RESET_B]]
+}
+
+# The clock and reset nets keep their wiring, and a branch to each new pin
+# is routed (eco/prune_routes.py). The new nets and the psel buffer's net,
+# which now ends at the and2, are routed whole.
+foreach net [list $clock_net $reset_net] {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst ne $first && $inst ne $second} {
+            lappend changes [::pin_line kept $net $iterm]
+        }
+    }
+}
+set out [open $out_dir/pin_changes.txt w]
+puts $out [join $changes \n]
+close $out
+
+set routed [list [$one_net getName] [$once_net getName] [$sampled_net getName] [$gated_net getName] \
+    [$psel_net getName]]
+set out [open $out_dir/route_nets.txt w]
+puts $out [join [lsort $routed] \n]
+close $out
+
+set out [open $out_dir/presetn_fix.rpt w]
+puts $out [format "%-32s %-28s %12s %12s" Cell Master "X (um)" "Y (um)"]
+foreach {kind master_name name anchor} $cells {
+    set inst [dict get $new $kind]
+    set box  [$inst getBBox]
+    puts $out [format "%-32s %-28s %12.2f %12.2f" $name $master_name \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+puts $out "loads of [$psel_net getName] moved to [$gated_net getName]: [llength $loads]"
+close $out
+utl::info EVP 909 "Nets to route whole: [llength $routed]; nets to join: 2."
+
+write_db  $out_dir/connected.odb
+write_def $out_dir/connected.def
