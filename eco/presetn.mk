@@ -77,9 +77,10 @@ $(foreach stage,$(PRESETN_STAGES),$(PRESETN_BUILD)/$(stage)/final/evp.def): priv
 presetn-eco: $(foreach stage,$(PRESETN_STAGES),$(PRESETN_BUILD)/$(stage)/final/evp.def)
 
 # ---- Checks -----------------------------------------------------------------
-# Each stage: banned cells, hold share, scan shift,
-# equivalence of its netlist with the patched RTL through the patched
-# synthesis, and the route check in both modes. The eco stage reads the kit
+# The banned cells of the kit update in the eco stage; for each stage the
+# hold share, scan shift, equivalence of its netlist with the patched RTL
+# through the patched synthesis, the clock report and the route check in both
+# modes. The eco stage reads the kit
 # update's RC and rules, as the kit-update ECO's own checks do.
 PRESETN_CHECK_VARS = SRAM_VIEW_LIBS='$(SRAM_VIEW_LIBS)' SRAM_VIEW_LEFS='$(SRAM_VIEW_LEFS)' \
                      PLACE_DEF=$(PLACE_DEF) STITCH_LOG=$(STITCH_LOG)
@@ -87,23 +88,27 @@ PRESETN_CHECK_VARS = SRAM_VIEW_LIBS='$(SRAM_VIEW_LIBS)' SRAM_VIEW_LEFS='$(SRAM_V
 presetn-checks: presetn-eco $(PRESETN_DESIGN) $(PRESETN_SYNTH)
 	@passed=0; failed=0; \
 	run() { echo "==== $$1"; shift; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; }; \
+	run "presetn eco banned cells" python3 eco/check_banned.py --patterns eco/banned_patterns.txt \
+	    --netlist $(PRESETN_BUILD)/eco/final/evp.v --def $(PRESETN_BUILD)/eco/final/evp.def; \
 	for stage in $(PRESETN_STAGES); do \
 	    def=$(PRESETN_BUILD)/$$stage/final/evp.def; \
-	    run "presetn $$stage banned cells" python3 eco/check_banned.py --patterns eco/banned_patterns.txt \
-	        --netlist $(PRESETN_BUILD)/$$stage/final/evp.v --def $$def; \
 	    run "presetn $$stage hold-share" $(MAKE) --no-print-directory hold-share HOLD_DEF=$$def; \
 	    run "presetn $$stage scan-sim" $(MAKE) --no-print-directory scan-sim $(PRESETN_CHECK_VARS) \
 	        CHECK_DEF=$$def NETCHECK=$(PRESETN_BUILD)/$$stage/netcheck; \
 	    run "presetn $$stage equiv" $(MAKE) --no-print-directory equiv $(PRESETN_CHECK_VARS) CHECK_DEF=$$def \
 	        NETCHECK=$(PRESETN_BUILD)/$$stage/netcheck SYNTH_NETLIST=$(PRESETN_SYNTH) EQUIV_DESIGN=$(PRESETN_DESIGN); \
 	done; \
+	run "presetn evp clock-report" $(MAKE) --no-print-directory clock-report \
+	    CLOCK_ODB=$(PRESETN_BUILD)/evp/final/evp.odb CLOCK_DIR=$(PRESETN_BUILD)/evp/clock; \
+	run "presetn eco clock-report" $(MAKE) --no-print-directory clock-report \
+	    CLOCK_ODB=$(PRESETN_BUILD)/eco/final/evp.odb CLOCK_DIR=$(PRESETN_BUILD)/eco/clock \
+	    CLOCK_SET_RC=$(ECO_KIT)/set_rc.tcl CLOCK_RCX_DIR=$(ECO_KIT); \
 	run "presetn evp route-check" $(MAKE) --no-print-directory route-check \
 	    CHECK_ODB=$(PRESETN_BUILD)/evp/final/evp.odb CHECK_DIR=$(PRESETN_BUILD)/evp/check \
 	    CHECK_ROUTE_DRC=$(PRESETN_BUILD)/evp/final/drc.rpt; \
 	run "presetn eco route-check" $(MAKE) --no-print-directory route-check \
 	    CHECK_ODB=$(PRESETN_BUILD)/eco/final/evp.odb CHECK_DIR=$(PRESETN_BUILD)/eco/check \
-	    CHECK_ROUTE_DRC=$(PRESETN_BUILD)/eco/final/drc.rpt LAYOUT_SET_RC=$(ECO_KIT)/set_rc.tcl \
-	    LAYOUT_RCX_DIR=$(ECO_KIT); \
+	    CHECK_ROUTE_DRC=$(PRESETN_BUILD)/eco/final/drc.rpt; \
 	run "presetn gates" $(MAKE) --no-print-directory presetn-gates \
 	    PRESETN_GATE_NETLISTS="$(PRESETN_SYNTH) $(foreach stage,$(PRESETN_STAGES),$(PRESETN_BUILD)/$(stage)/final/evp.v)"; \
 	echo "presetn checks: $$passed passed, $$failed failed"; \

@@ -12,6 +12,8 @@ VIEWS_ECO_DB     ?= build/eco/final
 VIEWS_COMPACT_DB ?= build/compact/final
 VIEWS_FIX_DB     ?= build/fix/eco/final
 VIEWS_LP_DB      ?= build/lowpower/spares/final
+VIEWS_PRESETN_DB ?= build/presetn/evp/final
+VIEWS_ECO_PRESETN_DB ?= build/presetn/eco/final
 VIEWS_OUT        ?= build/handoff
 
 # ---- Extraction rules -------------------------------------------------------
@@ -115,6 +117,8 @@ endef
 # Liberty views.
 $(eval $(call view_set,frozen,$(VIEWS_FROZEN_DB),$(VIEWS_FROZEN_RCX_FILE),9.765625))
 $(eval $(call view_set,eco,$(VIEWS_ECO_DB),$(VIEWS_ECO_RCX_FILE),9.765625))
+$(eval $(call view_set,frozen_presetn,$(VIEWS_PRESETN_DB),$(VIEWS_FROZEN_RCX_FILE),9.765625))
+$(eval $(call view_set,eco_presetn,$(VIEWS_ECO_PRESETN_DB),$(VIEWS_ECO_RCX_FILE),9.765625))
 $(eval $(call view_set,compact,$(VIEWS_COMPACT_DB),$(VIEWS_COMPACT_RCX_FILE),9.765625))
 $(eval $(call view_set,fast,$(VIEWS_COMPACT_DB),$(VIEWS_COMPACT_RCX_FILE),8.680556))
 $(eval $(call view_set,compact_fix,$(VIEWS_FIX_DB),$(VIEWS_COMPACT_RCX_FILE),9.765625))
@@ -123,11 +127,11 @@ $(eval $(call view_set,compact_lp,$(VIEWS_LP_DB),$(VIEWS_LP_RCX_FILE),9.765625))
 $(eval $(call view_set,fast_lp,$(VIEWS_LP_DB),$(VIEWS_LP_RCX_FILE),8.680556))
 
 # ---- Targets ----------------------------------------------------------------
-views: views-frozen views-eco views-compact views-fast views-compact_fix views-fast_fix views-compact_lp \
-       views-fast_lp
+views: views-frozen views-eco views-frozen_presetn views-eco_presetn views-compact views-fast views-compact_fix \
+       views-fast_fix views-compact_lp views-fast_lp
 
-.PHONY: views views-frozen views-eco views-compact views-fast views-compact_fix views-fast_fix \
-        views-compact_lp views-fast_lp
+.PHONY: views views-frozen views-eco views-frozen_presetn views-eco_presetn views-compact views-fast \
+        views-compact_fix views-fast_fix views-compact_lp views-fast_lp
 
 # ---- Port timing --------------------------------------------------------------
 # The port timing and clock insertion delay that doc/integration.rst lists,
@@ -135,6 +139,8 @@ views: views-frozen views-eco views-compact views-fast views-compact_fix views-f
 port-timing:
 	python3 flow/port_timing.py $(VIEWS_OUT)/frozen
 	python3 flow/port_timing.py $(VIEWS_OUT)/eco
+	python3 flow/port_timing.py $(VIEWS_OUT)/frozen_presetn
+	python3 flow/port_timing.py $(VIEWS_OUT)/eco_presetn
 	python3 flow/port_timing.py $(VIEWS_OUT)/compact
 	python3 flow/port_timing.py $(VIEWS_OUT)/fast
 	python3 flow/port_timing.py $(VIEWS_OUT)/compact_fix
