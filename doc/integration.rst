@@ -36,12 +36,13 @@ figures equal those of r21, r24 and r26.
 2.1 Contents
 ------------
 
-``make views`` writes four sets: those of the frozen and ECO layouts, and
-one for each grade of the compact layout (section 11). ``make
-views-frozen``, ``make views-eco``, ``make views-compact`` and ``make
-views-fast`` write one each, into ``build/handoff/frozen``,
-``build/handoff/eco``, ``build/handoff/compact`` (102.4 MHz) and
-``build/handoff/fast`` (115.2 MHz). Each set holds the files below, with a
+``make views`` writes ten sets: those of the frozen and ECO layouts and of
+both with the presetn fix (section 10), and one for each grade of the
+compact layout (section 11), of the fixed compact die (section 12) and of
+the low-power revision (section 13). ``make views-NAME`` writes one, into
+``build/handoff/NAME``, for NAME frozen, eco, frozen_presetn, eco_presetn,
+compact and fast (102.4 and 115.2 MHz), compact_fix, fast_fix, compact_lp
+and fast_lp. Each set holds the files below, with a
 ``SHA256SUMS`` of them. None of them is committed.
 
 ==========================  ==================================================
@@ -428,6 +429,20 @@ The pins, the outline and the supply straps of the ECO set equal those of
 the frozen set (the [frozen] check keeps ports, pins, pin order and
 outline), and the check of section 2.2 holds both sets to the same
 interface.
+
+10.1 presetn fix
+----------------
+
+The presetn fix (specification, section 6.4) reaches the frozen die by an
+ECO of both of its routed databases, which adds a tie, two flops and an
+and2 in free sites and routes their nets around the held wiring. The mended
+layouts are signed off as evp_presetn (frozen layout) and evp_eco_presetn
+(ECO layout), whose [frozen] tables keep every placed cell, the ports, the
+pins, the pin order and the outline of the layout that each starts from.
+Their view sets, ``build/handoff/frozen_presetn`` and
+``build/handoff/eco_presetn``, take the place of the frozen and ECO sets at
+the chip top. The ports, modes, constraints and port budgets are those of
+sections 5 to 8.
 
 11 Compact layout
 =================

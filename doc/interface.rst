@@ -11,8 +11,9 @@ Interface Description
 
 evp receives a pixel stream from the analog front end and sends histograms
 on a readout stream to the readout serializer, both on core_clk (102.4 MHz).
-Software reaches it through an APB3 slave with an interrupt on pclk
-(25 MHz), which is asynchronous to core_clk. Each domain has an active-low
+Software reaches it through an APB3 slave with an interrupt on pclk, which
+is asynchronous to core_clk. pclk runs at 25 MHz or slower, and the
+latencies of section 5.2 hold at 25 MHz. Each domain has an active-low
 asynchronous reset. The design itself is described in the specification
 (doc/specification.rst), which also gives the port timing in its section 9.
 This description holds for LANES = 8, the size that is built.
@@ -331,12 +332,17 @@ one cycle.
      - Access phase (pclk cycles)
    * - IRQ_ENABLE, or any access while the core is in reset
      - 1
-   * - Register, first access after an idle bus
+   * - Register, after at least one idle pclk cycle
      - 4
-   * - Register, directly after another access
+   * - Register, directly after an IRQ_ENABLE access or an access refused
+       in its first cycle
+     - 4
+   * - Register, directly after an access carried to core_clk
      - 5
-   * - Table word
+   * - Table word, performed
      - one or two more than a register
+   * - Table word, refused while the controller is busy
+     - as a register
 
 The access phase does not exceed 10 pclk cycles while both domains are
 out of reset and core_clk runs.
@@ -483,7 +489,7 @@ except that of IRQ_ENABLE, which applies after presetn.
 6.2 Fields
 ----------
 
-The fields of CONTROL, STATUS and MODE are listed below.
+The fields of CONTROL, STATUS, MODE and IRQ_ENABLE are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -512,8 +518,8 @@ The fields of CONTROL, STATUS and MODE are listed below.
    * - STATUS
      - 4
      - DONE
-     - Set when the last readout word is accepted. Cleared by writing 1, or
-       by START.
+     - Set when the last word of a readout is accepted, unless ABORT was
+       taken before it. Cleared by writing 1, or by START.
    * - STATUS
      - 5
      - FORMAT_ERROR
@@ -523,6 +529,10 @@ The fields of CONTROL, STATUS and MODE are listed below.
      - 0
      - SUM
      - 0 rejects shared peaks, 1 adds the charge of their neighbours
+   * - IRQ_ENABLE
+     - 0
+     - ENABLE
+     - 1 enables irq
 
 FRAMES, CM_THRESHOLD, HIT_THRESHOLD, SHARE_THRESHOLD and EDGE k use bits 15:0.
 The thresholds are signed and FRAMES and the edges unsigned. FRAME_COUNT
@@ -544,9 +554,10 @@ pixel (31, 31) at 0x1FFC.
 ===========
 
 irq is DONE, synchronized to pclk, AND IRQ_ENABLE, taken from a register on
-pclk. It rises 3 or 4 pclk cycles after DONE is set. It falls at the latest
-in the pclk cycle that follows the completion of the access that clears DONE,
-and in the cycle after a write of 0 to IRQ_ENABLE.
+pclk. It rises at the third or fourth pclk edge after the core_clk edge
+that sets DONE. It falls at the latest in the pclk cycle that follows the
+completion of the access that clears DONE, and in the cycle after a write of
+0 to IRQ_ENABLE.
 
 8 Operation
 ===========
@@ -687,8 +698,8 @@ The effect of each reset alone is listed below.
 
 A reset of one domain alone cannot raise DONE or irq. After a core reset
 they stay low until a new acquisition ends. After presetn, DONE can still be
-read in STATUS, and irq returns when IRQ_ENABLE is written with 1 while DONE
-is set.
+read in STATUS, and irq returns within two pclk cycles after IRQ_ENABLE is
+written with 1 while DONE is set.
 
 10.2 Release
 ------------
@@ -698,11 +709,16 @@ The APB side sees this at the fourth pclk edge after core_rst_n rises, or
 one edge later, and until then it refuses each access with pslverr. An
 access in the first pclk cycle after core_rst_n rises is therefore refused.
 
-The APB side leaves reset at the second pclk edge after presetn rises. An
-access whose setup phase falls before that is taken up in the first cycle
-out of reset, with psel high and penable high or low, and then completes
-normally with wait states. An access in the first pclk cycle after presetn
-rises is therefore performed.
+psel is held low while presetn is asserted. The APB side leaves reset at
+the second pclk edge after presetn rises, and its synchronizers sample the
+core at the third and fourth. An access whose setup phase falls in the first
+four pclk cycles after presetn rises is taken up at the fifth edge, in its
+access phase (psel and penable high), and then completes with wait states as
+if its setup phase had ended there. An access in the first pclk cycle after
+presetn rises is therefore performed, four pclk cycles later than on a
+settled bus. If the core still holds ack high from an access begun before
+presetn (because core_clk is stopped), a new access waits with pready low
+until ack falls, and is then performed with its own address and data.
 
 10.3 Both resets
 ----------------
@@ -710,12 +726,13 @@ rises is therefore performed.
 When both resets are asserted, both domains are reset as in section 10.1.
 They may be released in either order. No access is accepted while either
 domain is in reset, since the APB side holds pready low during its own reset
-and refuses each access while it sees the core in reset. When both resets
-rise together, an access in the first four pclk cycles is either performed
-or refused with pslverr, and the order is free, because the core leaves
-reset about two core_clk cycles after the pin while the APB side takes up to
-four pclk edges to see it. Software that needs a known outcome waits four
-pclk cycles after the release.
+and refuses each access while it sees the core in reset. A refused access is
+not performed. When both resets are released, together or one after the
+other, an access in the first four pclk cycles after the later release is
+either performed or refused with pslverr, and the order is free, because the
+core leaves reset about two core_clk cycles after core_rst_n rises while the
+APB side takes up to four pclk edges to see it. Software that needs a known
+outcome waits four pclk cycles after the later release.
 
 10.4 Minimum length
 -------------------
@@ -747,10 +764,11 @@ behaviour is specified only with test_mode and scan_en low.
 
 The low-power revision of the compact die (specification, section 16),
 signed off as evp_compact_lp at 102.4 MHz and evp_fast_lp at 115.2 MHz,
-changes nothing that is seen at the ports or in the registers. Its ports,
-pin order, port timing, register map and the outcomes of sections 3 to 10
-are those of the fixed compact die of release 1.3. It carries the ABORT
-fix, and erratum E-1 does not apply to it.
+changes nothing that is seen at the ports or in the registers, apart from
+the first access after presetn (section 10.2). Its ports, pin order, port
+timing, register map and the outcomes of sections 3 to 10 are otherwise
+those of the fixed compact die of release 1.3. It carries the ABORT fix,
+and erratum E-1 does not apply to it.
 
 The clock of each macro port is gated inside the block, and a port is
 clocked in every cycle in which it is selected and in the cycle after.
@@ -772,7 +790,8 @@ The erratum is described below.
    * - Item
      - Description
    * - Parts
-     - The frozen die of release 1.0, signed off as evp and evp-eco. The
+     - The frozen die of release 1.0, signed off as evp and evp-eco, and
+       with its presetn ECO as evp_presetn and evp_eco_presetn. The
        compact layouts of releases 1.1 and 1.2 have the same RTL, and
        release 1.3 replaces them.
    * - Condition

@@ -21,7 +21,8 @@ level, ``evp``.
 The analog front end delivers eight 14-bit samples in each core_clk cycle in
 row order and cannot be stalled. A core_clk of 102.4 MHz (9.765625 ns)
 carries 819.2 Mpixel/s, which is 800 kframes/s. Software configures the
-block over APB3 on pclk, a 25 MHz clock that is asynchronous to core_clk.
+block over APB3 on pclk, a clock of 25 MHz or slower that is asynchronous to
+core_clk.
 The histograms leave between acquisitions on a 32-bit valid/ready stream to
 the readout serializer of the chip. Ports, registers and protocols are
 specified in the interface description (doc/interface.rst).
@@ -515,6 +516,8 @@ The clocks are listed below with their periods in each mode.
      - evp_apb, the pclk side of the handshake, irq
 
 All clocks are used on their rising edge. There are no clock groups.
+pclk runs at 25 MHz or slower, and the access latencies of the interface
+description (section 5.2) hold at 25 MHz.
 
 6.2 Crossings
 -------------
@@ -595,8 +598,13 @@ A core reset returns the controller, the registers, the counters and the
 datapath metadata to their reset values. The macros have no reset. An
 interrupted table write can leave a wrong word, and all table words
 therefore count as unknown after a core reset. Software reloads them (R-5).
-presetn resets evp_apb and its synchronizers. The outcomes seen at the ports
-are listed in the interface description, section 10.
+presetn resets evp_apb and its synchronizers, which then show no
+acknowledge and the core out of reset. Two flops (sampled_once, sampled),
+cleared by presetn and set one after the other from its release, hold off
+every transfer until the ack and core-reset synchronizers have sampled the
+core. The APB side therefore takes up an access from the fifth pclk edge
+after the pin rises. The outcomes seen at the ports are listed in the
+interface description, section 10.
 
 6.5 Minimum reset length
 ------------------------
@@ -609,7 +617,7 @@ settled. The needs of each reset are listed below.
    :widths: 16 60 24
 
    * - Reset
-     - What must settle before the release
+     - What must settle
      - Time
    * - core_rst_n
      - The pclk side sees the core reset through its reset synchronizer and
@@ -619,9 +627,12 @@ settled. The needs of each reset are listed below.
        has already refused.
      - 4 pclk cycles, 160 ns
    * - presetn
-     - The core sees req fall through two flops, finishes an access in
-       progress (a table access is the longest) and lowers ack, before the
-       pclk side leaves reset and samples ack again.
+     - The core sees req fall through two flops and finishes an access in
+       progress (a table access is the longest), before the pclk side
+       captures a new request in the holding registers, which have no
+       reset. The pclk side samples ack after the release and raises the
+       next req only once ack is low, so ack need not fall during the reset.
+       The bound needs a running core_clk.
      - about 10 core_clk cycles, 100 ns
    * - either
      - The datapath metadata, the controller and the readout reset
@@ -1145,7 +1156,9 @@ its planned size the block fits one flat sign-off run on this machine, so it
 has no partition, and its flat timing is that of the sign-off run itself.
 The late kit-update ECO is signed off by a separate configuration,
 signoff/evp_eco.toml, which includes the same limits and adds a [frozen]
-table and the targets of the ECO.
+table and the targets of the ECO. The presetn fix (section 6.4) is an ECO
+of both, signed off as signoff/evp_presetn.toml and
+signoff/evp_eco_presetn.toml with the same limits and a [frozen] table each.
 
 12 RTL freeze
 =============
@@ -1678,9 +1691,12 @@ shows the defect at the block's ports and fails on the released RTL
 (runs/r28_mutant_contract.rst, section 6).
 
 The frozen die of release 1.0 (configurations evp and evp-eco) holds no
-spare cells. It keeps the defect as an erratum with a workaround
-(interface description, section 12), and its layouts and figures do not
-change.
+spare cells and keeps the defect as erratum E-1 (interface description,
+section 12). Its routed databases change only by the ECO of the presetn fix
+(section 6.4), which places two flops and an AND gate on psel in free
+sites on the base layers and is signed off as evp_presetn and
+evp_eco_presetn. make applies eco/presetn_fix.patch to a copy in
+build/presetn/rtl, which the design file build/presetn/design.json names.
 
 15.2 Change
 -----------
@@ -1930,9 +1946,10 @@ held where it stands.
 -----------
 
 The low-power revision is the fixed compact die of release 1.3 with the
-clock of each macro port gated by its select. It keeps the function, the
-ports, the pins and both grades of that die, and it is signed off as
-evp_compact_lp at 102.4 MHz and evp_fast_lp at 115.2 MHz.
+clock of each macro port gated by its select and with the presetn fix of
+section 6.4. It keeps the ports, the pins and both grades of
+that die, and it is signed off as evp_compact_lp at 102.4 MHz and
+evp_fast_lp at 115.2 MHz.
 
 The fixed compact die draws 132.6 mW at 102.4 MHz and 143.5 mW at
 115.2 MHz on the power workload, and its 12 macros take 93.2 and 100.8 mW
@@ -2030,8 +2047,9 @@ pclk flops with test_mode low, which the crossing check of sign-off fails.
 The function is the same.
 
 rtl/ stays frozen (section 12). The change is kept as eco/lowpower.patch,
-and make applies eco/abort_fix.patch and then eco/lowpower.patch to a copy
-in build/lowpower/rtl, named by the design file build/lowpower/design.json
+and make applies eco/abort_fix.patch, eco/lowpower.patch and
+eco/presetn_fix.patch (section 6.4) in this order to a copy in
+build/lowpower/rtl, named by the design file build/lowpower/design.json
 (``make LAYOUT=lowpower design-rtl``). Run r32 gives the change its reason.
 
 16.3 The deselect edge
