@@ -74,7 +74,10 @@ $(foreach stage,$(PRESETN_STAGES),$(eval $(call presetn_stage,$(stage))))
 
 $(foreach stage,$(PRESETN_STAGES),$(PRESETN_BUILD)/$(stage)/final/evp.def): private THREADS := 4
 
-presetn-eco: $(foreach stage,$(PRESETN_STAGES),$(PRESETN_BUILD)/$(stage)/final/evp.def)
+# The patched RTL and its synthesis come with the stages, since sign-off of
+# the mended layouts reads them.
+presetn-eco: $(foreach stage,$(PRESETN_STAGES),$(PRESETN_BUILD)/$(stage)/final/evp.def) $(PRESETN_DESIGN) \
+             $(PRESETN_SYNTH)
 
 # ---- Checks -----------------------------------------------------------------
 # The banned cells of the kit update in the eco stage; for each stage the
