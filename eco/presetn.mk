@@ -36,8 +36,15 @@ PRESETN_SCRIPTS   = eco/presetn_eco.tcl eco/prune_routes.py eco/eco_route.sh eco
                     eco/splice_routes.py eco/finish_stage.tcl eco/drc_blockages.py flow/gds_merge.py
 
 # ---- Patched RTL and synthesis -------------------------------------------------
-$(PRESETN_DESIGN) $(PRESETN_SYNTH): always
-	@$(MAKE) --no-print-directory LAYOUT=presetn $(if $(filter %.json,$@),design-rtl,synth)
+# A check called with SYNTH_NETLIST set to the patched synthesis already has
+# the Makefile's own rule for it.
+$(PRESETN_DESIGN): always
+	@$(MAKE) --no-print-directory LAYOUT=presetn design-rtl
+
+ifneq ($(SYNTH_NETLIST),$(PRESETN_SYNTH))
+$(PRESETN_SYNTH): always
+	@$(MAKE) --no-print-directory LAYOUT=presetn synth
+endif
 
 # ---- ECO stages -------------------------------------------------------------
 # $(call presetn_stage,STAGE): the fix on the start database of STAGE. An
@@ -71,8 +78,6 @@ $(PRESETN_BUILD)/$(1)/final/evp.def: $(PRESETN_START_$(1))/evp.def $(PRESETN_SCR
 	@test -s $(PRESETN_BUILD)/$(1)/final/evp.gds || { echo "presetn $(1): no GDS"; exit 1; }
 endef
 $(foreach stage,$(PRESETN_STAGES),$(eval $(call presetn_stage,$(stage))))
-
-$(foreach stage,$(PRESETN_STAGES),$(PRESETN_BUILD)/$(stage)/final/evp.def): private THREADS := 4
 
 # The patched RTL and its synthesis come with the stages, since sign-off of
 # the mended layouts reads them.
