@@ -108,6 +108,7 @@ $(SPARES_DEF): $(FINAL_DEF) eco/spares.tcl flow/tie_padding.tcl $(ECO_STAGE_SCRI
 	    python3 eco/drc_blockages.py --drc $(SPARES_BUILD)/final/drc.rpt --nets $(SPARES_BUILD)/route_nets.txt \
 	        --blockages /dev/null --areas $(SPARES_BUILD)/avoid.txt; \
 	done
+	$(if $(SPARES_ANTENNA_LAYERS),$(ECO_ROUTE_ENV) bash eco/antenna_reroute.sh $(SPARES_BUILD) $(SPARES_ANTENNA_LAYERS))
 	$(call eco_gds,$(SPARES_BUILD))
 
 spares-route:

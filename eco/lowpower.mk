@@ -34,6 +34,14 @@ LP_ODB    := $(LP_LAYOUT)/evp.odb
 
 lowpower: $(SPARES_DEF)
 
+# ---- Antennas ---------------------------------------------------------------
+# Each net that sign-off's antenna check fails after the sowing is routed
+# again whole below met5 (eco/antenna_reroute.sh), because the layout tool's
+# own check passes a met4 branch that reaches a macro input pin through met5.
+SPARES_ANTENNA_LAYERS := met1-met4
+
+$(SPARES_DEF): eco/antenna_reroute.sh eco/antenna_check.tcl
+
 # ---- Checks -----------------------------------------------------------------
 # Those that do not depend on the grade, then those of one grade (GRADE).
 # The field is sown after placement, so the floorplan check reads the placed
