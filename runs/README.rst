@@ -38,3 +38,8 @@ of its global route after the tree, made by
 release 1.3 (r30, scripts of commit e821fbf) over its placed cells, with
 the groups that the ABORT fix uses in red, made by ``make spares-map`` with
 flow/spares_map.py.
+
+``evp_lowpower_routed.png`` is the routed low-power revision of r37 (commit
+bc020b4, the layout that the presetn fix brought), made by
+``make LAYOUT=lowpower route-pictures``, and ``evp_lowpower_spares.png`` its
+spare field over the placed cells, made by ``make lowpower-map``.

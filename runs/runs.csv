@@ -110,3 +110,13 @@ r34_make_signoff_compact_fix,2026-12-25,06324fe,signoff,1.496,0.000,0.078,,0,350
 r34_make_signoff_fast_fix,2026-12-25,06324fe,signoff,0.411,0.000,0.078,,0,3504056,68.3
 r34_make_signoff_compact_lp,2026-12-25,06324fe,signoff,1.553,0.000,0.106,,0,3503798,68.3
 r34_make_signoff_fast_lp,2026-12-25,06324fe,signoff,0.468,0.000,0.106,,0,3503798,68.3
+r37_make_signoff_frozen,2026-12-26,bc020b4,signoff,1.003,0.000,0.114,,0,3477643,57.4
+r37_make_signoff_eco,2026-12-26,bc020b4,signoff,0.733,0.000,0.101,,0,3479396,57.4
+r37_make_signoff_compact_fix,2026-12-26,bc020b4,signoff,1.496,0.000,0.078,,0,3504056,68.3
+r37_make_signoff_fast_fix,2026-12-26,bc020b4,signoff,0.411,0.000,0.078,,0,3504056,68.3
+r37_make_signoff_compact_lp_antenna,2026-12-26,bc020b4,signoff,1.773,0.000,0.140,,0,3499396,68.2
+r37_make_signoff_fast_lp_antenna,2026-12-26,bc020b4,signoff,0.688,0.000,0.140,,0,3499396,68.2
+r37_dev_signoff_presetn,2026-12-26,2bfb228,signoff,1.003,0.000,0.114,,0,3477703,57.4
+r37_signoff_eco_presetn,2026-12-26,8aabe9f,signoff,0.733,0.000,0.101,,0,3479456,57.4
+r37_signoff_fast_lp,2026-12-26,8aabe9f,signoff,0.688,0.000,0.140,,0,3499396,68.2
+r37_signoff_compact_lp,2026-12-26,8aabe9f,signoff,1.773,0.000,0.140,,0,3499396,68.2

@@ -29,6 +29,21 @@ evp-eco,setup_slack_ns,0.733434
 evp-eco,synth_cells,27489
 evp-eco,timed_endpoints,34041
 evp-eco,wire_length_um,2.76902e+06
+evp-eco-presetn,bench_cycles,44469
+evp-eco-presetn,bench_pixels_per_cycle,8
+evp-eco-presetn,cell_area_um2,440299
+evp-eco-presetn,core_area_um2,6.1394e+06
+evp-eco-presetn,die_area_um2,6.25165e+06
+evp-eco-presetn,excepted_endpoints,3568
+evp-eco-presetn,exceptions,16
+evp-eco-presetn,hold_slack_ns,0.101346
+evp-eco-presetn,max_delays_ns,9.76562
+evp-eco-presetn,period_ns,9.76562
+evp-eco-presetn,power_mw,129.124
+evp-eco-presetn,setup_slack_ns,0.733434
+evp-eco-presetn,synth_cells,27519
+evp-eco-presetn,timed_endpoints,34047
+evp-eco-presetn,wire_length_um,2.76924e+06
 evp_compact,bench_cycles,44469
 evp_compact,bench_pixels_per_cycle,8
 evp_compact,cell_area_um2,460895
@@ -61,19 +76,19 @@ evp_compact_fix,timed_endpoints,34041
 evp_compact_fix,wire_length_um,2.89744e+06
 evp_compact_lp,bench_cycles,44469
 evp_compact_lp,bench_pixels_per_cycle,8
-evp_compact_lp,cell_area_um2,464641
+evp_compact_lp,cell_area_um2,460239
 evp_compact_lp,core_area_um2,5.17417e+06
 evp_compact_lp,die_area_um2,5.28125e+06
 evp_compact_lp,excepted_endpoints,3616
 evp_compact_lp,exceptions,16
-evp_compact_lp,hold_slack_ns,0.106139
+evp_compact_lp,hold_slack_ns,0.140228
 evp_compact_lp,max_delays_ns,9.76562
 evp_compact_lp,period_ns,9.76562
-evp_compact_lp,power_mw,73.4455
-evp_compact_lp,setup_slack_ns,1.55297
-evp_compact_lp,synth_cells,28164
-evp_compact_lp,timed_endpoints,34235
-evp_compact_lp,wire_length_um,2.95093e+06
+evp_compact_lp,power_mw,72.822
+evp_compact_lp,setup_slack_ns,1.7726
+evp_compact_lp,synth_cells,28310
+evp_compact_lp,timed_endpoints,34243
+evp_compact_lp,wire_length_um,2.95961e+06
 evp_compact_spares,synth_cells,27967
 evp_fast,bench_cycles,44469
 evp_fast,bench_pixels_per_cycle,8
@@ -109,17 +124,32 @@ evp_fast_fix,timed_endpoints,34041
 evp_fast_fix,wire_length_um,2.89744e+06
 evp_fast_lp,bench_cycles,44469
 evp_fast_lp,bench_pixels_per_cycle,8
-evp_fast_lp,cell_area_um2,464641
+evp_fast_lp,cell_area_um2,460239
 evp_fast_lp,core_area_um2,5.17417e+06
 evp_fast_lp,die_area_um2,5.28125e+06
 evp_fast_lp,excepted_endpoints,3616
 evp_fast_lp,exceptions,16
-evp_fast_lp,hold_slack_ns,0.106139
+evp_fast_lp,hold_slack_ns,0.140228
 evp_fast_lp,max_delays_ns,8.68056
 evp_fast_lp,period_ns,8.68056
 evp_fast_lp,pixel_rate_mpixel_s,921.6
-evp_fast_lp,power_mw,76.7235
-evp_fast_lp,setup_slack_ns,0.467902
-evp_fast_lp,synth_cells,28164
-evp_fast_lp,timed_endpoints,34235
-evp_fast_lp,wire_length_um,2.95093e+06
+evp_fast_lp,power_mw,76.0263
+evp_fast_lp,setup_slack_ns,0.687534
+evp_fast_lp,synth_cells,28310
+evp_fast_lp,timed_endpoints,34243
+evp_fast_lp,wire_length_um,2.95961e+06
+evp_presetn,bench_cycles,44469
+evp_presetn,bench_pixels_per_cycle,8
+evp_presetn,cell_area_um2,438546
+evp_presetn,core_area_um2,6.1394e+06
+evp_presetn,die_area_um2,6.25165e+06
+evp_presetn,excepted_endpoints,3568
+evp_presetn,exceptions,16
+evp_presetn,hold_slack_ns,0.113897
+evp_presetn,max_delays_ns,9.76562
+evp_presetn,period_ns,9.76562
+evp_presetn,power_mw,128.313
+evp_presetn,setup_slack_ns,1.00341
+evp_presetn,synth_cells,27519
+evp_presetn,timed_endpoints,34047
+evp_presetn,wire_length_um,2.7661e+06
