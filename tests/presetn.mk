@@ -13,7 +13,8 @@ PRESETN_GATE_NETLISTS ?= build/presetn/synth/evp.v build/lowpower/synth/evp.v
 
 # ---- RTL --------------------------------------------------------------------
 # Passes when the bench passes on the frozen die's mended RTL and on the
-# low-power revision, and fails in both cases on the released RTL.
+# low-power revision, and fails on the released RTL in the clock-stopped and
+# both-resets cases.
 presetn-test:
 	@$(MAKE) --no-print-directory LAYOUT=presetn design-rtl
 	@$(MAKE) --no-print-directory LAYOUT=lowpower design-rtl

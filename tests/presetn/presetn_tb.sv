@@ -16,6 +16,7 @@ module presetn_tb;
   localparam int  START_SETTLE   = 8;
   localparam int  PRESETN_CYCLES = 10;
   localparam int  BOTH_CYCLES    = 8;
+  localparam int  FIRST_CYCLES   = 10;
   localparam int  HOLD_CYCLES    = 24;
   localparam int  SETTLE_CYCLES  = 8;
   localparam int  APB_WAIT_LIMIT = 64;
@@ -47,6 +48,22 @@ module presetn_tb;
   localparam int  DELAYS       = 15;
   localparam real DELAY_NS [DELAYS] = '{0.0, 6.0, 13.0, 20.0, 27.0, 33.0, 38.0, 41.0, 47.0, 53.0, 60.0, 67.0,
                                          73.0, 78.0, 80.0};
+
+  // With core_rst_n released first, 1 and 41 ns would put it on a pclk edge.
+  // The longest delay must fit in the cycles FIRST_CYCLES adds to BOTH_CYCLES.
+  localparam int  FIRST_DELAYS = 15;
+  localparam real FIRST_NS [FIRST_DELAYS] = '{0.0, 2.0, 6.0, 13.0, 20.0, 27.0, 33.0, 40.0, 42.0, 47.0, 53.0,
+                                              60.0, 67.0, 73.0, 80.0};
+
+  // Phases of core_clk against the pclk edge at which presetn rises. Seen
+  // from that edge, every pclk edge and every edge that the bench drives lies
+  // on a grid of 1/64 ns, and so does the core_clk period. Each phase is
+  // placed half a step off that grid, so no core_clk edge coincides with them.
+  localparam int  PHASES = 10;
+
+  function automatic real phase_ns(input int index);
+    return ($floor(index * CORE_PERIOD / PHASES * 64.0) + 0.5) / 64.0;
+  endfunction
 
   // ---- Ports ------------------------------------------------------------------
   logic         core_clk   = 1'b0;
@@ -100,6 +117,9 @@ module presetn_tb;
   real   pclk_edge_time = 0.0;
   real   core_origin    = 0.0;
   int    core_cycle     = 0;
+  real   core_phase     = 0.0;
+  real   core_grid      = 0.0;
+  bit    core_align     = 1'b0;
   real   stop_after     = 0.0;
   int    stop_edges     = 0;
   bit    core_hold      = 1'b0;
@@ -141,14 +161,19 @@ module presetn_tb;
   // Edge times are taken from the origin, not summed, so that rounding to the
   // time precision does not build up. Once stop_edges edges later than
   // stop_after have passed, the clock is held low until core_hold is cleared.
+  // After a hold, or when core_align is set, the next rising edge is the
+  // first one on the grid of core_grid that leaves the clock low for at least
+  // half a period, so the clock is stretched and never cut short.
   function automatic real core_time(input int cycle);
     return core_origin + (cycle - 1) * CORE_PERIOD;
   endfunction
 
   initial begin : core_clock
     real edge_time;
+    real next_edge;
     wait (clocks_on);
     core_origin = $realtime + CORE_PERIOD / 2.0;
+    core_grid   = core_origin;
     forever begin
       #(core_time(core_cycle + 1) - $realtime);
       core_clk = 1'b1;
@@ -165,10 +190,22 @@ module presetn_tb;
         core_stopped = 1'b1;
         wait (!core_hold);
         core_stopped = 1'b0;
-        core_origin  = $realtime + CORE_PERIOD / 2.0 - core_cycle * CORE_PERIOD;
+        core_align   = 1'b1;
+      end
+      if (core_align) begin
+        core_align  = 1'b0;
+        next_edge   = core_grid + $ceil(($realtime + CORE_PERIOD / 2.0 - core_grid) / CORE_PERIOD) * CORE_PERIOD;
+        core_origin = next_edge - core_cycle * CORE_PERIOD;
       end
     end
   end
+
+  // Called at a drive point. presetn will rise cycles drive points later, and
+  // core_clk takes its phase from the pclk edge before that one.
+  task automatic align_core(input int cycles);
+    core_grid  = pclk_edge_time + cycles * PCLK_PERIOD + core_phase;
+    core_align = 1'b1;
+  endtask
 
   // ---- APB master -------------------------------------------------------------
   // With now set, the caller stands at a pclk drive point. An access that gets
@@ -271,6 +308,8 @@ module presetn_tb;
     stop_edges = 0;
     psel       = 1'b0;
     penable    = 1'b0;
+    align_core(1 + START_RESET);
+    @(pclk_drive);
     presetn    = 1'b0;
     core_rst_n = 1'b0;
     repeat (START_RESET) @(pclk_drive);
@@ -283,7 +322,7 @@ module presetn_tb;
   // A reads EDGE3 and core_clk stops with its ack high. presetn then falls for
   // PRESETN_CYCLES, and B is set up in cycle k after presetn rises, which is
   // at a drive point. core_clk runs again HOLD_CYCLES after that.
-  task automatic stopped_point(input bit write, input int k);
+  task automatic stopped_point(input bit write, input int k, input real phase);
     logic [31:0] rdata;
     bit          error;
     bit          done;
@@ -291,7 +330,9 @@ module presetn_tb;
     int          waits;
     string       outcome;
 
-    begin_point($sformatf("clock-stopped %s k=%0d", write ? string'("write") : string'("read"), k));
+    begin_point($sformatf("clock-stopped %s k=%0d phase=%0.3f", write ? string'("write") : string'("read"), k,
+                          phase));
+    core_phase = phase;
     fresh_start();
     reg_write(EDGE3_ADDR, EDGE3_VALUE);
     reg_write(EDGE5_ADDR, EDGE5_VALUE);
@@ -313,6 +354,7 @@ module presetn_tb;
     presetn = 1'b0;
     repeat (PRESETN_CYCLES) @(pclk_drive);
     presetn = 1'b1;
+    align_core(0);
 
     // Access B, and core_clk again
     fork
@@ -349,22 +391,19 @@ module presetn_tb;
     end_point(outcome);
   endtask
 
-  // ---- Both resets ------------------------------------------------------------
-  // Both resets fall together for BOTH_CYCLES. presetn rises at a drive point
-  // and core_rst_n delay ns later, and the write is set up in cycle k after
-  // presetn rises.
-  task automatic both_point(input bit mode, input real delay, input int k);
+  // ---- Reset writes -----------------------------------------------------------
+  // Settles, reads both registers back and judges the write that a reset
+  // point set up.
+  task automatic judge_write(input  bit          mode,
+                             input  bit          done,
+                             input  bit          error,
+                             input  logic [31:0] rdata,
+                             output string       outcome);
     logic [12:0] address;
     logic [31:0] value;
     logic [31:0] reset_value;
     logic [12:0] other_address;
     logic [31:0] other_reset;
-    logic [31:0] rdata;
-    bit          error;
-    bit          done;
-    bit          stopped;
-    int          waits;
-    string       outcome;
 
     address       = mode ? MODE_ADDR : FRAMES_ADDR;
     value         = mode ? MODE_VALUE : FRAMES_VALUE;
@@ -372,7 +411,41 @@ module presetn_tb;
     other_address = mode ? FRAMES_ADDR : MODE_ADDR;
     other_reset   = mode ? FRAMES_RESET : MODE_RESET;
 
-    begin_point($sformatf("both-resets %s d=%0.0f k=%0d", mode ? string'("MODE") : string'("FRAMES"), delay, k));
+    repeat (SETTLE_CYCLES) @(pclk_drive);
+    if (!done) begin
+      outcome = "hung";
+      note($sformatf("write got no pready in %0d cycles", APB_WAIT_LIMIT));
+      expect_read(other_address, other_reset);
+    end
+    else begin
+      outcome = error ? "refused" : "performed";
+      if (rdata !== '0)
+        note($sformatf("write gave prdata %h", rdata));
+      expect_read(address, error ? reset_value : value);
+      expect_read(other_address, other_reset);
+    end
+  endtask
+
+  function automatic string register_name(input bit mode);
+    return mode ? "MODE" : "FRAMES";
+  endfunction
+
+  // ---- Both resets ------------------------------------------------------------
+  // Both resets fall together for BOTH_CYCLES. presetn rises at a drive point
+  // and core_rst_n delay ns later, and the write is set up in cycle k after
+  // presetn rises.
+  task automatic both_point(input bit mode, input real delay, input int k, input real phase);
+    logic [31:0] rdata;
+    bit          error;
+    bit          done;
+    bit          stopped;
+    int          waits;
+    string       outcome;
+
+    begin_point($sformatf("both-resets %s d=%0.0f k=%0d phase=%0.3f", register_name(mode), delay, k, phase));
+    core_phase = phase;
+    @(pclk_drive);
+    align_core(1 + BOTH_CYCLES);
     @(pclk_drive);
     presetn    = 1'b0;
     core_rst_n = 1'b0;
@@ -387,27 +460,56 @@ module presetn_tb;
       end
       begin
         repeat (k - 1) @(pclk_drive);
-        apb_access(1'b1, address, value, 1'b1, APB_WAIT_LIMIT, rdata, error, done, stopped, waits);
+        apb_access(1'b1, mode ? MODE_ADDR : FRAMES_ADDR, mode ? MODE_VALUE : FRAMES_VALUE, 1'b1, APB_WAIT_LIMIT,
+                   rdata, error, done, stopped, waits);
       end
     join
 
-    repeat (SETTLE_CYCLES) @(pclk_drive);
-    if (!done) begin
-      outcome = "hung";
-      note($sformatf("write got no pready in %0d cycles", APB_WAIT_LIMIT));
-      expect_read(other_address, other_reset);
-    end
-    else begin
-      outcome = error ? "refused" : "performed";
-      if (rdata !== '0)
-        note($sformatf("write gave prdata %h", rdata));
-      expect_read(address, error ? reset_value : value);
-      expect_read(other_address, other_reset);
-      if (error)
-        seen_refused++;
-      else
-        seen_performed++;
-    end
+    judge_write(mode, done, error, rdata, outcome);
+    if (done && error)
+      seen_refused++;
+    else if (done)
+      seen_performed++;
+    end_point(outcome);
+  endtask
+
+  // ---- Core first -------------------------------------------------------------
+  // presetn rises FIRST_CYCLES drive points into the point and core_rst_n
+  // delay ns before it. Both resets fall together BOTH_CYCLES before
+  // core_rst_n rises, which is between drive points for most delays. The
+  // write is set up in cycle k after presetn rises.
+  task automatic first_point(input bit mode, input real delay, input int k, input real phase);
+    logic [31:0] rdata;
+    bit          error;
+    bit          done;
+    bit          stopped;
+    int          waits;
+    string       outcome;
+
+    begin_point($sformatf("core-first %s d=%0.0f k=%0d phase=%0.3f", register_name(mode), delay, k, phase));
+    core_phase = phase;
+    @(pclk_drive);
+    align_core(1 + FIRST_CYCLES);
+    @(pclk_drive);
+
+    fork
+      begin
+        #((FIRST_CYCLES - BOTH_CYCLES) * PCLK_PERIOD - delay);
+        presetn    = 1'b0;
+        core_rst_n = 1'b0;
+        #(BOTH_CYCLES * PCLK_PERIOD);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (FIRST_CYCLES) @(pclk_drive);
+        presetn = 1'b1;
+        repeat (k - 1) @(pclk_drive);
+        apb_access(1'b1, mode ? MODE_ADDR : FRAMES_ADDR, mode ? MODE_VALUE : FRAMES_VALUE, 1'b1, APB_WAIT_LIMIT,
+                   rdata, error, done, stopped, waits);
+      end
+    join
+
+    judge_write(mode, done, error, rdata, outcome);
     end_point(outcome);
   endtask
 
@@ -429,13 +531,15 @@ module presetn_tb;
     if (only == "all" || only == "clock-stopped")
       for (int write = 0; write < 2; write++)
         for (int k = 1; k <= SETUP_CYCLES; k++)
-          stopped_point(write[0], k);
+          for (int phase = 0; phase < PHASES; phase++)
+            stopped_point(write[0], k, phase_ns(phase));
 
     if (only == "all" || only == "both-resets") begin
       for (int mode = 0; mode < 2; mode++)
         for (int delay = 0; delay < DELAYS; delay++)
           for (int k = 1; k <= SETUP_CYCLES; k++)
-            both_point(mode[0], DELAY_NS[delay], k);
+            for (int phase = 0; phase < PHASES; phase++)
+              both_point(mode[0], DELAY_NS[delay], k, phase_ns(phase));
 
       // The sweep must reach past the release of the core on the APB side.
       if (seen_performed == 0 || seen_refused == 0) begin
@@ -444,6 +548,13 @@ module presetn_tb;
                  seen_performed, seen_refused);
       end
     end
+
+    if (only == "all" || only == "core-first")
+      for (int mode = 0; mode < 2; mode++)
+        for (int delay = 0; delay < FIRST_DELAYS; delay++)
+          for (int k = 1; k <= SETUP_CYCLES; k++)
+            for (int phase = 0; phase < PHASES; phase++)
+              first_point(mode[0], FIRST_NS[delay], k, phase_ns(phase));
 
     if (run_points == 0) begin
       failures++;

@@ -57,13 +57,13 @@ build() {
 }
 
 # run NAME ROLE: sets verdict to pass, fail or none, and failing to the
-# failing points, stopped and both to those of each case, and messages to
-# the design's own error messages. Every run starts from random register and
-# memory contents, and a design error does not stop it.
+# failing points, stopped, both and first to those of each case, and
+# messages to the design's own error messages. Every run starts from random
+# register and memory contents, and a design error does not stop it.
 run() {
   local name=$1 role=$2 log=$work/$1/run.log start=$SECONDS
   if (( ! built )); then
-    verdict=none failing=0 stopped=0 both=0 messages=0
+    verdict=none failing=0 stopped=0 both=0 first=0 messages=0
     printf "%-22s %-8s none  does not build, log in %s\n" "$name" "$role" "$work/$name/build.log"
     return
   fi
@@ -80,9 +80,10 @@ run() {
   failing=$(grep -c '^point .* FAIL' "$log")
   stopped=$(grep -c '^point clock-stopped .* FAIL' "$log")
   both=$(grep -c '^point both-resets .* FAIL' "$log")
+  first=$(grep -c '^point core-first .* FAIL' "$log")
   messages=$(grep -c '%Error' "$log")
-  printf "%-22s %-8s %-4s  %3d of %3d points failing (clock-stopped %d, both-resets %d), %d design errors, %3d s, log in %s\n" \
-    "$name" "$role" "$verdict" "$failing" "$points" "$stopped" "$both" "$messages" $((SECONDS - start)) "$log"
+  printf "%-22s %-8s %-4s  %4d of %4d points failing (clock-stopped %d, both-resets %d, core-first %d), %d design errors, %3d s, log in %s\n" \
+    "$name" "$role" "$verdict" "$failing" "$points" "$stopped" "$both" "$first" "$messages" $((SECONDS - start)) "$log"
 }
 
 # rtl_files DESIGN_JSON: the RTL files that a design file names
@@ -100,8 +101,9 @@ status=0
 case $mode in
 
   # ---- Mended and released RTL ----------------------------------------------
-  # Every mended design must pass. The released RTL must fail in both cases,
-  # with the bench's own verdict and not a build error or the watchdog.
+  # Every mended design must pass. The released RTL must fail in the
+  # clock-stopped and both-resets cases, with the bench's own verdict and not
+  # a build error or the watchdog. core-first need not fail on it.
   test)
     mended=()
     while (( $# > 0 )) && [[ $1 != -- ]]; do
