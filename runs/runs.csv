@@ -120,3 +120,7 @@ r37_dev_signoff_presetn,2026-12-26,2bfb228,signoff,1.003,0.000,0.114,,0,3477703,
 r37_signoff_eco_presetn,2026-12-26,8aabe9f,signoff,0.733,0.000,0.101,,0,3479456,57.4
 r37_signoff_fast_lp,2026-12-26,8aabe9f,signoff,0.688,0.000,0.140,,0,3499396,68.2
 r37_signoff_compact_lp,2026-12-26,8aabe9f,signoff,1.773,0.000,0.140,,0,3499396,68.2
+r38_make_signoff_presetn,2026-12-26,cacb947,signoff,1.003,0.000,0.114,,0,3477703,57.4
+r38_make_signoff_eco_presetn,2026-12-26,cacb947,signoff,0.733,0.000,0.101,,0,3479456,57.4
+r38_make_signoff_compact_lp,2026-12-26,cacb947,signoff,1.773,0.000,0.140,,0,3499396,68.2
+r38_make_signoff_fast_lp,2026-12-26,cacb947,signoff,0.688,0.000,0.140,,0,3499396,68.2
