@@ -142,10 +142,28 @@ CI's dry runs on clean clones with CI=true and an empty HOME gave
 ``ci: 16 passed, 0 failed`` at cacb947 (29 minutes) and at 67a7b59 (31
 minutes, presetn-test with the wider bench).
 
-4 Not run or open
+4 Release bars
+--------------
+
+``make signoff-release RELEASE_CONFIGS="evp_compact_lp evp_fast_lp"`` then
+ran ``signoff run --release`` on the revision's two configurations of this
+build, from 15:54 to 16:44 (50 minutes), one at a time:
+
+.. code-block:: text
+
+   SIGNOFF PASS evp_compact_lp: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS evp_fast_lp: 30 passed; not applicable: lock, rebuilt, levels, faults
+   signoff release: 2 passed, 0 failed
+
+At the release, sign-off leaves out the extra benches, and its mutant count
+reads the design's own bench alone: 27 of 30 (90.0%) in each configuration,
+against at least 85%.
+
+5 Not run or open
 -----------------
 
-``make signoff-release`` was not run on this build, so release 1.5 is not
-released. The fixed compact die of release 1.3 does not carry the fix, and
-the two flops of the frozen die's ECO stay outside the scan chains
-(README, section 2).
+The release bars of evp, evp_eco, evp_presetn, evp_eco_presetn,
+evp_compact_fix and evp_fast_fix were not run on this build, for want of
+time (about 25 minutes each), so release 1.5 is not released. The fixed
+compact die of release 1.3 does not carry the fix, and the two flops of the
+frozen die's ECO stay outside the scan chains (README, section 2).
