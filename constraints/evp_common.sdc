@@ -107,6 +107,18 @@ set_max_delay $evp_crossing_bound -ignore_clock_latency \
 # The request synchronizer has no hold relation to pclk
 set_false_path -hold -from [get_cells {u_apb.req$*}] -to [get_cells {u_regs.u_req_sync.meta*}]
 
+# Request as the core sees it, core_clk back to pclk, into its synchronizer.
+# Only a design with the presetn fix has this synchronizer, so the block
+# looks for it first.
+set request_seen [get_cells -quiet {u_apb.u_req_seen_sync.meta*}]
+if {[llength $request_seen] > 0} {
+    # Synchronized request level, core_clk to pclk, into its synchronizer
+    set_max_delay $evp_crossing_bound -ignore_clock_latency \
+        -from [get_cells {u_regs.u_req_sync.q$*}] -to $request_seen
+    # The request-seen synchronizer has no hold relation to core_clk
+    set_false_path -hold -from [get_cells {u_regs.u_req_sync.q$*}] -to $request_seen
+}
+
 # Held request address, direction and data, read by the core only while the
 # synchronized request is high
 set request_hold [get_cells {u_apb.req_addr* u_apb.req_write* u_apb.req_wdata*}]

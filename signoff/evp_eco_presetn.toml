@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # evp_eco_presetn.toml
-# presetn synchronizer fix of the kit-update ECO of evp
+# presetn handshake fix of the kit-update ECO of evp
 # -----------------------------------------------------------------------------
 include = "signoff/evp.limits.toml"
 design  = "build/presetn/design.json"
@@ -36,12 +36,13 @@ name = "ff_n40C_1v95"
 rcx  = "$kit/rcx_min.rules"
 
 # ---- Frozen layout ----------------------------------------------------------
-# The fix adds two flops, a tie and an and2 in free sites of the routed ECO
-# layout and routes their nets around the held wiring. No start cell moves.
+# The fix adds four flops, a tie and three gates in free sites of the routed
+# ECO layout and routes their nets around the held wiring. No start cell
+# moves.
 [frozen]
 start  = "$start/evp.def"
 keep   = ["placement", "ports", "pins", "pin_order", "outline"]
-reason = "a base-layer ECO holds off the APB transfer decode until the ack and core-reset synchronizers have sampled the core after presetn"
+reason = "a base-layer ECO holds off the APB transfer decode until the synchronizers of core state have sampled the core after presetn, and holds off each access for the core until the core has seen the previous request fall"
 
 # ---- Modes ------------------------------------------------------------------
 # The constraints take the grade's core_clk period and crossing bound, the
@@ -79,6 +80,11 @@ reason = "APB request level into the core through evp_sync"
 scheme = "synchroniser"
 from   = ["u_regs.ack", "u_regs.done"]
 reason = "access acknowledge and done levels into pclk through evp_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_req_sync.q"]
+reason = "the core's synchronized request level back into pclk through evp_sync"
 
 [[crossing]]
 scheme = "qualified"

@@ -94,6 +94,11 @@ from   = ["u_regs.ack", "u_regs.done"]
 reason = "access acknowledge and done levels into pclk through evp_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_req_sync.q"]
+reason = "the core's synchronized request level back into pclk through evp_sync"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_apb.req_addr", "u_apb.req_write", "u_apb.req_wdata"]
 reason = "request words held on pclk while the synchronized request is high"

@@ -13,6 +13,6 @@ include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/release.mk
 GRADE_CONFIG_release = evp_presetn
 
 # ---- Design -----------------------------------------------------------------
-DESIGN_PATCHES = eco/presetn_fix.patch
+DESIGN_PATCHES = eco/presetn_fix.patch eco/presetn_request.patch
 
 LAYOUT_FILES += flow/layouts/release.mk
