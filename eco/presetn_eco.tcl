@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # presetn_eco.tcl
-# presetn synchronizer fix on a routed frozen database
+# presetn handshake fix on a routed frozen database
 # -----------------------------------------------------------------------------
 set out_dir $::env(PRESETN_OUT)
 file mkdir $out_dir
@@ -14,6 +14,9 @@ set db    [ord::get_db]
 # The new flops take the clock and reset of the request flop. psel reaches
 # evp_apb through its input buffer, and the buffer's net feeds only the
 # transfer decode, so gating that net by sampled gives sampled && psel there.
+# The core's synchronized request comes back through two more flops, whose
+# output holds off core_start at the B1 input of pending's next-state o21ai
+# and the capture enable of the holding registers at the and2 that makes it.
 set pending [$block findInst {u_apb.pending$_DFF_PP0_}]
 if {$pending eq "NULL"} {
     utl::error EVP 901 "No u_apb.pending register."
@@ -68,6 +71,78 @@ utl::info EVP 905 [format "psel net %s with %d loads at (%.1f, %.1f) um; clock %
     [$psel_net getName] [llength $loads] [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}] \
     [$clock_net getName] [$reset_net getName]]
 
+# Core's synchronized request
+set seen_net [$block findNet {u_regs.u_req_sync.q}]
+set seen_source [$block findInst {u_regs.u_req_sync.q$_DFF_PP0_}]
+if {$seen_net eq "NULL" || $seen_source eq "NULL" || [[$seen_source findITerm Q] getNet] ne $seen_net} {
+    utl::error EVP 910 "No u_regs.u_req_sync.q register driving its own net."
+}
+
+proc ::driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc ::master_of {inst} {
+    return [[$inst getMaster] getName]
+}
+
+# core_start reaches pending through the B1 input of an o21ai (inverted).
+set next_state [::driver [[$pending findITerm D] getNet]]
+if {$next_state eq "NULL" || ![string match {*__o21ai_*} [::master_of $next_state]]} {
+    utl::error EVP 911 "pending's next state does not come from an o21ai."
+}
+set start_pin [$next_state findITerm B1]
+set start_net [$start_pin getNet]
+set box [$next_state getBBox]
+set start_x [expr {([$box xMin] + [$box xMax]) / 2}]
+set start_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+# The capture enable reaches each holding register through an a22o, on the
+# input beside pwrite for req_write. Buffers and inverter pairs lie between
+# it and the and2 that makes it.
+set capture_flop [$block findInst {u_apb.req_write$_DFFE_PP_}]
+if {$capture_flop eq "NULL"} {
+    utl::error EVP 912 "No u_apb.req_write register."
+}
+set select [::driver [[$capture_flop findITerm D] getNet]]
+if {$select eq "NULL" || ![string match {*__a22o_*} [::master_of $select]]} {
+    utl::error EVP 913 "req_write's next state does not come from an a22o."
+}
+set inst [::driver [[$select findITerm B1] getNet]]
+set inversions 0
+while {$inst ne "NULL" && [regexp {__(buf|inv|clkbuf|clkinv)_[0-9]+$} [::master_of $inst] -> kind]} {
+    if {$kind eq "inv" || $kind eq "clkinv"} {
+        incr inversions
+    }
+    set inst [::driver [[$inst findITerm A] getNet]]
+}
+if {$inst eq "NULL" || ![string match {*__and2_*} [::master_of $inst]] || $inversions % 2 != 0} {
+    utl::error EVP 914 "req_write's capture enable does not come from an and2 through buffers."
+}
+set enable_gate $inst
+foreach iterm [$enable_gate getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set enable_net [$iterm getNet]
+    }
+}
+set enable_loads {}
+foreach iterm [$enable_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend enable_loads $iterm
+    }
+}
+set box [$enable_gate getBBox]
+set capture_x [expr {([$box xMin] + [$box xMax]) / 2}]
+set capture_y [expr {([$box yMin] + [$box yMax]) / 2}]
+utl::info EVP 915 [format "core_start at %s/B1 (net %s); capture enable %s from %s with %d loads; request %s." \
+    [$next_state getName] [$start_net getName] [$enable_net getName] [$enable_gate getName] \
+    [llength $enable_loads] [$seen_net getName]]
+
 # ---- Free sites -------------------------------------------------------------
 # The fill gives way. A new cell takes only sites that no start cell covers
 # and that no signal wire or via on li1 or met1 crosses, because the held
@@ -79,7 +154,8 @@ set site_width  [[[lindex $rows 0] getSite] getWidth]
 set row_height  [[[lindex $rows 0] getSite] getHeight]
 
 proc ::near {x y} {
-    foreach {anchor_x anchor_y} [list $::gate_x $::gate_y $::flop_x $::flop_y] {
+    foreach {anchor_x anchor_y} [list $::gate_x $::gate_y $::flop_x $::flop_y $::start_x $::start_y \
+                                     $::capture_x $::capture_y] {
         if {abs($x - $anchor_x) < 2 * $::window && abs($y - $anchor_y) < 2 * $::window} {
             return 1
         }
@@ -171,10 +247,14 @@ proc ::take {master anchor_x anchor_y} {
 
 # ---- New cells --------------------------------------------------------------
 set cells {
-    tie          sky130_fd_sc_hd__conb_1   presetn_fix_tie                 flop
-    first        sky130_fd_sc_hd__dfrtp_1  {u_apb.sampled_once$_DFF_PP0_}  flop
-    second       sky130_fd_sc_hd__dfrtp_1  {u_apb.sampled$_DFF_PP0_}       flop
-    gate         sky130_fd_sc_hd__and2_1   presetn_fix_gate                gate
+    tie          sky130_fd_sc_hd__conb_1   presetn_fix_tie                         flop
+    first        sky130_fd_sc_hd__dfrtp_1  {u_apb.sampled_once$_DFF_PP0_}          flop
+    second       sky130_fd_sc_hd__dfrtp_1  {u_apb.sampled$_DFF_PP0_}               flop
+    gate         sky130_fd_sc_hd__and2_1   presetn_fix_gate                        gate
+    seen_meta    sky130_fd_sc_hd__dfrtp_1  {u_apb.u_req_seen_sync.meta$_DFF_PP0_}  flop
+    seen_sync    sky130_fd_sc_hd__dfrtp_1  {u_apb.u_req_seen_sync.q$_DFF_PP0_}     flop
+    start_gate   sky130_fd_sc_hd__or2_1    presetn_fix_start_gate                  start
+    capture_gate sky130_fd_sc_hd__and2b_4  presetn_fix_capture_gate                capture
 }
 set new [dict create]
 foreach {kind master_name name anchor} $cells {
@@ -230,26 +310,60 @@ foreach iterm $loads {
 [$gate findITerm A] connect $psel_net
 [$gate findITerm X] connect $gated_net
 
+# The request-seen synchronizer takes the core's request, and its output
+# forces the inverted core_start high and the capture enable low.
+set seen_meta    [dict get $new seen_meta]
+set seen_sync    [dict get $new seen_sync]
+set start_gate   [dict get $new start_gate]
+set capture_gate [dict get $new capture_gate]
+
+set meta_net         [::new_net {u_apb.u_req_seen_sync.meta}]
+set seen_sync_net    [::new_net {u_apb.u_req_seen_sync.q}]
+set gated_start_net  [::new_net presetn_fix_start]
+set gated_enable_net [::new_net presetn_fix_capture]
+
+[$seen_meta findITerm D] connect $seen_net
+[$seen_meta findITerm Q] connect $meta_net
+[$seen_sync findITerm D] connect $meta_net
+[$seen_sync findITerm Q] connect $seen_sync_net
+
+$start_pin disconnect
+$start_pin connect $gated_start_net
+[$start_gate findITerm A] connect $start_net
+[$start_gate findITerm B] connect $seen_sync_net
+[$start_gate findITerm X] connect $gated_start_net
+
+foreach iterm $enable_loads {
+    $iterm disconnect
+    $iterm connect $gated_enable_net
+}
+[$capture_gate findITerm A_N] connect $seen_sync_net
+[$capture_gate findITerm B] connect $enable_net
+[$capture_gate findITerm X] connect $gated_enable_net
+
 set changes {}
 proc ::pin_line {kind net iterm} {
     set box [$iterm getBBox]
     return [format "%s %s %s %s %d %d %d %d" $kind [$net getName] [[$iterm getInst] getName] \
         [[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-foreach flop [list $first $second] {
+set flops [list $first $second $seen_meta $seen_sync]
+foreach flop $flops {
     [$flop findITerm CLK] connect $clock_net
     [$flop findITerm RESET_B] connect $reset_net
     lappend changes [::pin_line gained $clock_net [$flop findITerm CLK]] \
         [::pin_line gained $reset_net [$flop findITerm RESET_B]]
 }
 
-# The clock and reset nets keep their wiring, and a branch to each new pin
-# is routed (eco/prune_routes.py). The new nets and the psel buffer's net,
-# which now ends at the and2, are routed whole.
-foreach net [list $clock_net $reset_net] {
+lappend changes [::pin_line gained $seen_net [$seen_meta findITerm D]]
+
+# The clock, reset and core request nets keep their wiring, and a branch to
+# each new pin is routed (eco/prune_routes.py). The new nets, and the nets
+# that now end at a new gate, are routed whole.
+foreach net [list $clock_net $reset_net $seen_net] {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {$inst ne $first && $inst ne $second} {
+        if {$inst ni $flops} {
             lappend changes [::pin_line kept $net $iterm]
         }
     }
@@ -259,22 +373,26 @@ puts $out [join $changes \n]
 close $out
 
 set routed [list [$one_net getName] [$once_net getName] [$sampled_net getName] [$gated_net getName] \
-    [$psel_net getName]]
+    [$psel_net getName] [$meta_net getName] [$seen_sync_net getName] [$gated_start_net getName] \
+    [$start_net getName] [$gated_enable_net getName] [$enable_net getName]]
 set out [open $out_dir/route_nets.txt w]
 puts $out [join [lsort $routed] \n]
 close $out
 
 set out [open $out_dir/presetn_fix.rpt w]
-puts $out [format "%-32s %-28s %12s %12s" Cell Master "X (um)" "Y (um)"]
+puts $out [format "%-40s %-28s %12s %12s" Cell Master "X (um)" "Y (um)"]
 foreach {kind master_name name anchor} $cells {
     set inst [dict get $new $kind]
     set box  [$inst getBBox]
-    puts $out [format "%-32s %-28s %12.2f %12.2f" $name $master_name \
+    puts $out [format "%-40s %-28s %12.2f %12.2f" $name $master_name \
         [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
 }
 puts $out "loads of [$psel_net getName] moved to [$gated_net getName]: [llength $loads]"
+puts $out "[$next_state getName]/B1 moved from [$start_net getName] to [$gated_start_net getName]"
+puts $out "loads of [$enable_net getName] moved to [$gated_enable_net getName]: [llength $enable_loads]"
+puts $out "[$seen_net getName] gains [$seen_meta getName]/D"
 close $out
-utl::info EVP 909 "Nets to route whole: [llength $routed]; nets to join: 2."
+utl::info EVP 909 "Nets to route whole: [llength $routed]; nets to join: 3."
 
 write_db  $out_dir/connected.odb
 write_def $out_dir/connected.def
