@@ -11,15 +11,33 @@ PRESETN_GATE_NETLISTS ?= build/presetn/synth/evp.v build/lowpower/synth/evp.v
 
 .PHONY: presetn-test presetn-gates
 
+# ---- Fix-only RTL -----------------------------------------------------------
+# The released RTL with eco/presetn_fix.patch alone, which mends the
+# synchronizer fill but not a request held by a stopped core. Its design file
+# names the copy, as for a layout's DESIGN_PATCHES.
+PRESETN_FIX_ONLY_DIR    := $(PRESETN_TEST_WORK)/before
+PRESETN_FIX_ONLY_DESIGN := $(PRESETN_FIX_ONLY_DIR)/design.json
+PRESETN_RELEASED_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+$(PRESETN_FIX_ONLY_DESIGN): $(PRESETN_RELEASED_FILES) eco/presetn_fix.patch design.json
+	@test -n "$(PRESETN_RELEASED_FILES)" || { echo "design.json names no RTL file"; exit 1; }
+	@rm -rf $(PRESETN_FIX_ONLY_DIR) && mkdir -p $(PRESETN_FIX_ONLY_DIR)/rtl
+	@cp $(PRESETN_RELEASED_FILES) $(PRESETN_FIX_ONLY_DIR)/rtl/
+	@patch --no-backup-if-mismatch --fuzz=0 -s -p1 -d $(PRESETN_FIX_ONLY_DIR) < eco/presetn_fix.patch
+	@python3 -c 'import json,sys; d=json.load(open("design.json")); \
+	    d["files"]=[f.replace("rtl/","$(PRESETN_FIX_ONLY_DIR)/rtl/",1) for f in d["files"]]; \
+	    json.dump(d,open(sys.argv[1],"w"),indent=2)' $@
+
 # ---- RTL --------------------------------------------------------------------
 # Passes when the bench passes on the frozen die's mended RTL and on the
-# low-power revision, and fails on the released RTL in the clock-stopped and
-# both-resets cases.
-presetn-test:
+# low-power revision, fails on the released RTL in the clock-stopped,
+# both-resets and table-stopped cases, and fails on the fix-only RTL in
+# table-stopped alone.
+presetn-test: $(PRESETN_FIX_ONLY_DESIGN)
 	@$(MAKE) --no-print-directory LAYOUT=presetn design-rtl
 	@$(MAKE) --no-print-directory LAYOUT=lowpower design-rtl
 	@bash tests/presetn/run.sh test $(PRESETN_TEST_WORK)/rtl build/presetn/design.json build/lowpower/design.json \
-	    -- design.json
+	    -- design.json $(PRESETN_FIX_ONLY_DESIGN)
 
 # ---- Netlists ---------------------------------------------------------------
 # Passes when the bench passes on every netlist in PRESETN_GATE_NETLISTS.

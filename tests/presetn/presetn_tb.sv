@@ -27,6 +27,11 @@ module presetn_tb;
   // ack stays high and the core never sees req fall.
   localparam int ACK_EDGES = 3;
 
+  // A table access is left in its access phase and presetn falls this many
+  // pclk cycles after its setup edge. The last stop of the sweep must hold
+  // core_clk low before then at every phase, which allows 11 core_clk edges.
+  localparam int TABLE_RESET_CYCLES = 3;
+
   // ---- Registers --------------------------------------------------------------
   localparam logic [12:0] FRAMES_ADDR = 13'h00C;
   localparam logic [12:0] MODE_ADDR   = 13'h010;
@@ -41,6 +46,13 @@ module presetn_tb;
   localparam logic [31:0] EDGE5_VALUE  = 32'h5555;
   localparam logic [31:0] EDGE5_NEW    = 32'h7777;
 
+  localparam logic [12:0] WORD0_ADDR  = 13'h1000;
+  localparam logic [12:0] WORD1_ADDR  = 13'h1004;
+  localparam logic [31:0] WORD0_VALUE = 32'h1111_1111;
+  localparam logic [31:0] WORD1_VALUE = 32'h2222_2222;
+  localparam logic [31:0] WORD0_NEW   = 32'h4444_4444;
+  localparam logic [31:0] WORD1_NEW   = 32'h3333_3333;
+
   // ---- Sweeps -----------------------------------------------------------------
   // presetn rises 1 ns after a pclk edge, so the delays leave out 39 and 79 ns,
   // which would put core_rst_n on a pclk edge.
@@ -54,6 +66,17 @@ module presetn_tb;
   localparam int  FIRST_DELAYS = 15;
   localparam real FIRST_NS [FIRST_DELAYS] = '{0.0, 2.0, 6.0, 13.0, 20.0, 27.0, 33.0, 40.0, 42.0, 47.0, 53.0,
                                               60.0, 67.0, 73.0, 80.0};
+
+  // Stops of core_clk, counted in core_clk edges after the setup edge of a
+  // table access, and the cycles after presetn in which B is set up
+  localparam int STOP_FIRST         = 1;
+  localparam int STOP_LAST          = 11;
+  localparam int TABLE_SETUP_CYCLES = 9;
+
+  // The core's request synchronizer has two flops, so the core has seen A
+  // once core_clk stops at the second edge or later. A write A must then be
+  // performed, and before that it must not.
+  localparam int SEEN_STOP = 2;
 
   // Phases of core_clk against the pclk edge at which presetn rises. Seen
   // from that edge, every pclk edge and every edge that the bench drives lies
@@ -132,6 +155,8 @@ module presetn_tb;
   int    failures       = 0;
   int    seen_performed = 0;
   int    seen_refused   = 0;
+  bit    ready_watch    = 1'b0;
+  int    ready_seen     = 0;
 
   event pclk_drive;
   event pclk_sample;
@@ -155,6 +180,15 @@ module presetn_tb;
       #(PCLK_PERIOD / 2.0 - PCLK_SKEW);
       -> pclk_sample;
       #(PCLK_SKEW);
+    end
+  end
+
+  // pready pulses while ready_watch is set
+  initial begin : ready_monitor
+    forever begin
+      @(pclk_sample);
+      if (ready_watch && pready !== 1'b0)
+        ready_seen++;
     end
   end
 
@@ -282,6 +316,20 @@ module presetn_tb;
       note($sformatf("%h reads %h, expected %h", address, rdata, value));
   endtask
 
+  task automatic table_read(input logic [12:0] address, output logic [31:0] value);
+    logic [31:0] rdata;
+    bit          error;
+    bit          done;
+    bit          stopped;
+    int          waits;
+    apb_access(1'b0, address, '0, 1'b0, APB_WAIT_LIMIT, rdata, error, done, stopped, waits);
+    value = rdata;
+    if (!done)
+      note($sformatf("read of %h got no pready", address));
+    else if (error)
+      note($sformatf("read of %h refused", address));
+  endtask
+
   // ---- Points -----------------------------------------------------------------
   task automatic begin_point(input string name);
     point_name    = name;
@@ -388,6 +436,100 @@ module presetn_tb;
     repeat (SETTLE_CYCLES) @(pclk_drive);
     expect_read(EDGE3_ADDR, EDGE3_VALUE);
     expect_read(EDGE5_ADDR, write ? EDGE5_NEW : EDGE5_VALUE);
+    end_point(outcome);
+  endtask
+
+  // ---- Table stopped ----------------------------------------------------------
+  // A reads or writes table word 0 and core_clk stops stop edges after its
+  // setup edge, anywhere from the request entering the core to after its ack.
+  // A is left in its access phase until presetn falls, and B, on word 1, is
+  // set up in cycle k after presetn rises. core_clk runs again HOLD_CYCLES
+  // after that.
+  task automatic table_point(input bit a_write, input int stop, input bit b_write, input int k, input real phase);
+    logic [31:0] rdata;
+    logic [31:0] word0;
+    logic [31:0] word0_expected;
+    bit          error;
+    bit          done;
+    bit          stopped;
+    int          waits;
+    string       outcome;
+
+    begin_point($sformatf("table-stopped A=%s stop=%0d B=%s k=%0d phase=%0.3f",
+                          a_write ? string'("write") : string'("read"), stop,
+                          b_write ? string'("write") : string'("read"), k, phase));
+    core_phase = phase;
+    fresh_start();
+    reg_write(WORD0_ADDR, WORD0_VALUE);
+    reg_write(WORD1_ADDR, WORD1_VALUE);
+
+    // Access A
+    @(pclk_drive);
+    ready_seen  = 0;
+    ready_watch = 1'b1;
+    stop_after  = pclk_edge_time + PCLK_PERIOD;
+    stop_edges  = stop;
+    psel        = 1'b1;
+    penable     = 1'b0;
+    pwrite      = a_write;
+    paddr       = WORD0_ADDR;
+    pwdata      = a_write ? WORD0_NEW : '0;
+    @(pclk_drive);
+    penable = 1'b1;
+    repeat (TABLE_RESET_CYCLES) @(pclk_drive);
+    if (!core_stopped)
+      note("core_clk still ran at presetn");
+
+    // presetn, with A abandoned
+    psel    = 1'b0;
+    penable = 1'b0;
+    presetn = 1'b0;
+    repeat (PRESETN_CYCLES) @(pclk_drive);
+    presetn = 1'b1;
+    align_core(0);
+
+    // Access B, and core_clk again
+    fork
+      begin
+        repeat (HOLD_CYCLES) @(pclk_drive);
+        core_hold = 1'b0;
+      end
+      begin
+        repeat (k - 1) @(pclk_drive);
+        apb_access(b_write, WORD1_ADDR, b_write ? WORD1_NEW : '0, 1'b1, HOLD_CYCLES + APB_WAIT_LIMIT, rdata,
+                   error, done, stopped, waits);
+      end
+    join
+
+    if (!done) begin
+      outcome = "hung";
+      note($sformatf("B got no pready within %0d cycles of core_clk running again", APB_WAIT_LIMIT));
+    end
+    else begin
+      outcome = $sformatf("waits=%0d", waits);
+      if (stopped)
+        note($sformatf("B completed with core_clk stopped, after %0d waits", waits));
+      if (error)
+        note("B got pslverr");
+      if (b_write && rdata !== '0)
+        note($sformatf("B write gave prdata %h", rdata));
+      if (!b_write && rdata !== WORD1_VALUE)
+        note($sformatf("B read %h, expected %h", rdata, WORD1_VALUE));
+    end
+
+    repeat (SETTLE_CYCLES) @(pclk_drive);
+    ready_watch = 1'b0;
+    if (ready_seen != int'(done))
+      note($sformatf("%0d pready pulses from A to the read-back, expected %0d", ready_seen, done));
+
+    // Read-back
+    word0_expected = a_write && stop >= SEEN_STOP ? WORD0_NEW : WORD0_VALUE;
+    table_read(WORD0_ADDR, word0);
+    if (a_write)
+      outcome = {outcome, word0 === WORD0_NEW ? " word0=written" : " word0=kept"};
+    if (word0 !== word0_expected)
+      note($sformatf("%h reads %h, expected %h", WORD0_ADDR, word0, word0_expected));
+    expect_read(WORD1_ADDR, b_write ? WORD1_NEW : WORD1_VALUE);
     end_point(outcome);
   endtask
 
@@ -555,6 +697,14 @@ module presetn_tb;
           for (int k = 1; k <= SETUP_CYCLES; k++)
             for (int phase = 0; phase < PHASES; phase++)
               first_point(mode[0], FIRST_NS[delay], k, phase_ns(phase));
+
+    if (only == "all" || only == "table-stopped")
+      for (int a_write = 0; a_write < 2; a_write++)
+        for (int stop = STOP_FIRST; stop <= STOP_LAST; stop++)
+          for (int b_write = 0; b_write < 2; b_write++)
+            for (int k = 1; k <= TABLE_SETUP_CYCLES; k++)
+              for (int phase = 0; phase < PHASES; phase++)
+                table_point(a_write[0], stop, b_write[0], k, phase_ns(phase));
 
     if (run_points == 0) begin
       failures++;
