@@ -716,9 +716,10 @@ four pclk cycles after presetn rises is taken up at the fifth edge, in its
 access phase (psel and penable high), and then completes with wait states as
 if its setup phase had ended there. An access in the first pclk cycle after
 presetn rises is therefore performed, four pclk cycles later than on a
-settled bus. If the core still holds ack high from an access begun before
-presetn (because core_clk is stopped), a new access waits with pready low
-until ack falls, and is then performed with its own address and data.
+settled bus. If core_clk is stopped while the core holds an access begun
+before presetn, answered or not, a new access other than IRQ_ENABLE waits
+with pready low until core_clk runs and the core has let that access go,
+and is then performed with its own address and data.
 
 10.3 Both resets
 ----------------
@@ -753,7 +754,8 @@ behaviour is specified only with test_mode and scan_en low.
   START, because a core reset can corrupt a table word.
 * IRQ_ENABLE returns to 0 after presetn and must be written again.
 * Accesses other than IRQ_ENABLE need core_clk. With core_clk stopped and
-  core_rst_n high, such an access waits with pready low.
+  core_rst_n high, such an access waits with pready low, and it is
+  performed once core_clk runs again.
 * The front end cannot be stalled. Breaks in its format cost events as
   described in section 3.
 * The pixel stream and core_clk are placed on the top edge, all other pins

@@ -575,8 +575,10 @@ raises req. evp_regs sees req through a two-flop synchronizer, performs the
 access once, decides whether to refuse it, and raises ack with the read data
 and error held in registers. evp_apb sees ack through a two-flop
 synchronizer, completes the APB access and lowers req. evp_regs lowers ack
-when it sees req low, and evp_apb raises the next req only once it sees ack
-low.
+when it sees req low. Its synchronized request returns to pclk through a
+third synchronizer, and evp_apb takes up the next access for the core only
+once it sees that request low, and raises the next req only once it sees
+ack low.
 
 The holding registers on both sides have no reset. A request that the core
 has already seen when presetn is asserted is then performed with the address
@@ -598,13 +600,17 @@ A core reset returns the controller, the registers, the counters and the
 datapath metadata to their reset values. The macros have no reset. An
 interrupted table write can leave a wrong word, and all table words
 therefore count as unknown after a core reset. Software reloads them (R-5).
-presetn resets evp_apb and its synchronizers, which then show no
-acknowledge and the core out of reset. Two flops (sampled_once, sampled),
-cleared by presetn and set one after the other from its release, hold off
-every transfer until the ack and core-reset synchronizers have sampled the
-core. The APB side therefore takes up an access from the fifth pclk edge
-after the pin rises. The outcomes seen at the ports are listed in the
-interface description, section 10.
+presetn resets evp_apb and its synchronizers, which then show no request
+held by the core, no acknowledge and the core out of reset. Two flops
+(sampled_once, sampled), cleared by presetn and set one after the other
+from its release, hold off every transfer until these synchronizers have
+sampled the core. The APB side therefore takes up an access from the fifth
+pclk edge after the pin rises. presetn also clears req, but with core_clk
+stopped the core cannot see req fall and holds the request that presetn cut
+off, whether it has answered it or not. An access for the core is therefore
+taken up, and the holding registers loaded, only while the synchronized
+request of the core is low. The outcomes seen at the ports are listed in
+the interface description, section 10.
 
 6.5 Minimum reset length
 ------------------------
@@ -627,13 +633,13 @@ settled. The needs of each reset are listed below.
        has already refused.
      - 4 pclk cycles, 160 ns
    * - presetn
-     - The core sees req fall through two flops and finishes an access in
-       progress (a table access is the longest), before the pclk side
-       captures a new request in the holding registers, which have no
-       reset. The pclk side samples ack after the release and raises the
-       next req only once ack is low, so ack need not fall during the reset.
-       The bound needs a running core_clk.
-     - about 10 core_clk cycles, 100 ns
+     - evp_apb and its synchronizers reset asynchronously. After the release
+       the pclk side waits until its synchronizers have sampled the core,
+       loads the holding registers only once the core's synchronized request
+       is low, and raises req only once ack is low. The core need not see
+       req fall or finish an access during the reset, so the need holds with
+       core_clk stopped too.
+     - 0
    * - either
      - The datapath metadata, the controller and the readout reset
        asynchronously and need no clock edge. Data flops have no reset and
@@ -1693,10 +1699,11 @@ shows the defect at the block's ports and fails on the released RTL
 The frozen die of release 1.0 (configurations evp and evp-eco) holds no
 spare cells and keeps the defect as erratum E-1 (interface description,
 section 12). Its routed databases change only by the ECO of the presetn fix
-(section 6.4), which places two flops and an AND gate on psel in free
+(section 6.4), which places four flops, a tie and three gates in free
 sites on the base layers and is signed off as evp_presetn and
-evp_eco_presetn. make applies eco/presetn_fix.patch to a copy in
-build/presetn/rtl, which the design file build/presetn/design.json names.
+evp_eco_presetn. make applies eco/presetn_fix.patch and
+eco/presetn_request.patch to a copy in build/presetn/rtl, which the design
+file build/presetn/design.json names.
 
 15.2 Change
 -----------
@@ -2047,8 +2054,9 @@ pclk flops with test_mode low, which the crossing check of sign-off fails.
 The function is the same.
 
 rtl/ stays frozen (section 12). The change is kept as eco/lowpower.patch,
-and make applies eco/abort_fix.patch, eco/lowpower.patch and
-eco/presetn_fix.patch (section 6.4) in this order to a copy in
+and make applies eco/abort_fix.patch, eco/lowpower.patch,
+eco/presetn_fix.patch and eco/presetn_request.patch (section 6.4) in this
+order to a copy in
 build/lowpower/rtl, named by the design file build/lowpower/design.json
 (``make LAYOUT=lowpower design-rtl``). Run r32 gives the change its reason.
 
