@@ -434,8 +434,8 @@ interface.
 ----------------
 
 The presetn fix (specification, section 6.4) reaches the frozen die by an
-ECO of both of its routed databases, which adds a tie, four flops and three
-gates in free sites and routes their nets around the held wiring. The mended
+ECO of both of its routed databases, which adds a tie, four flops, three
+gates and a buffer in free sites and routes their nets around the held wiring. The mended
 layouts are signed off as evp_presetn (frozen layout) and evp_eco_presetn
 (ECO layout), whose [frozen] tables keep every placed cell, the ports, the
 pins, the pin order and the outline of the layout that each starts from.

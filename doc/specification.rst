@@ -1699,8 +1699,8 @@ shows the defect at the block's ports and fails on the released RTL
 The frozen die of release 1.0 (configurations evp and evp-eco) holds no
 spare cells and keeps the defect as erratum E-1 (interface description,
 section 12). Its routed databases change only by the ECO of the presetn fix
-(section 6.4), which places four flops, a tie and three gates in free
-sites on the base layers and is signed off as evp_presetn and
+(section 6.4), which places four flops, a tie, three gates and a buffer in
+free sites on the base layers and is signed off as evp_presetn and
 evp_eco_presetn. make applies eco/presetn_fix.patch and
 eco/presetn_request.patch to a copy in build/presetn/rtl, which the design
 file build/presetn/design.json names.

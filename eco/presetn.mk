@@ -7,7 +7,7 @@
 # of the RTL and that copy's synthesis belong to layout presetn
 # (flow/layouts/presetn.mk), and the ECO runs on two routed databases of the
 # frozen die: the frozen layout itself (stage evp) and the kit-update ECO
-# (stage eco). Each stage adds eight cells in free sites and routes their
+# (stage eco). Each stage adds nine cells in free sites and routes their
 # nets around the held wiring. The targets run
 # with the frozen layout's settings, whose views both databases read.
 PRESETN_TARGETS := presetn-eco presetn-checks presetn-ci

@@ -17,6 +17,8 @@ set db    [ord::get_db]
 # The core's synchronized request comes back through two more flops, whose
 # output holds off core_start at the B1 input of pending's next-state o21ai
 # and the capture enable of the holding registers at the and2 that makes it.
+# A buffer beside the core's request flop drives the branch to them, since
+# that flop's weak output took 0.87 ns of slew over the distance.
 set pending [$block findInst {u_apb.pending$_DFF_PP0_}]
 if {$pending eq "NULL"} {
     utl::error EVP 901 "No u_apb.pending register."
@@ -77,6 +79,9 @@ set seen_source [$block findInst {u_regs.u_req_sync.q$_DFF_PP0_}]
 if {$seen_net eq "NULL" || $seen_source eq "NULL" || [[$seen_source findITerm Q] getNet] ne $seen_net} {
     utl::error EVP 910 "No u_regs.u_req_sync.q register driving its own net."
 }
+set box [$seen_source getBBox]
+set seen_x [expr {([$box xMin] + [$box xMax]) / 2}]
+set seen_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
 proc ::driver {net} {
     foreach iterm [$net getITerms] {
@@ -155,7 +160,7 @@ set row_height  [[[lindex $rows 0] getSite] getHeight]
 
 proc ::near {x y} {
     foreach {anchor_x anchor_y} [list $::gate_x $::gate_y $::flop_x $::flop_y $::start_x $::start_y \
-                                     $::capture_x $::capture_y] {
+                                     $::capture_x $::capture_y $::seen_x $::seen_y] {
         if {abs($x - $anchor_x) < 2 * $::window && abs($y - $anchor_y) < 2 * $::window} {
             return 1
         }
@@ -251,6 +256,7 @@ set cells {
     first        sky130_fd_sc_hd__dfrtp_1  {u_apb.sampled_once$_DFF_PP0_}          flop
     second       sky130_fd_sc_hd__dfrtp_1  {u_apb.sampled$_DFF_PP0_}               flop
     gate         sky130_fd_sc_hd__and2_1   presetn_fix_gate                        gate
+    seen_buffer  sky130_fd_sc_hd__buf_2    presetn_fix_seen_buffer                 seen
     seen_meta    sky130_fd_sc_hd__dfrtp_1  {u_apb.u_req_seen_sync.meta$_DFF_PP0_}  flop
     seen_sync    sky130_fd_sc_hd__dfrtp_1  {u_apb.u_req_seen_sync.q$_DFF_PP0_}     flop
     start_gate   sky130_fd_sc_hd__or2_1    presetn_fix_start_gate                  start
@@ -312,17 +318,21 @@ foreach iterm $loads {
 
 # The request-seen synchronizer takes the core's request, and its output
 # forces the inverted core_start high and the capture enable low.
+set seen_buffer  [dict get $new seen_buffer]
 set seen_meta    [dict get $new seen_meta]
 set seen_sync    [dict get $new seen_sync]
 set start_gate   [dict get $new start_gate]
 set capture_gate [dict get $new capture_gate]
 
+set seen_far_net     [::new_net presetn_fix_seen]
 set meta_net         [::new_net {u_apb.u_req_seen_sync.meta}]
 set seen_sync_net    [::new_net {u_apb.u_req_seen_sync.q}]
 set gated_start_net  [::new_net presetn_fix_start]
 set gated_enable_net [::new_net presetn_fix_capture]
 
-[$seen_meta findITerm D] connect $seen_net
+[$seen_buffer findITerm A] connect $seen_net
+[$seen_buffer findITerm X] connect $seen_far_net
+[$seen_meta findITerm D] connect $seen_far_net
 [$seen_meta findITerm Q] connect $meta_net
 [$seen_sync findITerm D] connect $meta_net
 [$seen_sync findITerm Q] connect $seen_sync_net
@@ -355,7 +365,7 @@ foreach flop $flops {
         [::pin_line gained $reset_net [$flop findITerm RESET_B]]
 }
 
-lappend changes [::pin_line gained $seen_net [$seen_meta findITerm D]]
+lappend changes [::pin_line gained $seen_net [$seen_buffer findITerm A]]
 
 # The clock, reset and core request nets keep their wiring, and a branch to
 # each new pin is routed (eco/prune_routes.py). The new nets, and the nets
@@ -363,7 +373,7 @@ lappend changes [::pin_line gained $seen_net [$seen_meta findITerm D]]
 foreach net [list $clock_net $reset_net $seen_net] {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {$inst ni $flops} {
+        if {$inst ni $flops && $inst ne $seen_buffer} {
             lappend changes [::pin_line kept $net $iterm]
         }
     }
@@ -373,7 +383,8 @@ puts $out [join $changes \n]
 close $out
 
 set routed [list [$one_net getName] [$once_net getName] [$sampled_net getName] [$gated_net getName] \
-    [$psel_net getName] [$meta_net getName] [$seen_sync_net getName] [$gated_start_net getName] \
+    [$psel_net getName] [$seen_far_net getName] [$meta_net getName] [$seen_sync_net getName] \
+    [$gated_start_net getName] \
     [$start_net getName] [$gated_enable_net getName] [$enable_net getName]]
 set out [open $out_dir/route_nets.txt w]
 puts $out [join [lsort $routed] \n]
@@ -390,7 +401,7 @@ foreach {kind master_name name anchor} $cells {
 puts $out "loads of [$psel_net getName] moved to [$gated_net getName]: [llength $loads]"
 puts $out "[$next_state getName]/B1 moved from [$start_net getName] to [$gated_start_net getName]"
 puts $out "loads of [$enable_net getName] moved to [$gated_enable_net getName]: [llength $enable_loads]"
-puts $out "[$seen_net getName] gains [$seen_meta getName]/D"
+puts $out "[$seen_net getName] gains [$seen_buffer getName]/A"
 close $out
 utl::info EVP 909 "Nets to route whole: [llength $routed]; nets to join: 3."
 

@@ -36,9 +36,9 @@ name = "ff_n40C_1v95"
 rcx  = "$kit/rcx_min.rules"
 
 # ---- Frozen layout ----------------------------------------------------------
-# The fix adds four flops, a tie and three gates in free sites of the routed
-# ECO layout and routes their nets around the held wiring. No start cell
-# moves.
+# The fix adds four flops, a tie, three gates and a buffer in free sites of
+# the routed ECO layout and routes their nets around the held wiring. No
+# start cell moves.
 [frozen]
 start  = "$start/evp.def"
 keep   = ["placement", "ports", "pins", "pin_order", "outline"]

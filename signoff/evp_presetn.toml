@@ -19,9 +19,9 @@ def   = "$layout/evp.def"
 gds   = "$layout/evp.gds"
 
 # ---- Frozen layout ----------------------------------------------------------
-# The fix adds four flops, a tie and three gates in free sites of the routed
-# frozen layout and routes their nets around the held wiring. No start cell
-# moves.
+# The fix adds four flops, a tie, three gates and a buffer in free sites of
+# the routed frozen layout and routes their nets around the held wiring. No
+# start cell moves.
 [frozen]
 start  = "$start/evp.def"
 keep   = ["placement", "ports", "pins", "pin_order", "outline"]
