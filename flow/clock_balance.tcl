@@ -152,6 +152,16 @@ proc ::delay_loads {net loads pins offset} {
     return [list $best $gain]
 }
 
+# Whether every load of a leaf net is a register of the pixel input
+proc ::pixel_leaf {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match {u_pixel_in.*} [[$iterm getInst] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Sizes again, or takes out, a clock buffer that the global-route hook put in
 # front of port registers (flow/port_clock.tcl), whose registers the
 # extraction puts off the clock mean by offset (ns, positive when late). Each
@@ -165,7 +175,10 @@ proc ::delay_loads {net loads pins offset} {
 # arrival. A choice beyond its room is not taken, nor a removal that leaves
 # the input net with max_loads loads or more. Returns the cell, "removed" or
 # "", and the change of the late arrival.
-proc ::refit_port_buffer {buffer pins offset rooms max_loads} {
+proc ::refit_port_buffer {buffer pins offset rooms max_loads {cells ""}} {
+    if {$cells eq ""} {
+        set cells $::cells
+    }
     lassign $rooms later_hold later_setup earlier_hold
     set out      [::output_net $buffer]
     set in       [[$buffer findITerm A] getNet]
@@ -180,7 +193,7 @@ proc ::refit_port_buffer {buffer pins offset rooms max_loads} {
     set best_gap [expr {abs($offset)}]
     set gain     0.0
     set options  {}
-    foreach cell $::cells {
+    foreach cell $cells {
         if {"sky130_fd_sc_hd__$cell" ne $original} {
             lappend options $cell
         }
@@ -280,6 +293,43 @@ proc ::raise_gate {pin clock_pin late} {
     return [list $upper $change]
 }
 
+# The branches below the nets given whose registers come early by more
+# than the tolerance, with room to the latest arrival, each as a list of its
+# net, sinks, registers and offset. A branch that does not come early is
+# searched further down.
+proc ::branch_plans {frontier arrival clock_mean clock_latest tolerance} {
+    set plans {}
+    while {[llength $frontier]} {
+        set following {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                set cell [$iterm getInst]
+                if {[$iterm getIoType] ne "INPUT" || ![::is_repeater $cell]} {
+                    continue
+                }
+                set out [::output_net $cell]
+                if {$out eq ""} {
+                    continue
+                }
+                set pins [::net_registers $out]
+                if {[llength $pins] < 2} {
+                    continue
+                }
+                set times [lmap pin $pins {dict get $arrival $pin}]
+                set offset [expr {$clock_mean - [::mean $times]}]
+                set room   [expr {$clock_latest - [tcl::mathfunc::max {*}$times]}]
+                if {$offset > $tolerance && $room > $offset} {
+                    lappend plans [list $out [::net_sinks $out] $pins $offset]
+                } else {
+                    lappend following $out
+                }
+            }
+        }
+        set frontier $following
+    }
+    return $plans
+}
+
 # ---- Rounds -----------------------------------------------------------------
 # Each round reads the arrivals of the last extraction, balances, routes the
 # changed nets again and extracts them, until a round changes nothing or the
@@ -355,12 +405,21 @@ for {set round 1} {$round <= $rounds} {incr round} {
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
+    # Where a layout sets ROUTED_CLOCK_DESCEND, the branches below one that
+    # no buffer suits are judged in turn. A bank's capture registers once
+    # lay 0.2 ns early on leaves under a branch only 0.09 ns early on the
+    # whole, which no buffer could delay by so little.
     set delayed 0
-    foreach plan $plans {
-        lassign $plan net moved pins offset
+    for {set index 0} {$index < [llength $plans]} {incr index} {
+        lassign [lindex $plans $index] net moved pins offset
         set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
         set label [format "%4d registers on %s early by %.3f ns" [llength $pins] [$net getName] $offset]
         lassign [::delay_loads $net $loads $pins [expr {$offset - $tolerance / 2.0}]] cell gain
+        if {$cell eq "" && [info exists ::env(ROUTED_CLOCK_DESCEND)]} {
+            utl::warn FLW 961 "$label, kept: no buffer is closer, the branches below are judged"
+            lappend plans {*}[::branch_plans [list $net] $arrival $clock_mean $clock_latest $tolerance]
+            continue
+        }
         if {$cell eq ""} {
             utl::warn FLW 961 "$label, kept: no buffer is closer"
             continue
@@ -400,6 +459,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # mean by more than the tolerance is sized again or taken out here. A
     # later clock takes hold from the port input, an earlier one from the
     # paths behind the registers.
+    #
+    # A layout may also let this size a leaf buffer of the tree itself, when
+    # the leaf feeds pixel input registers alone and they lie off the mean
+    # by more than ROUTED_CLOCK_LEAF_REFIT (ns). Such registers near the clock
+    # pin once lay 0.21 ns before the mean behind an oversized leaf buffer,
+    # with no later tree net in reach. A leaf keeps at least a clkbuf_2,
+    # since a clkbuf_1 left its registers' clock edge above the slew limit.
+    set leaf_refit [expr {[info exists ::env(ROUTED_CLOCK_LEAF_REFIT)] ? $::env(ROUTED_CLOCK_LEAF_REFIT) : ""}]
     set refit_pins {}
     set moved_pins {}
     set groups [dict create]
@@ -409,8 +476,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
             continue
         }
         foreach iterm [[$pin getNet] getITerms] {
-            if {[$iterm isOutputSignal] && [string match port_clock* [[$iterm getInst] getName]]} {
-                dict lappend groups [[$iterm getInst] getName] $pin
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set name [[$iterm getInst] getName]
+            if {[string match port_clock* $name]} {
+                dict lappend groups $name $pin
+            } elseif {$leaf_refit ne "" && [string match clkbuf_leaf_* $name] && [::pixel_leaf [$pin getNet]]} {
+                dict lappend groups $name $pin
             }
         }
     }
@@ -418,6 +491,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
         set buffer [$block findInst $name]
         set offset [expr {[::mean [lmap pin $pins {dict get $arrival $pin}]] - $clock_mean}]
         if {abs($offset) <= $tolerance} {
+            continue
+        }
+        set leaf [string match clkbuf_leaf_* $name]
+        if {$leaf && abs($offset) <= $leaf_refit} {
             continue
         }
         set later_hold   1.0
@@ -436,7 +513,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
         set label [format "%d port registers on %s %s by %.3f ns" [llength $pins] $name \
             [expr {$offset > 0 ? "late" : "early"}] [expr {abs($offset)}]]
         lassign [::refit_port_buffer $buffer $pins $offset \
-            [list $later_hold $later_setup $earlier_hold] $max_loads] choice change
+            [list $later_hold $later_setup $earlier_hold] $max_loads \
+            [expr {$leaf ? {clkbuf_2 clkbuf_4 clkbuf_8} : ""}]] choice change
         if {$choice eq ""} {
             utl::warn FLW 961 "$label, kept: no cell or removal is closer within the room"
             continue

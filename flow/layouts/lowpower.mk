@@ -28,8 +28,23 @@ LAYOUT_FILES += flow/layouts/compact.mk flow/macro_gates.tcl \
 # ---- Clock balance ----------------------------------------------------------
 # The balance on the extracted route also sizes up the driver of a leaf net
 # whose register clock pins take more than this at ss_100C_1v60 (ns), which
-# keeps them under the clock report's 0.150 ns at the typical corner.
-export ROUTED_CLOCK_SLEW = 0.25
+# keeps them under the clock report's 0.150 ns at the typical corner. A leaf
+# of nine pixel registers behind a clkbuf_2 took 0.244 ns at ss and 0.156 ns
+# at the typical corner, so the bound is 0.150 ns times 1.56.
+export ROUTED_CLOCK_SLEW = 0.23
+
+# Registers moved in the last round are not read back, and a move onto a
+# weak leaf driver can leave its registers late and its slew high. A fourth
+# round reads the third round's moves from the extraction and corrects them.
+export ROUTED_CLOCK_ROUNDS      = 4
+
+# The tree's own leaf buffers of the pixel input are sized as well when
+# their registers lie off the mean by more than this (ns), below the fast
+# grade's clock report bound of 0.174 ns.
+export ROUTED_CLOCK_LEAF_REFIT  = 0.16
+
+# Below a branch that no buffer suits, the branches are judged in turn.
+export ROUTED_CLOCK_DESCEND     = 1
 
 # ---- Sign-off ---------------------------------------------------------------
 # Each grade's run has a folder of its own beside the compact layout's.
