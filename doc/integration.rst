@@ -621,7 +621,7 @@ chip top takes it as a drop-in. Only its views change. It is signed off at
 102.4 MHz as evp_compact_lp and at 115.2 MHz as evp_fast_lp, and its view
 sets are ``build/handoff/compact_lp`` and ``build/handoff/fast_lp``
 (``make views``), checked by the rules of section 2.2. The figures below
-come from runs/r37_presetn_fix.rst and the views of that build.
+come from runs/r39_presetn_request.rst and the views of that build.
 
 The function, ports, modes, constraints and port budgets are those of
 sections 5 to 8. Every macro port's clock passes through a clock gate of its
@@ -642,20 +642,20 @@ listed below, equal at both grades.
 ========================  =================  =================  ======================
 Ports                     Setup, ss (ns)     Hold, ff (ns)      Clock to output (ns)
 ========================  =================  =================  ======================
-Pixel inputs              -1.842 to -1.085   0.645 to 0.930
-ro_ready                  -0.942             0.824
-APB inputs                0.284 to 4.121     -0.118 to 0.126
-ro_valid, ro_last,                                              1.397 (ff) to 4.689 (ss)
+Pixel inputs              -2.320 to -1.392   0.810 to 1.040
+ro_ready                  -1.007             0.892
+APB inputs                0.396 to 4.410     -0.149 to 0.101
+ro_valid, ro_last,                                              1.614 (ff) to 5.320 (ss)
 ro_data
-APB outputs, irq                                                0.586 (ff) to 2.272 (ss)
+APB outputs, irq                                                0.613 (ff) to 2.337 (ss)
 ========================  =================  =================  ======================
 
-The late insertion delay of core_clk is 3.416 ns at ss_100C_1v60, 1.808 ns
-at tt_025C_1v80 and 1.192 ns at ff_n40C_1v95, and that of pclk 0.870,
-0.474 and 0.320 ns, at both grades. The core_clk insertion delay is about
-0.8 ns less than that of the fixed compact die (section 12.3), so a chip
-balanced against the release 1.3 or 1.4 views must be balanced again
-against these.
+The late insertion delay of core_clk is 4.009 ns at ss_100C_1v60, 2.114 ns
+at tt_025C_1v80 and 1.368 ns at ff_n40C_1v95, and that of pclk 0.767,
+0.424 and 0.287 ns, at both grades. The core_clk insertion delay is about
+0.24 ns less than that of the fixed compact die (section 12.3) and 0.6 ns
+more than that of the revision's previous layout, so a chip balanced
+against earlier views must be balanced again against these.
 
 13.2 Spare field
 ----------------

@@ -124,3 +124,10 @@ r38_make_signoff_presetn,2026-12-26,cacb947,signoff,1.003,0.000,0.114,,0,3477703
 r38_make_signoff_eco_presetn,2026-12-26,cacb947,signoff,0.733,0.000,0.101,,0,3479456,57.4
 r38_make_signoff_compact_lp,2026-12-26,cacb947,signoff,1.773,0.000,0.140,,0,3499396,68.2
 r38_make_signoff_fast_lp,2026-12-26,cacb947,signoff,0.688,0.000,0.140,,0,3499396,68.2
+r39_signoff_compact_lp_first_layout,2026-12-26,c82f64e,signoff,1.456,0.000,0.063,,0,3502871,68.3
+r39_signoff_presetn_unbuffered,2026-12-26,ac6abbc,signoff,1.003,0.000,0.114,,0,3477770,57.4
+r39e_lowpower_final,2026-12-26,b2797e2,final,0.333,0.000,0.046,860,0,,68.3
+r39_release_presetn,2026-12-26,b2797e2,signoff,1.003,0.000,0.114,,0,3477775,57.4
+r39_release_eco_presetn,2026-12-26,b2797e2,signoff,0.733,0.000,0.101,,0,3479528,57.5
+r39_release_compact_lp,2026-12-26,b2797e2,signoff,1.456,0.000,0.063,,0,3502934,68.3
+r39_release_fast_lp,2026-12-26,b2797e2,signoff,0.371,0.000,0.063,,0,3502934,68.3
