@@ -545,6 +545,10 @@ schemes.
      - core_clk
      - pclk
      - evp_sync in evp_apb
+   * - req_seen (the request as evp_regs has synchronized it)
+     - core_clk
+     - pclk
+     - evp_sync in evp_apb
    * - ack_rdata, ack_err
      - core_clk
      - pclk
