@@ -719,7 +719,12 @@ presetn rises is therefore performed, four pclk cycles later than on a
 settled bus. If core_clk is stopped while the core holds an access begun
 before presetn, answered or not, a new access other than IRQ_ENABLE waits
 with pready low until core_clk runs and the core has let that access go,
-and is then performed with its own address and data.
+and is then performed with its own address and data. The core holds an
+access from the second or third core_clk edge after its setup phase ends.
+An access that the core did not yet hold when presetn was asserted is
+dropped, also with core_clk stopped. A new access then waits with pready
+low only until core_clk runs, and it is performed with its own address and
+data at any restart of core_clk.
 
 10.3 Both resets
 ----------------

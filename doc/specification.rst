@@ -565,6 +565,11 @@ schemes.
      - pin
      - its domain
      - evp_reset_sync
+   * - presetn
+     - pin
+     - core_clk
+     - evp_reset_sync on core_clk, which gates the first flop of the request
+       synchronizer in evp_regs
 
 Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one
 core_clk period (9.766 ns) with ``set_false_path -hold``. There is no
@@ -587,7 +592,8 @@ ack low.
 The holding registers on both sides have no reset. A request that the core
 has already seen when presetn is asserted is then performed with the address
 and data it was issued with, and a request that the core has not seen is not
-performed at all (DR-6). DONE is a level held in evp_regs and reaches pclk
+performed at all (DR-6). The core has seen a request once it has passed both
+flops of the request synchronizer. DONE is a level held in evp_regs and reaches pclk
 through a synchronizer, so a reset of one domain alone can only lower irq
 (DR-5).
 
@@ -597,7 +603,7 @@ through a synchronizer, so a reset of one domain alone can only lower irq
 Each domain has an evp_reset_sync with two flops, asynchronous assertion and
 synchronous release. A third one on pclk brings the core reset to the APB
 side, where a further evp_sync retimes it before it steers the transfer
-logic. In test_mode the reset synchronizers pass the pin through, which gives
+logic, and a fourth on core_clk brings presetn to the core. In test_mode the reset synchronizers pass the pin through, which gives
 the tester control of the reset of the scan flops.
 
 A core reset returns the controller, the registers, the counters and the
@@ -610,11 +616,20 @@ held by the core, no acknowledge and the core out of reset. Two flops
 from its release, hold off every transfer until these synchronizers have
 sampled the core. The APB side therefore takes up an access from the fifth
 pclk edge after the pin rises. presetn also clears req, but with core_clk
-stopped the core cannot see req fall and holds the request that presetn cut
-off, whether it has answered it or not. An access for the core is therefore
-taken up, and the holding registers loaded, only while the synchronized
-request of the core is low. The outcomes seen at the ports are listed in
-the interface description, section 10.
+stopped the core cannot see req fall. While presetn, as the core domain's
+evp_reset_sync gives it, is low, the request synchronizer of evp_regs does
+not pass its first flop on. A request that was still in that flop is
+dropped, with or without core_clk, and the first flop holds the present
+req by the time the synchronizer opens again, two core_clk edges after
+presetn rises. A request that the core had already synchronized stays,
+answered or not. An access for the core is therefore taken up, and the
+holding registers loaded, only while the synchronized request of the core
+is low, so that the request still held is performed with its own words
+before the next one. presetn asserted near a core_clk edge can leave the
+second flop metastable, as a first synchronizer flop can be. It has the rest
+of the cycle to settle, and either value is a legal outcome, since the
+request is then dropped or performed with its own words. The outcomes seen at
+the ports are listed in the interface description, section 10.
 
 6.5 Minimum reset length
 ------------------------
@@ -637,12 +652,13 @@ settled. The needs of each reset are listed below.
        has already refused.
      - 4 pclk cycles, 160 ns
    * - presetn
-     - evp_apb and its synchronizers reset asynchronously. After the release
-       the pclk side waits until its synchronizers have sampled the core,
-       loads the holding registers only once the core's synchronized request
-       is low, and raises req only once ack is low. The core need not see
-       req fall or finish an access during the reset, so the need holds with
-       core_clk stopped too.
+     - evp_apb and its synchronizers reset asynchronously, and the core's
+       request synchronizer stops passing its first flop on without a
+       core_clk edge. After the release the pclk side waits until its
+       synchronizers have sampled the core, loads the holding registers only
+       once the core's synchronized request is low, and raises req only once
+       ack is low. The core need not see req fall or finish an access during
+       the reset, so the need holds with core_clk stopped too.
      - 0
    * - either
      - The datapath metadata, the controller and the readout reset
@@ -1703,11 +1719,11 @@ shows the defect at the block's ports and fails on the released RTL
 The frozen die of release 1.0 (configurations evp and evp-eco) holds no
 spare cells and keeps the defect as erratum E-1 (interface description,
 section 12). Its routed databases change only by the ECO of the presetn fix
-(section 6.4), which places four flops, a tie, three gates and a buffer in
+(section 6.4), which places six flops, two ties, five gates and a buffer in
 free sites on the base layers and is signed off as evp_presetn and
-evp_eco_presetn. make applies eco/presetn_fix.patch and
-eco/presetn_request.patch to a copy in build/presetn/rtl, which the design
-file build/presetn/design.json names.
+evp_eco_presetn. make applies eco/presetn_fix.patch,
+eco/presetn_request.patch and eco/presetn_clear.patch to a copy in
+build/presetn/rtl, which the design file build/presetn/design.json names.
 
 15.2 Change
 -----------
@@ -2059,8 +2075,8 @@ The function is the same.
 
 rtl/ stays frozen (section 12). The change is kept as eco/lowpower.patch,
 and make applies eco/abort_fix.patch, eco/lowpower.patch,
-eco/presetn_fix.patch and eco/presetn_request.patch (section 6.4) in this
-order to a copy in
+eco/presetn_fix.patch, eco/presetn_request.patch and
+eco/presetn_clear.patch (section 6.4) in this order to a copy in
 build/lowpower/rtl, named by the design file build/lowpower/design.json
 (``make LAYOUT=lowpower design-rtl``). Run r32 gives the change its reason.
 

@@ -14,7 +14,7 @@ GRADE_CONFIG_fast    = evp_fast_lp
 # rtl/ stays as released. The revision is built from a copy with the ABORT
 # fix, the gated macro clocks and the presetn synchronizer fix applied in
 # this order.
-DESIGN_PATCHES = eco/abort_fix.patch eco/lowpower.patch eco/presetn_fix.patch eco/presetn_request.patch
+DESIGN_PATCHES = eco/abort_fix.patch eco/lowpower.patch eco/presetn_fix.patch eco/presetn_request.patch eco/presetn_clear.patch
 
 # ---- Placement --------------------------------------------------------------
 # Each macro port's clock gate stands at its clock pin (flow/macro_gates.tcl),

@@ -13,6 +13,6 @@ include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/release.mk
 GRADE_CONFIG_release = evp_presetn
 
 # ---- Design -----------------------------------------------------------------
-DESIGN_PATCHES = eco/presetn_fix.patch eco/presetn_request.patch
+DESIGN_PATCHES = eco/presetn_fix.patch eco/presetn_request.patch eco/presetn_clear.patch
 
 LAYOUT_FILES += flow/layouts/release.mk

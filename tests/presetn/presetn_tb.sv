@@ -32,17 +32,27 @@ module presetn_tb;
   // core_clk low before then at every phase, which allows 11 core_clk edges.
   localparam int TABLE_RESET_CYCLES = 3;
 
+  // A table access raises ack at the eighth core_clk edge after its take-up.
+  // In request-stopped presetn falls one pclk cycle after the take-up of a
+  // register A and TABLE_RESET_CYCLES after a table A. Either way the stop at
+  // ack has held core_clk, and the pclk side cannot yet register pready.
+  localparam int TABLE_ACK_EDGES       = 8;
+  localparam int REGISTER_RESET_CYCLES = 1;
+
   // ---- Registers --------------------------------------------------------------
-  localparam logic [12:0] FRAMES_ADDR = 13'h00C;
-  localparam logic [12:0] MODE_ADDR   = 13'h010;
-  localparam logic [12:0] EDGE3_ADDR  = 13'h02C;
-  localparam logic [12:0] EDGE5_ADDR  = 13'h034;
+  localparam logic [12:0] CONTROL_ADDR = 13'h004;
+  localparam logic [12:0] STATUS_ADDR  = 13'h008;
+  localparam logic [12:0] FRAMES_ADDR  = 13'h00C;
+  localparam logic [12:0] MODE_ADDR    = 13'h010;
+  localparam logic [12:0] EDGE3_ADDR   = 13'h02C;
+  localparam logic [12:0] EDGE5_ADDR   = 13'h034;
 
   localparam logic [31:0] FRAMES_RESET = 32'h1;
   localparam logic [31:0] MODE_RESET   = 32'h0;
   localparam logic [31:0] FRAMES_VALUE = 32'hFC96;
   localparam logic [31:0] MODE_VALUE   = 32'h1;
   localparam logic [31:0] EDGE3_VALUE  = 32'h1111;
+  localparam logic [31:0] EDGE3_NEW    = 32'h3333;
   localparam logic [31:0] EDGE5_VALUE  = 32'h5555;
   localparam logic [31:0] EDGE5_NEW    = 32'h7777;
 
@@ -52,6 +62,13 @@ module presetn_tb;
   localparam logic [31:0] WORD1_VALUE = 32'h2222_2222;
   localparam logic [31:0] WORD0_NEW   = 32'h4444_4444;
   localparam logic [31:0] WORD1_NEW   = 32'h3333_3333;
+
+  // START leaves the controller in its clear (BUSY, STATE 1) for 512 core_clk
+  // cycles, far longer than the bench takes to read STATUS after it.
+  localparam logic [31:0] START_VALUE  = 32'h1;
+  localparam logic [31:0] ABORT_VALUE  = 32'h2;
+  localparam logic [31:0] STATUS_IDLE  = 32'h0;
+  localparam logic [31:0] STATUS_CLEAR = 32'h3;
 
   // ---- Sweeps -----------------------------------------------------------------
   // presetn rises 1 ns after a pclk edge, so the delays leave out 39 and 79 ns,
@@ -78,6 +95,21 @@ module presetn_tb;
   // performed, and before that it must not.
   localparam int SEEN_STOP = 2;
 
+  // Restarts of core_clk in request-stopped, given as the time of its first
+  // rising edge after B's take-up edge. Every restart is placed 1/128 ns late,
+  // so no core_clk edge meets a pclk edge or a drive point. Up to the stop
+  // core_clk runs at one phase, which puts its first edge after A's take-up
+  // edge 5.32 ns behind it.
+  localparam int  RESTARTS      = 41;
+  localparam real RESTART_FIRST = -80.0;
+  localparam real RESTART_STEP  = 2.5;
+  localparam real RESTART_SKEW  = 1.0 / 128.0;
+  localparam real REQUEST_PHASE = 0.5 / 64.0;
+
+  // An access set up in the first four cycles after presetn rises is taken
+  // up at the fifth pclk edge, later ones at the end of their setup phase.
+  localparam int RELEASE_EDGES = 5;
+
   // Phases of core_clk against the pclk edge at which presetn rises. Seen
   // from that edge, every pclk edge and every edge that the bench drives lies
   // on a grid of 1/64 ns, and so does the core_clk period. Each phase is
@@ -86,6 +118,33 @@ module presetn_tb;
 
   function automatic real phase_ns(input int index);
     return ($floor(index * CORE_PERIOD / PHASES * 64.0) + 0.5) / 64.0;
+  endfunction
+
+  // ---- Access kinds -----------------------------------------------------------
+  typedef enum int {
+    REGISTER_READ,
+    REGISTER_WRITE,
+    TABLE_READ,
+    TABLE_WRITE,
+    START_WRITE
+  } kind_t;
+
+  function automatic string kind_name(input kind_t kind);
+    case (kind)
+      REGISTER_READ:  return "register-read";
+      REGISTER_WRITE: return "register-write";
+      TABLE_READ:     return "table-read";
+      TABLE_WRITE:    return "table-write";
+      default:        return "start";
+    endcase
+  endfunction
+
+  function automatic bit kind_write(input kind_t kind);
+    return kind != REGISTER_READ && kind != TABLE_READ;
+  endfunction
+
+  function automatic bit kind_table(input kind_t kind);
+    return kind == TABLE_READ || kind == TABLE_WRITE;
   endfunction
 
   // ---- Ports ------------------------------------------------------------------
@@ -194,7 +253,8 @@ module presetn_tb;
 
   // Edge times are taken from the origin, not summed, so that rounding to the
   // time precision does not build up. Once stop_edges edges later than
-  // stop_after have passed, the clock is held low until core_hold is cleared.
+  // stop_after have passed, the clock is held low until core_hold is cleared,
+  // and core_stopped stays set up to the next rising edge.
   // After a hold, or when core_align is set, the next rising edge is the
   // first one on the grid of core_grid that leaves the clock low for at least
   // half a period, so the clock is stretched and never cut short.
@@ -210,7 +270,8 @@ module presetn_tb;
     core_grid   = core_origin;
     forever begin
       #(core_time(core_cycle + 1) - $realtime);
-      core_clk = 1'b1;
+      core_clk     = 1'b1;
+      core_stopped = 1'b0;
       core_cycle++;
       edge_time = $realtime;
       if (stop_edges > 0 && edge_time > stop_after) begin
@@ -223,8 +284,7 @@ module presetn_tb;
       if (core_hold) begin
         core_stopped = 1'b1;
         wait (!core_hold);
-        core_stopped = 1'b0;
-        core_align   = 1'b1;
+        core_align = 1'b1;
       end
       if (core_align) begin
         core_align  = 1'b0;
@@ -316,7 +376,7 @@ module presetn_tb;
       note($sformatf("%h reads %h, expected %h", address, rdata, value));
   endtask
 
-  task automatic table_read(input logic [12:0] address, output logic [31:0] value);
+  task automatic read_back(input logic [12:0] address, output logic [31:0] value);
     logic [31:0] rdata;
     bit          error;
     bit          done;
@@ -524,12 +584,143 @@ module presetn_tb;
 
     // Read-back
     word0_expected = a_write && stop >= SEEN_STOP ? WORD0_NEW : WORD0_VALUE;
-    table_read(WORD0_ADDR, word0);
+    read_back(WORD0_ADDR, word0);
     if (a_write)
       outcome = {outcome, word0 === WORD0_NEW ? " word0=written" : " word0=kept"};
     if (word0 !== word0_expected)
       note($sformatf("%h reads %h, expected %h", WORD0_ADDR, word0, word0_expected));
     expect_read(WORD1_ADDR, b_write ? WORD1_NEW : WORD1_VALUE);
+    end_point(outcome);
+  endtask
+
+  // ---- Request stopped --------------------------------------------------------
+  // A is held in its access phase and core_clk stops stop edges after its
+  // take-up edge, from the request entering the core to its ack. B is set up
+  // in cycle k after presetn rises, and core_clk runs again with its first
+  // rising edge restart ns from B's take-up edge.
+  task automatic request_point(input kind_t a_kind, input int stop, input kind_t b_kind, input int k,
+                               input real restart);
+    logic [12:0] a_address;
+    logic [31:0] a_value;
+    logic [31:0] a_new;
+    logic [12:0] b_address;
+    logic [31:0] b_value;
+    logic [31:0] b_new;
+    logic [31:0] a_expected;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit          error;
+    bit          done;
+    bit          stopped;
+    int          waits;
+    real         take_up;
+    string       outcome;
+
+    begin_point($sformatf("request-stopped A=%s stop=%0d B=%s k=%0d restart=%0.1f", kind_name(a_kind), stop,
+                          kind_name(b_kind), k, restart));
+    a_address = kind_table(a_kind) ? WORD0_ADDR : EDGE3_ADDR;
+    a_value   = kind_table(a_kind) ? WORD0_VALUE : EDGE3_VALUE;
+    a_new     = kind_table(a_kind) ? WORD0_NEW : EDGE3_NEW;
+    case (b_kind)
+      REGISTER_READ, REGISTER_WRITE: begin
+        b_address = EDGE5_ADDR;
+        b_value   = EDGE5_VALUE;
+        b_new     = EDGE5_NEW;
+      end
+      TABLE_READ, TABLE_WRITE: begin
+        b_address = WORD1_ADDR;
+        b_value   = WORD1_VALUE;
+        b_new     = WORD1_NEW;
+      end
+      default: begin
+        b_address = CONTROL_ADDR;
+        b_value   = '0;
+        b_new     = START_VALUE;
+      end
+    endcase
+
+    core_phase = REQUEST_PHASE;
+    fresh_start();
+    reg_write(EDGE3_ADDR, EDGE3_VALUE);
+    reg_write(EDGE5_ADDR, EDGE5_VALUE);
+    reg_write(WORD0_ADDR, WORD0_VALUE);
+    reg_write(WORD1_ADDR, WORD1_VALUE);
+
+    // Access A
+    @(pclk_drive);
+    ready_seen  = 0;
+    ready_watch = 1'b1;
+    stop_after  = pclk_edge_time + PCLK_PERIOD;
+    stop_edges  = stop;
+    psel        = 1'b1;
+    penable     = 1'b0;
+    pwrite      = kind_write(a_kind);
+    paddr       = a_address;
+    pwdata      = kind_write(a_kind) ? a_new : '0;
+    @(pclk_drive);
+    penable = 1'b1;
+    repeat (kind_table(a_kind) ? TABLE_RESET_CYCLES : REGISTER_RESET_CYCLES) @(pclk_drive);
+    if (!core_stopped)
+      note("core_clk still ran at presetn");
+
+    // presetn, with A abandoned
+    psel    = 1'b0;
+    penable = 1'b0;
+    presetn = 1'b0;
+    repeat (PRESETN_CYCLES) @(pclk_drive);
+    presetn = 1'b1;
+
+    // Access B, and core_clk again. The hold is released one period before
+    // the restart, so the clock takes its first edge on core_grid.
+    take_up   = pclk_edge_time + (k > RELEASE_EDGES ? k : RELEASE_EDGES) * PCLK_PERIOD;
+    core_grid = take_up + restart + RESTART_SKEW;
+    fork
+      begin
+        #(core_grid - CORE_PERIOD - $realtime);
+        core_hold = 1'b0;
+      end
+      begin
+        repeat (k - 1) @(pclk_drive);
+        apb_access(kind_write(b_kind), b_address, kind_write(b_kind) ? b_new : '0, 1'b1,
+                   HOLD_CYCLES + APB_WAIT_LIMIT, rdata, error, done, stopped, waits);
+      end
+    join
+
+    if (!done) begin
+      outcome = "hung";
+      note($sformatf("B got no pready within %0d cycles of core_clk running again", APB_WAIT_LIMIT));
+    end
+    else begin
+      outcome = $sformatf("waits=%0d", waits);
+      if (stopped)
+        note($sformatf("B completed with core_clk stopped, after %0d waits", waits));
+      if (error)
+        note("B got pslverr");
+      if (kind_write(b_kind) && rdata !== '0)
+        note($sformatf("B write gave prdata %h", rdata));
+      if (!kind_write(b_kind) && rdata !== b_value)
+        note($sformatf("B read %h, expected %h", rdata, b_value));
+    end
+
+    repeat (SETTLE_CYCLES) @(pclk_drive);
+    ready_watch = 1'b0;
+    if (ready_seen != int'(done))
+      note($sformatf("%0d pready pulses from A to the read-back, expected %0d", ready_seen, done));
+
+    // STATUS, and ABORT to leave the clear before the table is read
+    expect_read(STATUS_ADDR, b_kind == START_WRITE ? STATUS_CLEAR : STATUS_IDLE);
+    if (b_kind == START_WRITE)
+      reg_write(CONTROL_ADDR, ABORT_VALUE);
+
+    // Read-back
+    a_expected = kind_write(a_kind) && stop >= SEEN_STOP ? a_new : a_value;
+    read_back(a_address, value);
+    if (kind_write(a_kind))
+      outcome = {outcome, value === a_new ? " A=written" : " A=kept"};
+    if (value !== a_expected)
+      note($sformatf("%h reads %h, expected %h", a_address, value, a_expected));
+    if (b_kind != START_WRITE)
+      expect_read(b_address, kind_write(b_kind) ? b_new : b_value);
     end_point(outcome);
   endtask
 
@@ -705,6 +896,14 @@ module presetn_tb;
             for (int k = 1; k <= TABLE_SETUP_CYCLES; k++)
               for (int phase = 0; phase < PHASES; phase++)
                 table_point(a_write[0], stop, b_write[0], k, phase_ns(phase));
+
+    if (only == "all" || only == "request-stopped")
+      for (int a = 0; a < 4; a++)
+        for (int stop = STOP_FIRST; stop <= (kind_table(kind_t'(a)) ? TABLE_ACK_EDGES : ACK_EDGES); stop++)
+          for (int b = 0; b < 5; b++)
+            for (int restart = 0; restart < RESTARTS; restart++)
+              request_point(kind_t'(a), stop, kind_t'(b), 1 + (restart + stop) % TABLE_SETUP_CYCLES,
+                            RESTART_FIRST + restart * RESTART_STEP);
 
     if (run_points == 0) begin
       failures++;

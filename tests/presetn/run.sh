@@ -6,12 +6,12 @@
 
 set -uo pipefail
 
-usage="usage: bash tests/presetn/run.sh test WORK_DIR MENDED_DESIGN... -- RELEASED_DESIGN FIX_ONLY_DESIGN
+usage="usage: bash tests/presetn/run.sh test WORK_DIR MENDED_DESIGN... -- RELEASED_DESIGN FIX_ONLY_DESIGN REQUEST_ONLY_DESIGN
        bash tests/presetn/run.sh gates WORK_DIR NETLIST..."
 mode=${1:-}
 work=${2:-}
 case $mode in
-  test)  label="PRESETN TEST"; (( $# >= 6 )) || { echo "$usage"; exit 1; } ;;
+  test)  label="PRESETN TEST"; (( $# >= 7 )) || { echo "$usage"; exit 1; } ;;
   gates) label="PRESETN GATES"; (( $# >= 3 )) || { echo "$usage"; exit 1; } ;;
   *)     echo "$usage"; exit 1 ;;
 esac
@@ -57,15 +57,15 @@ build() {
 }
 
 # run NAME ROLE: sets verdict to pass, fail or none, failing to the failing
-# points, stopped, both, first and table to those of each case, spans to the
-# failed span checks, and messages to the design's own error messages. Every
-# run starts from random register and memory contents, and a design error
-# does not stop it.
+# points, stopped, both, first, table and request to those of each case, spans
+# to the failed span checks, and messages to the design's own error messages.
+# Every run starts from random register and memory contents, and a design
+# error does not stop it.
 run() {
   local name=$1 role=$2 log=$work/$1/run.log start=$SECONDS
   if (( ! built )); then
-    verdict=none failing=0 stopped=0 both=0 first=0 table=0 spans=0 messages=0
-    printf "%-26s %-8s none  does not build, log in %s\n" "$name" "$role" "$work/$name/build.log"
+    verdict=none failing=0 stopped=0 both=0 first=0 table=0 request=0 spans=0 messages=0
+    printf "%-32s %-12s none  does not build, log in %s\n" "$name" "$role" "$work/$name/build.log"
     return
   fi
   timeout "$run_limit" "$work/$name/obj/bench" +verilator+quiet +verilator+rand+reset+2 +verilator+seed+1 \
@@ -83,10 +83,11 @@ run() {
   both=$(grep -c '^point both-resets .* FAIL' "$log")
   first=$(grep -c '^point core-first .* FAIL' "$log")
   table=$(grep -c '^point table-stopped .* FAIL' "$log")
+  request=$(grep -c '^point request-stopped .* FAIL' "$log")
   spans=$(grep -c '^span .* FAIL' "$log")
   messages=$(grep -c '%Error' "$log")
-  printf "%-26s %-8s %-4s  %4d of %4d points failing (clock-stopped %d, both-resets %d, core-first %d, table-stopped %d), %d design errors, %3d s, log in %s\n" \
-    "$name" "$role" "$verdict" "$failing" "$points" "$stopped" "$both" "$first" "$table" "$messages" \
+  printf "%-32s %-12s %-4s  %4d of %5d points failing (clock-stopped %d, both-resets %d, core-first %d, table-stopped %d, request-stopped %d), %d design errors, %3d s, log in %s\n" \
+    "$name" "$role" "$verdict" "$failing" "$points" "$stopped" "$both" "$first" "$table" "$request" "$messages" \
     $((SECONDS - start)) "$log"
 }
 
@@ -104,22 +105,24 @@ status=0
 
 case $mode in
 
-  # ---- Mended, released and fix-only RTL ------------------------------------
+  # ---- Mended, released, fix-only and request-only RTL -----------------------
   # Every mended design must pass. The released RTL must fail in the
-  # clock-stopped, both-resets and table-stopped cases, with the bench's own
-  # verdict and not a build error or the watchdog. core-first need not fail on
-  # it. The RTL with the synchronizer fill alone must fail in table-stopped
-  # and in no other case.
+  # clock-stopped, both-resets, table-stopped and request-stopped cases, with
+  # the bench's own verdict and not a build error or the watchdog. core-first
+  # need not fail on it. The RTL with the synchronizer fill alone must fail in
+  # table-stopped and request-stopped and in no other case, and the RTL that
+  # also holds the take-up must fail in request-stopped alone.
   test)
     mended=()
     while (( $# > 0 )) && [[ $1 != -- ]]; do
       mended+=("$1")
       shift
     done
-    (( $# == 3 && ${#mended[@]} > 0 )) || { echo "$usage"; exit 1; }
+    (( $# == 4 && ${#mended[@]} > 0 )) || { echo "$usage"; exit 1; }
     released=$2
     fix_only=$3
-    for design in "${mended[@]}" "$released" "$fix_only"; do
+    request_only=$4
+    for design in "${mended[@]}" "$released" "$fix_only" "$request_only"; do
       [[ -s $design ]] || { echo "$label FAIL: missing $design"; exit 1; }
       mapfile -t design_files < <(rtl_files "$design")
       (( ${#design_files[@]} > 0 )) || { echo "$label FAIL: $design names no file"; exit 1; }
@@ -143,8 +146,8 @@ case $mode in
     build "$name" "${kit_library[@]}" "${design_files[@]}"
     run "$name" released
     grep -m 2 '^point .* FAIL' "$work/$name/run.log"
-    if [[ $verdict != fail ]] || (( stopped == 0 || both == 0 || table == 0 )); then
-      echo "$label FAIL: the bench does not fail in all three cases on the released RTL ($released)"
+    if [[ $verdict != fail ]] || (( stopped == 0 || both == 0 || table == 0 || request == 0 )); then
+      echo "$label FAIL: the bench does not fail in all four cases on the released RTL ($released)"
       status=1
     fi
 
@@ -153,8 +156,18 @@ case $mode in
     build "$name" "${kit_library[@]}" "${design_files[@]}"
     run "$name" fix-only
     grep -m 2 '^point table-stopped .* FAIL' "$work/$name/run.log"
-    if [[ $verdict != fail ]] || (( table == 0 || failing != table || spans > 0 )); then
-      echo "$label FAIL: the bench does not fail in table-stopped alone on the fix-only RTL ($fix_only)"
+    if [[ $verdict != fail ]] || (( table == 0 || request == 0 || failing != table + request || spans > 0 )); then
+      echo "$label FAIL: the bench does not fail in table-stopped and request-stopped alone on the fix-only RTL ($fix_only)"
+      status=1
+    fi
+
+    name=$(build_name "$request_only")
+    mapfile -t design_files < <(rtl_files "$request_only")
+    build "$name" "${kit_library[@]}" "${design_files[@]}"
+    run "$name" request-only
+    grep -m 2 '^point request-stopped .* FAIL' "$work/$name/run.log"
+    if [[ $verdict != fail ]] || (( request == 0 || failing != request || spans > 0 )); then
+      echo "$label FAIL: the bench does not fail in request-stopped alone on the request-only RTL ($request_only)"
       status=1
     fi
     ;;
