@@ -3,12 +3,12 @@
 # presetn handshake fix of the frozen die by ECO
 # -----------------------------------------------------------------------------
 
-# The fix is eco/presetn_fix.patch with eco/presetn_request.patch. Its copy
-# of the RTL and that copy's synthesis belong to layout presetn
-# (flow/layouts/presetn.mk), and the ECO runs on two routed databases of the
-# frozen die: the frozen layout itself (stage evp) and the kit-update ECO
-# (stage eco). Each stage adds nine cells in free sites and routes their
-# nets around the held wiring. The targets run
+# The fix is eco/presetn_fix.patch with eco/presetn_request.patch and
+# eco/presetn_clear.patch. Its copy of the RTL and that copy's synthesis
+# belong to layout presetn (flow/layouts/presetn.mk), and the ECO runs on two
+# routed databases of the frozen die: the frozen layout itself (stage evp)
+# and the kit-update ECO (stage eco). Each stage adds fourteen cells in free
+# sites and routes their nets around the held wiring. The targets run
 # with the frozen layout's settings, whose views both databases read.
 PRESETN_TARGETS := presetn-eco presetn-checks presetn-ci
 

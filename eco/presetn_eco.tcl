@@ -148,6 +148,47 @@ utl::info EVP 915 [format "core_start at %s/B1 (net %s); capture enable %s from 
     [$next_state getName] [$start_net getName] [$enable_net getName] [$enable_gate getName] \
     [llength $enable_loads] [$seen_net getName]]
 
+# presetn's reset synchronizer in the core domain goes beside the core reset's,
+# whose core_clk leaf, presetn and test_mode nets it takes. Its output gates
+# the D input of the core's request flop through an and2 beside that flop,
+# and the first flop's net keeps only its scan input. A mux2_4 drives the
+# 320 um between the two.
+set core_reset_flop  [$block findInst {u_core_reset.meta$_DFF_PN0_}]
+set pclk_reset_flop  [$block findInst {u_pclk_reset.meta$_DFF_PN0_}]
+set request_flop     $seen_source
+set request_meta_net [$block findNet {u_regs.u_req_sync.meta}]
+set core_release_net [$block findNet {u_core_reset.release_n}]
+if {$core_reset_flop eq "NULL" || $pclk_reset_flop eq "NULL" || $request_meta_net eq "NULL" || $core_release_net eq "NULL"} {
+    utl::error EVP 916 "No core reset, pclk reset or request synchronizer net."
+}
+set request_data_pin [$request_flop findITerm D]
+if {[$request_data_pin getNet] ne $request_meta_net} {
+    utl::error EVP 919 "u_regs.u_req_sync.q does not take u_regs.u_req_sync.meta."
+}
+set core_clock_net [[$core_reset_flop findITerm CLK] getNet]
+set presetn_net    [[$pclk_reset_flop findITerm RESET_B] getNet]
+set test_net {}
+foreach iterm [$core_release_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match {*__mux2_*} [::master_of $inst]] && [[$iterm getMTerm] getName] eq "A0"} {
+        lappend test_net [[$inst findITerm S] getNet]
+    }
+}
+if {[llength $test_net] != 1} {
+    utl::error EVP 917 "The core reset's release reaches [llength $test_net] test-mode muxes, not one."
+}
+set test_net [lindex $test_net 0]
+
+set box [$core_reset_flop getBBox]
+set reset_x [expr {([$box xMin] + [$box xMax]) / 2}]
+set reset_y [expr {([$box yMin] + [$box yMax]) / 2}]
+set box [$request_flop getBBox]
+set request_x [expr {([$box xMin] + [$box xMax]) / 2}]
+set request_y [expr {([$box yMin] + [$box yMax]) / 2}]
+utl::info EVP 918 [format "core clock %s, presetn %s, test_mode %s; request flop at (%.1f, %.1f) um." \
+    [$core_clock_net getName] [$presetn_net getName] [$test_net getName] \
+    [expr {double($request_x) / $dbu}] [expr {double($request_y) / $dbu}]]
+
 # ---- Free sites -------------------------------------------------------------
 # The fill gives way. A new cell takes only sites that no start cell covers
 # and that no signal wire or via on li1 or met1 crosses, because the held
@@ -160,7 +201,8 @@ set row_height  [[[lindex $rows 0] getSite] getHeight]
 
 proc ::near {x y} {
     foreach {anchor_x anchor_y} [list $::gate_x $::gate_y $::flop_x $::flop_y $::start_x $::start_y \
-                                     $::capture_x $::capture_y $::seen_x $::seen_y] {
+                                     $::capture_x $::capture_y $::seen_x $::seen_y $::reset_x $::reset_y \
+                                     $::request_x $::request_y] {
         if {abs($x - $anchor_x) < 2 * $::window && abs($y - $anchor_y) < 2 * $::window} {
             return 1
         }
@@ -261,6 +303,11 @@ set cells {
     seen_sync    sky130_fd_sc_hd__dfrtp_1  {u_apb.u_req_seen_sync.q$_DFF_PP0_}     flop
     start_gate   sky130_fd_sc_hd__or2_1    presetn_fix_start_gate                  start
     capture_gate sky130_fd_sc_hd__and2b_4  presetn_fix_capture_gate                capture
+    core_tie     sky130_fd_sc_hd__conb_1   presetn_fix_core_tie                    reset
+    core_meta    sky130_fd_sc_hd__dfrtp_1  {u_pclk_reset_core.meta$_DFF_PN0_}      reset
+    core_release sky130_fd_sc_hd__dfrtp_1  {u_pclk_reset_core.release_n$_DFF_PN0_} reset
+    core_select  sky130_fd_sc_hd__mux2_4   presetn_fix_core_reset                  reset
+    clear_gate   sky130_fd_sc_hd__and2_1   presetn_fix_clear_gate                  request
 }
 set new [dict create]
 foreach {kind master_name name anchor} $cells {
@@ -367,13 +414,53 @@ foreach flop $flops {
 
 lappend changes [::pin_line gained $seen_net [$seen_buffer findITerm A]]
 
+# presetn's synchronizer takes 1 from its tie, and its output, or presetn
+# itself in test mode, gates the first flop into the request flop.
+set core_tie     [dict get $new core_tie]
+set core_meta    [dict get $new core_meta]
+set core_release [dict get $new core_release]
+set core_select  [dict get $new core_select]
+set clear_gate   [dict get $new clear_gate]
+
+set core_one_net      [::new_net presetn_fix_core_one]
+set core_meta_net     [::new_net {u_pclk_reset_core.meta}]
+set core_release_n    [::new_net {u_pclk_reset_core.release_n}]
+set core_reset_n      [::new_net pclk_rst_core_n]
+set request_clear_net [::new_net presetn_fix_request]
+
+[$core_tie findITerm HI] connect $core_one_net
+[$core_meta findITerm D] connect $core_one_net
+[$core_meta findITerm Q] connect $core_meta_net
+[$core_release findITerm D] connect $core_meta_net
+[$core_release findITerm Q] connect $core_release_n
+foreach flop [list $core_meta $core_release] {
+    [$flop findITerm CLK] connect $core_clock_net
+    [$flop findITerm RESET_B] connect $presetn_net
+    lappend changes [::pin_line gained $core_clock_net [$flop findITerm CLK]] \
+        [::pin_line gained $presetn_net [$flop findITerm RESET_B]]
+}
+[$core_select findITerm A0] connect $core_release_n
+[$core_select findITerm A1] connect $presetn_net
+[$core_select findITerm S] connect $test_net
+[$core_select findITerm X] connect $core_reset_n
+lappend changes [::pin_line gained $presetn_net [$core_select findITerm A1]] \
+    [::pin_line gained $test_net [$core_select findITerm S]]
+
+$request_data_pin disconnect
+$request_data_pin connect $request_clear_net
+[$clear_gate findITerm A] connect $request_meta_net
+[$clear_gate findITerm B] connect $core_reset_n
+[$clear_gate findITerm X] connect $request_clear_net
+set flops [concat $flops [list $core_meta $core_release]]
+
 # The clock, reset and core request nets keep their wiring, and a branch to
 # each new pin is routed (eco/prune_routes.py). The new nets, and the nets
 # that now end at a new gate, are routed whole.
-foreach net [list $clock_net $reset_net $seen_net] {
+set joined [list $clock_net $reset_net $seen_net $core_clock_net $presetn_net $test_net]
+foreach net $joined {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {$inst ni $flops && $inst ne $seen_buffer} {
+        if {$inst ni $flops && $inst ni [list $seen_buffer $core_select $clear_gate]} {
             lappend changes [::pin_line kept $net $iterm]
         }
     }
@@ -385,7 +472,9 @@ close $out
 set routed [list [$one_net getName] [$once_net getName] [$sampled_net getName] [$gated_net getName] \
     [$psel_net getName] [$seen_far_net getName] [$meta_net getName] [$seen_sync_net getName] \
     [$gated_start_net getName] \
-    [$start_net getName] [$gated_enable_net getName] [$enable_net getName]]
+    [$start_net getName] [$gated_enable_net getName] [$enable_net getName] \
+    [$core_one_net getName] [$core_meta_net getName] [$core_release_n getName] [$core_reset_n getName] \
+    [$request_clear_net getName] [$request_meta_net getName]]
 set out [open $out_dir/route_nets.txt w]
 puts $out [join [lsort $routed] \n]
 close $out
@@ -402,8 +491,9 @@ puts $out "loads of [$psel_net getName] moved to [$gated_net getName]: [llength 
 puts $out "[$next_state getName]/B1 moved from [$start_net getName] to [$gated_start_net getName]"
 puts $out "loads of [$enable_net getName] moved to [$gated_enable_net getName]: [llength $enable_loads]"
 puts $out "[$seen_net getName] gains [$seen_buffer getName]/A"
+puts $out "[$request_flop getName]/D moved from [$request_meta_net getName] to [$request_clear_net getName]"
 close $out
-utl::info EVP 909 "Nets to route whole: [llength $routed]; nets to join: 3."
+utl::info EVP 909 "Nets to route whole: [llength $routed]; nets to join: [llength [lsort -unique $joined]]."
 
 write_db  $out_dir/connected.odb
 write_def $out_dir/connected.def

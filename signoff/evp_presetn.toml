@@ -19,13 +19,13 @@ def   = "$layout/evp.def"
 gds   = "$layout/evp.gds"
 
 # ---- Frozen layout ----------------------------------------------------------
-# The fix adds four flops, a tie, three gates and a buffer in free sites of
+# The fix adds six flops, two ties, five gates and a buffer in free sites of
 # the routed frozen layout and routes their nets around the held wiring. No
 # start cell moves.
 [frozen]
 start  = "$start/evp.def"
 keep   = ["placement", "ports", "pins", "pin_order", "outline"]
-reason = "a base-layer ECO holds off the APB transfer decode until the synchronizers of core state have sampled the core after presetn, and holds off each access for the core until the core has seen the previous request fall"
+reason = "a base-layer ECO holds off the APB transfer decode until the synchronizers of core state have sampled the core after presetn, holds off each access for the core until the core has seen the previous request fall, and drops a request that the core has not yet synchronized when presetn is asserted"
 
 # ---- Modes ------------------------------------------------------------------
 # The constraints take the grade's core_clk period and crossing bound, the
