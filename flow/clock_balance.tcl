@@ -143,8 +143,21 @@ proc ::delay_loads {net loads pins offset} {
             set gain     $added
         }
     }
+    # The removal refuses a buffer in front of a kept port clock buffer too
+    # (RSZ-0097). A trial buffer left in the tree became a branch of its own
+    # for the search below, which then ran on.
     if {$best eq ""} {
-        remove_buffers [list [$buffer getName]]
+        foreach inst $kept {
+            $inst setDoNotTouch 0
+        }
+        set name [$buffer getName]
+        remove_buffers [list $name]
+        foreach inst $kept {
+            $inst setDoNotTouch 1
+        }
+        if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+            utl::error FLW 968 "The trial buffer $name stays in the clock tree."
+        }
         return [list "" 0.0]
     }
     $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$best]
@@ -291,6 +304,58 @@ proc ::raise_gate {pin clock_pin late} {
         odb::dbNet_destroy $own
     }
     return [list $upper $change]
+}
+
+# Sizes the leaf buffers that drive only registers of a late macro clock
+# pin, so that those registers move towards the pin's arrival (ns) within
+# the room that their slacks leave, as ::refit_port_buffer judges it. The
+# leaves keep at least a clkbuf_2. Reads and updates the round's arrival
+# and masters. Returns the change of the registers' mean arrival.
+proc ::refit_macro_leaves {related target label max_loads} {
+    upvar 1 arrival arrival masters masters
+    set leaves [dict create]
+    foreach pin $related {
+        dict lappend leaves [[$pin getNet] getName] $pin
+    }
+    set before [::mean [lmap pin $related {dict get $arrival $pin}]]
+    dict for {name pins} $leaves {
+        set net    [[ord::get_db_block] findNet $name]
+        set loads  [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {[llength $loads] != [llength $pins] || $driver eq "" || ![string match clkbuf_leaf_* [$driver getName]]} {
+            continue
+        }
+        set offset [expr {[::mean [lmap pin $pins {dict get $arrival $pin}]] - $target}]
+        if {$offset > -$::tolerance / 2.0} {
+            continue
+        }
+        set later_hold  1.0
+        set later_setup 1.0
+        foreach pin $pins {
+            set inst [$pin getInst]
+            set later_hold [expr {min($later_hold,
+                [get_property [get_pins [::pin_name [$inst findITerm D]]] slack_min] - 0.05)}]
+            set later_setup [expr {min($later_setup,
+                [get_property [get_pins [::pin_name [$inst findITerm Q]]] slack_max] - 0.1)}]
+        }
+        lassign [::refit_port_buffer $driver $pins $offset [list $later_hold $later_setup 0.0] $max_loads \
+            {clkbuf_2 clkbuf_4 clkbuf_8}] choice change
+        if {$choice eq "" || $choice eq "removed" || $change <= 0.0} {
+            continue
+        }
+        utl::info FLW 962 [format "%s, leaf %s of %d registers %.3f ns early, %s for %+.3f ns" $label \
+            [$driver getName] [llength $pins] [expr {-$offset}] $choice $change]
+        foreach pin $pins {
+            dict set arrival $pin [expr {[dict get $arrival $pin] + $change}]
+        }
+        dict unset masters [$driver getName]
+    }
+    return [expr {[::mean [lmap pin $related {dict get $arrival $pin}]] - $before}]
 }
 
 # The branches below the nets given whose registers come early by more
@@ -592,7 +657,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     # ---- Macro clock pins ---------------------------------------------------
     # An early pin gets a buffer in the first round, and a late one moves to
-    # an earlier tree net.
+    # an earlier tree net. Where a layout sets ROUTED_CLOCK_MACRO_ROUNDS, an
+    # early pin gets its buffer in every round, since a gate moved up a level
+    # in the first round once came 0.18 ns early on the extraction. Where it
+    # sets ROUTED_CLOCK_MACRO_LEAVES, the registers of a late pin that finds
+    # no earlier net move later instead (::refit_macro_leaves).
     set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
     foreach macro $macros {
         foreach port {0 1} {
@@ -629,6 +698,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
                     [expr {-$offset}] [llength $related]]
                 lassign [::move_clock_pin $tree_pin [expr {-$offset}] 300 $tolerance $arrival $max_loads "" $full] \
                     net change removed
+                if {$net eq "" && [info exists ::env(ROUTED_CLOCK_MACRO_LEAVES)]} {
+                    set change [::refit_macro_leaves $related [dict get $arrival $clock_pin] $label $max_loads]
+                    if {$change != 0.0} {
+                        incr delayed
+                        continue
+                    }
+                }
                 if {$net eq ""} {
                     utl::warn FLW 961 "$label, kept: no tree net within reach is earlier"
                     continue
@@ -644,7 +720,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
             }
             set label [format "%s early by %.3f ns against %d registers" [::pin_name $clock_pin] $offset \
                 [llength $related]]
-            if {$round > 1} {
+            if {$round > 1 && ![info exists ::env(ROUTED_CLOCK_MACRO_ROUNDS)]} {
                 continue
             }
             lassign [::delay_loads [$tree_pin getNet] [list $tree_pin] [list $clock_pin] [expr {$offset - $tolerance / 2.0}]] cell gain

@@ -46,6 +46,15 @@ export ROUTED_CLOCK_LEAF_REFIT  = 0.16
 # Below a branch that no buffer suits, the branches are judged in turn.
 export ROUTED_CLOCK_DESCEND     = 1
 
+# A macro clock pin whose gate moved up a level came 0.184 ns early against
+# the fast grade's bound of 0.174 ns, so early pins get a buffer in every
+# round. Another lay 0.178 ns after its registers, which sat on small
+# leaves 0.11 ns early, where no buffer is small enough and no earlier tree
+# net lies within 600 um of its gate. The leaves that drive only such
+# registers are then sized down.
+export ROUTED_CLOCK_MACRO_ROUNDS = 1
+export ROUTED_CLOCK_MACRO_LEAVES = 1
+
 # ---- Sign-off ---------------------------------------------------------------
 # Each grade's run has a folder of its own beside the compact layout's.
 SIGNOFF_OUT = build/signoff_$(GRADE)_lp
