@@ -434,8 +434,9 @@ interface.
 ----------------
 
 The presetn fix (specification, section 6.4) reaches the frozen die by an
-ECO of both of its routed databases, which adds a tie, four flops, three
-gates and a buffer in free sites and routes their nets around the held wiring. The mended
+ECO of both of its routed databases, which adds two ties, six flops, five
+gates and a buffer in free sites and routes their nets around the held
+wiring. The mended
 layouts are signed off as evp_presetn (frozen layout) and evp_eco_presetn
 (ECO layout), whose [frozen] tables keep every placed cell, the ports, the
 pins, the pin order and the outline of the layout that each starts from.
@@ -621,7 +622,7 @@ chip top takes it as a drop-in. Only its views change. It is signed off at
 102.4 MHz as evp_compact_lp and at 115.2 MHz as evp_fast_lp, and its view
 sets are ``build/handoff/compact_lp`` and ``build/handoff/fast_lp``
 (``make views``), checked by the rules of section 2.2. The figures below
-come from runs/r39_presetn_request.rst and the views of that build.
+come from runs/r40_presetn_clear.rst and the views of that build.
 
 The function, ports, modes, constraints and port budgets are those of
 sections 5 to 8. Every macro port's clock passes through a clock gate of its
@@ -631,7 +632,7 @@ so the chip sees no new clock, pin or test mode. The block draws about
 144 mW for the fixed compact die, and about twice that during an
 acquisition, when the tables are read in every cycle (specification,
 section 16.5). The supply grid is that of section 11, and the static IR
-drop is 0.15% at most.
+drop is 0.14% at most.
 
 13.1 Timing
 -----------
@@ -642,18 +643,18 @@ listed below, equal at both grades.
 ========================  =================  =================  ======================
 Ports                     Setup, ss (ns)     Hold, ff (ns)      Clock to output (ns)
 ========================  =================  =================  ======================
-Pixel inputs              -2.320 to -1.392   0.810 to 1.040
-ro_ready                  -1.007             0.892
-APB inputs                0.396 to 4.410     -0.149 to 0.101
-ro_valid, ro_last,                                              1.614 (ff) to 5.320 (ss)
+Pixel inputs              -2.658 to -1.630   0.921 to 1.211
+ro_ready                  -0.745             0.987
+APB inputs                0.362 to 4.514     -0.124 to 0.103
+ro_valid, ro_last,                                              1.734 (ff) to 5.621 (ss)
 ro_data
-APB outputs, irq                                                0.613 (ff) to 2.337 (ss)
+APB outputs, irq                                                0.679 (ff) to 2.734 (ss)
 ========================  =================  =================  ======================
 
-The late insertion delay of core_clk is 4.009 ns at ss_100C_1v60, 2.114 ns
-at tt_025C_1v80 and 1.368 ns at ff_n40C_1v95, and that of pclk 0.767,
-0.424 and 0.287 ns, at both grades. The core_clk insertion delay is about
-0.24 ns less than that of the fixed compact die (section 12.3) and 0.6 ns
+The late insertion delay of core_clk is 4.216 ns at ss_100C_1v60, 2.228 ns
+at tt_025C_1v80 and 1.456 ns at ff_n40C_1v95, and that of pclk 0.861,
+0.469 and 0.316 ns, at both grades. The core_clk insertion delay is about
+0.03 ns less than that of the fixed compact die (section 12.3) and 0.2 ns
 more than that of the revision's previous layout, so a chip balanced
 against earlier views must be balanced again against these.
 

@@ -131,3 +131,11 @@ r39_release_presetn,2026-12-26,b2797e2,signoff,1.003,0.000,0.114,,0,3477775,57.4
 r39_release_eco_presetn,2026-12-26,b2797e2,signoff,0.733,0.000,0.101,,0,3479528,57.5
 r39_release_compact_lp,2026-12-26,b2797e2,signoff,1.456,0.000,0.063,,0,3502934,68.3
 r39_release_fast_lp,2026-12-26,b2797e2,signoff,0.371,0.000,0.063,,0,3502934,68.3
+r40a_presetn_eco_reset_pin,2026-12-27,,eco route,,,,,2,,
+r40b_lowpower_balance_ran_on,2026-12-27,,route,,,,,,,
+r40c_lowpower_final,2026-12-27,3cb7a9f,final,0.006,0.000,0.083,992,0,3522228,68.2
+r40_signoff_presetn_record,2026-12-27,3cb7a9f,signoff,1.003,0.000,0.114,,0,3477850,57.4
+r40_release_presetn,2026-12-27,3cb7a9f,signoff,1.003,0.000,0.114,,0,3477850,57.4
+r40_release_eco_presetn,2026-12-27,3cb7a9f,signoff,0.733,0.000,0.101,,0,3479603,57.5
+r40_release_compact_lp,2026-12-27,3cb7a9f,signoff,1.170,0.000,0.076,,0,3494657,68.2
+r40_release_fast_lp,2026-12-27,3cb7a9f,signoff,0.085,0.000,0.076,,0,3494657,68.2

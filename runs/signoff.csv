@@ -31,19 +31,19 @@ evp-eco,timed_endpoints,34041
 evp-eco,wire_length_um,2.76902e+06
 evp-eco-presetn,bench_cycles,44469
 evp-eco-presetn,bench_pixels_per_cycle,8
-evp-eco-presetn,cell_area_um2,440299
+evp-eco-presetn,cell_area_um2,440445
 evp-eco-presetn,core_area_um2,6.1394e+06
 evp-eco-presetn,die_area_um2,6.25165e+06
-evp-eco-presetn,excepted_endpoints,3576
+evp-eco-presetn,excepted_endpoints,3588
 evp-eco-presetn,exceptions,18
-evp-eco-presetn,hold_slack_ns,0.101346
+evp-eco-presetn,hold_slack_ns,0.101414
 evp-eco-presetn,max_delays_ns,9.76562
 evp-eco-presetn,period_ns,9.76562
-evp-eco-presetn,power_mw,129.124
+evp-eco-presetn,power_mw,129.139
 evp-eco-presetn,setup_slack_ns,0.733434
-evp-eco-presetn,synth_cells,27519
-evp-eco-presetn,timed_endpoints,34055
-evp-eco-presetn,wire_length_um,2.76924e+06
+evp-eco-presetn,synth_cells,27461
+evp-eco-presetn,timed_endpoints,34062
+evp-eco-presetn,wire_length_um,2.77012e+06
 evp_compact,bench_cycles,44469
 evp_compact,bench_pixels_per_cycle,8
 evp_compact,cell_area_um2,460895
@@ -76,19 +76,19 @@ evp_compact_fix,timed_endpoints,34041
 evp_compact_fix,wire_length_um,2.89744e+06
 evp_compact_lp,bench_cycles,44469
 evp_compact_lp,bench_pixels_per_cycle,8
-evp_compact_lp,cell_area_um2,463776
+evp_compact_lp,cell_area_um2,455499
 evp_compact_lp,core_area_um2,5.17417e+06
 evp_compact_lp,die_area_um2,5.28125e+06
-evp_compact_lp,excepted_endpoints,3624
+evp_compact_lp,excepted_endpoints,3636
 evp_compact_lp,exceptions,18
-evp_compact_lp,hold_slack_ns,0.063002
+evp_compact_lp,hold_slack_ns,0.075639
 evp_compact_lp,max_delays_ns,9.76562
 evp_compact_lp,period_ns,9.76562
-evp_compact_lp,power_mw,72.9284
-evp_compact_lp,setup_slack_ns,1.45586
-evp_compact_lp,synth_cells,28025
-evp_compact_lp,timed_endpoints,34255
-evp_compact_lp,wire_length_um,2.91239e+06
+evp_compact_lp,power_mw,72.66
+evp_compact_lp,setup_slack_ns,1.17044
+evp_compact_lp,synth_cells,28274
+evp_compact_lp,timed_endpoints,34266
+evp_compact_lp,wire_length_um,2.89659e+06
 evp_compact_spares,synth_cells,27967
 evp_fast,bench_cycles,44469
 evp_fast,bench_pixels_per_cycle,8
@@ -124,32 +124,32 @@ evp_fast_fix,timed_endpoints,34041
 evp_fast_fix,wire_length_um,2.89744e+06
 evp_fast_lp,bench_cycles,44469
 evp_fast_lp,bench_pixels_per_cycle,8
-evp_fast_lp,cell_area_um2,463776
+evp_fast_lp,cell_area_um2,455499
 evp_fast_lp,core_area_um2,5.17417e+06
 evp_fast_lp,die_area_um2,5.28125e+06
-evp_fast_lp,excepted_endpoints,3624
+evp_fast_lp,excepted_endpoints,3636
 evp_fast_lp,exceptions,18
-evp_fast_lp,hold_slack_ns,0.063002
+evp_fast_lp,hold_slack_ns,0.075639
 evp_fast_lp,max_delays_ns,8.68056
 evp_fast_lp,period_ns,8.68056
 evp_fast_lp,pixel_rate_mpixel_s,921.6
-evp_fast_lp,power_mw,76.1337
-evp_fast_lp,setup_slack_ns,0.370791
-evp_fast_lp,synth_cells,28025
-evp_fast_lp,timed_endpoints,34255
-evp_fast_lp,wire_length_um,2.91239e+06
+evp_fast_lp,power_mw,75.8967
+evp_fast_lp,setup_slack_ns,0.085367
+evp_fast_lp,synth_cells,28274
+evp_fast_lp,timed_endpoints,34266
+evp_fast_lp,wire_length_um,2.89659e+06
 evp_presetn,bench_cycles,44469
 evp_presetn,bench_pixels_per_cycle,8
-evp_presetn,cell_area_um2,438612
+evp_presetn,cell_area_um2,438692
 evp_presetn,core_area_um2,6.1394e+06
 evp_presetn,die_area_um2,6.25165e+06
-evp_presetn,excepted_endpoints,3576
+evp_presetn,excepted_endpoints,3588
 evp_presetn,exceptions,18
-evp_presetn,hold_slack_ns,0.113909
+evp_presetn,hold_slack_ns,0.113978
 evp_presetn,max_delays_ns,9.76562
 evp_presetn,period_ns,9.76562
-evp_presetn,power_mw,128.317
+evp_presetn,power_mw,128.328
 evp_presetn,setup_slack_ns,1.00341
-evp_presetn,synth_cells,27430
-evp_presetn,timed_endpoints,34055
-evp_presetn,wire_length_um,2.76652e+06
+evp_presetn,synth_cells,27461
+evp_presetn,timed_endpoints,34062
+evp_presetn,wire_length_um,2.76698e+06
