@@ -210,6 +210,10 @@ figures renewed just before it.
    * - ``make views-frozen_presetn views-eco_presetn views-compact_lp
        views-fast_lp``
      - four sets written and checked
+   * - ``signoff run signoff/evp.toml --release`` after the runs above
+     - ``SIGNOFF PASS evp: 30 passed``, record 17 of 17
+   * - ``signoff run signoff/evp_eco.toml --release``
+     - ``SIGNOFF PASS evp-eco: 31 passed``
    * - CI dry run on a clean clone of 3cb7a9f (CI=true, empty HOME)
      - ``ci: 16 passed, 0 failed``, 38 minutes beside the sign-off runs
 
@@ -267,8 +271,8 @@ layout's core_clk insertion delay at ss is 4.216 ns in the views (r39:
 
 * ``make signoff`` on a clean clone was not run with this change, so no
   one run has rebuilt and judged every part from committed files. The
-  release bars of evp, evp-eco, evp_compact_fix and evp_fast_fix were not
-  run again, and release 1.5 is not released.
+  release bars of evp_compact_fix and evp_fast_fix were not run again,
+  and release 1.5 is not released.
 * The figures of evp_eco_presetn, evp_compact_lp and evp_fast_lp were
   renewed by runs of the changed checks only. Each release run then held
   the final layout within 2% of them.

@@ -139,3 +139,5 @@ r40_release_presetn,2026-12-27,3cb7a9f,signoff,1.003,0.000,0.114,,0,3477850,57.4
 r40_release_eco_presetn,2026-12-27,3cb7a9f,signoff,0.733,0.000,0.101,,0,3479603,57.5
 r40_release_compact_lp,2026-12-27,3cb7a9f,signoff,1.170,0.000,0.076,,0,3494657,68.2
 r40_release_fast_lp,2026-12-27,3cb7a9f,signoff,0.085,0.000,0.076,,0,3494657,68.2
+r40_release_evp,2026-12-27,19a4952,signoff,1.003,0.000,0.114,,0,,57.4
+r40_release_eco,2026-12-27,19a4952,signoff,0.733,0.000,0.101,,0,,57.5
